@@ -1,0 +1,530 @@
+Interface
+=========
+
+The vector unit (``svu_top``) multiplies a bitmap-compressed INT8 weight
+matrix of ``8*LANES`` rows by two INT8 token vectors and returns two exact
+INT32 sums for every row. ``LANES`` is 8, so a product covers 64 rows. You
+load the weights and the activations through the fill port, program the
+product through the AXI4-Lite registers, start it, and read the sums from
+the result port. This document gives what is seen at the ports and in the
+registers, fully enough to verify the unit from. The tile interface at the
+end is the contract between the top level and the hardened lane tile
+(``svu_tile``).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 1.0 GHz. The fill port, the result port and all datapath
+       logic run on it.
+   * - ``lite_clk``
+     - in
+     - AXI4-Lite clock, 500 MHz, divided from ``core_clk`` outside the unit.
+       Every rising edge of ``lite_clk`` follows a rising edge of
+       ``core_clk`` by 0 to 100 ps, and no other offset is allowed.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, synchronous to ``core_clk``.
+   * - ``lite_rst_n``
+     - in
+     - AXI4-Lite reset, active low, synchronous to ``lite_clk``.
+
+At power-up both resets must be asserted together for at least four
+``lite_clk`` cycles. After that, either reset can be asserted alone.
+
+**Core reset alone.** Any assertion of ``core_rst_n``, however short,
+returns the tiles, the feeders, the fill unit and the result collector to
+idle. Inside the unit the reset is stretched, so that every tile and every
+feedthrough stage is held in reset together for at least 12 cycles. A
+product in flight is dropped, its remaining results are never sent, and
+``STATUS.ABORTED`` is set. ``STATUS.CORE_READY`` is 0 from the cycle after
+``core_rst_n`` is sampled low until the unit is ready again, at most 40
+``core_clk`` cycles after ``core_rst_n`` is released. While the core is not
+ready, ``fill_tready`` and ``result_tvalid`` are low, and a start is
+refused. The registers keep their values.
+
+A core reset can cut a packet on either stream. If it cuts a fill packet,
+the fill unit discards every beat up to and including the next beat with
+``fill_tlast`` once it is ready again, and writes none of them. If it cuts
+a result packet, the collector sends one terminating beat once it is ready
+again, with ``result_tdata`` all zero and ``result_tlast`` high. The bits
+that record an open packet are cleared only when both resets are asserted
+together.
+
+**Lite reset alone.** An assertion of ``lite_rst_n`` returns every register
+to its reset value and clears ``irq``. A product in flight completes on the
+parameters that it copied at start, and its results are sent in full. An
+event that occurs while ``lite_rst_n`` is asserted (done, aborted) is not
+recorded in ``STATUS``, but ``PRODUCT_COUNT`` and ``LAST_CYCLES`` still
+count it, because they live in the core domain. While ``lite_rst_n`` is
+asserted, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_arready``, ``axil_rvalid`` and ``fill_tready`` are low. A fill
+packet that the reset interrupts continues at its latched target and
+address afterwards.
+
+Fill port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``fill_tvalid``
+     - in
+     - 1
+     - AXI4-Stream valid
+   * - ``fill_tready``
+     - out
+     - 1
+     - AXI4-Stream ready
+   * - ``fill_tdata``
+     - in
+     - 256
+     - beat data
+   * - ``fill_tlast``
+     - in
+     - 1
+     - last beat of a packet
+
+A packet is the run of beats up to and including the beat with
+``fill_tlast`` high. The fill unit latches ``FILL_TARGET`` and
+``FILL_ADDR`` at the first beat of every packet, so a register write
+during a packet affects only the next packet. There is no ``tkeep``, and
+every beat is written in full.
+
+.. list-table:: Fill targets
+   :header-rows: 1
+
+   * - ``FILL_TARGET``
+     - Memory
+     - Addressing
+     - Rate
+   * - 0
+     - weight image
+     - ``FILL_ADDR`` is the first image row. Beat k of the packet writes
+       bits ``256*(k mod 3)`` to ``256*(k mod 3)+255`` of image row
+       ``FILL_ADDR + k/3``. The row wraps from 255 to 0.
+     - one beat per cycle
+   * - 1, 2
+     - activation buffer 0, 1
+     - ``FILL_ADDR`` is the first 64-bit word. Beat k writes words
+       ``FILL_ADDR + 4k`` to ``FILL_ADDR + 4k + 3``, word ``FILL_ADDR + 4k +
+       i`` from bits ``64i`` to ``64i+63``. The word address wraps from 255
+       to 0.
+     - one beat per four cycles
+   * - 3
+     - none
+     - beats are accepted and discarded
+     - one beat per cycle
+
+While a product runs, ``fill_tready`` stays low for a packet whose target
+is the weight image or the activation buffer that the product reads, until
+the product ends. A packet to the other buffer proceeds. A packet that has
+begun is never held off by a later start, because a start is refused only
+on its own conditions (see ``CONTROL``); a product that starts during a
+fill packet to its own buffer or to the weights therefore reads partly
+written data, and software must not start one then.
+
+Result port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``result_tvalid``
+     - out
+     - 1
+     - AXI4-Stream valid
+   * - ``result_tready``
+     - in
+     - 1
+     - AXI4-Stream ready
+   * - ``result_tdata``
+     - out
+     - 256
+     - eight 32-bit sums
+   * - ``result_tlast``
+     - out
+     - 1
+     - last beat of a product
+
+Every product sends one packet of ``2*LANES`` (16) beats. Beat b carries
+token ``b / LANES`` of rows ``8*(b mod LANES)`` to ``8*(b mod LANES)+7``,
+with row ``8*(b mod LANES)+t`` in bits ``32t`` to ``32t+31`` as a two's
+complement INT32. Beat 15 has ``result_tlast`` high. The sums are exact,
+since the largest magnitude is ``1024 * 128 * 128 = 2**24``.
+
+AXI4-Lite port
+--------------
+
+The port is an AXI4-Lite slave with a 32-bit data bus and an 8-bit byte
+address on ``lite_clk``: ``axil_awvalid``, ``axil_awready``,
+``axil_awaddr[7:0]``, ``axil_wvalid``, ``axil_wready``,
+``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_bvalid``,
+``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_araddr[7:0]``, ``axil_rvalid``, ``axil_rready``,
+``axil_rdata[31:0]`` and ``axil_rresp[1:0]``. There are no protection
+signals. Bits 1 and 0 of an address are ignored. A byte whose strobe is low
+is not written.
+
+One write and one read are handled at a time. The write address and data
+can arrive in either order or together. A read and a write that are
+accepted in the same cycle on one register return the value from before the
+write. An access to an address that is not in the map completes with SLVERR,
+writes nothing and reads 0.
+
+The ``irq`` output is high while any bit of ``STATUS[10:8]`` is set whose
+enable in ``IRQ_ENABLE`` is set. It is registered on ``lite_clk``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CONTROL``
+     - W
+     - 0
+     - Bit 0 (``START``): writing 1 starts a product. Reads 0.
+   * - 0x04
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - Bit 0 ``BUSY`` (read only), bit 1 ``CORE_READY`` (read only), bit 8
+       ``DONE``, bit 9 ``ABORTED``, bit 10 ``ERROR``. Bits 8 to 10 are
+       sticky and are cleared by writing 1.
+   * - 0x08
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - Bits 8 to 10 enable ``irq`` for the status bit at the same place.
+   * - 0x0C
+     - ``COLUMNS``
+     - RW
+     - 0
+     - Bits 10 to 0: columns in the product, a multiple of 32 from 32 to
+       1,024.
+   * - 0x10
+     - ``STREAM_ROWS``
+     - RW
+     - 0
+     - Bits 8 to 0: rows of the weight image that the product reads, from 1
+       to 256.
+   * - 0x14
+     - ``ACT_SELECT``
+     - RW
+     - 0
+     - Bit 0: the activation buffer that the product reads.
+   * - 0x18
+     - ``FILL_TARGET``
+     - RW
+     - 0
+     - Bits 1 to 0: the target of the next fill packet.
+   * - 0x1C
+     - ``FILL_ADDR``
+     - RW
+     - 0
+     - Bits 7 to 0: the first row or word of the next fill packet.
+   * - 0x20
+     - ``LAST_CYCLES``
+     - R
+     - 0
+     - ``core_clk`` cycles of the last completed product, from the cycle
+       in which the core accepted the start to the cycle of the last
+       result beat's handshake, both counted.
+   * - 0x24
+     - ``PRODUCT_COUNT``
+     - R
+     - 0
+     - Completed products, modulo ``2**32``.
+
+Bits not listed read 0 and ignore writes. ``LAST_CYCLES`` and
+``PRODUCT_COUNT`` are reset by the core reset only. Writes to the read-only
+registers complete with OKAY and change nothing.
+
+**Start.** A write of 1 to ``CONTROL.START`` has one of four outcomes,
+checked in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Response
+     - Effect
+   * - ``CORE_READY`` is 0
+     - SLVERR
+     - nothing
+   * - ``BUSY`` is 1
+     - SLVERR
+     - nothing
+   * - ``COLUMNS`` is not a multiple of 32 from 32 to 1,024, or
+       ``STREAM_ROWS`` is not from 1 to 256
+     - SLVERR
+     - ``STATUS.ERROR`` is set, nothing starts
+   * - otherwise
+     - OKAY
+     - the product starts once
+
+``BUSY`` reads 1 from the write response of an accepted start until the
+product ends or is dropped. A product ends when its last result beat has
+been accepted, every weight word and activation chunk of the product has
+been consumed, and every tile is idle. ``DONE`` is then set, and
+``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated before ``BUSY`` falls.
+At start the core copies ``COLUMNS``, ``STREAM_ROWS`` and ``ACT_SELECT``,
+and the product uses only these copies.
+
+Weight image
+------------
+
+The weight image holds the matrix in 256 rows of 768 bits. Row r holds
+one 96-bit word for every tile, tile t's word in bits ``96t`` to
+``96t+95``. A word carries one 12-bit slot for every lane, lane l's slot in
+bits ``12l`` to ``12l+11`` (``96/LANES`` bits, rounded down, at other lane
+counts). A product reads rows 0 to ``STREAM_ROWS - 1``, and every tile pops
+exactly one word of each row.
+
+Lane l of tile t owns matrix row ``8l + t``. The slots of a lane, in row
+order, form its bit stream, and byte i of the lane's byte stream is bits
+``8i`` to ``8i+7`` of that bit stream. For each segment of 32 columns, in
+order, the byte stream holds the occupancy bitmap in four bytes (byte 0
+first, bit j of the 32-bit bitmap set when column ``32s + j`` is nonzero),
+then one byte for each set bit, in column order, holding the signed INT8
+weight. A zero byte where a weight is expected is padding and is skipped,
+because a stored weight is never zero. Padding can stand before any weight
+byte of a segment, and after the last segment. Once a lane has decoded the
+``COLUMNS/32`` segments of the product it ignores the rest of its slots.
+
+The packer pads the lanes so that, at every image row, no lane in the array
+is ahead of the slowest lane by more than its stream buffer can hold (the
+specification gives the rule and the buffer size). It refuses an image in
+which a lane's stream, padding included, needs more than 256 rows
+(384 bytes). An image that breaks the padding rule can stop the product
+without an error, and the unit then stays busy until a core reset.
+
+Activation buffers
+------------------
+
+Each activation buffer holds two tokens of up to 1,024 INT8 columns in 256
+words of 64 bits. Word ``2k`` holds token 0 of columns ``8k`` to ``8k+7``
+and word ``2k+1`` holds token 1 of the same columns, column ``8k+i`` in
+bits ``8i`` to ``8i+7``. A product reads chunks 0 to ``COLUMNS/8 - 1`` of
+the buffer that ``ACT_SELECT`` gave at start.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 35
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 35
+     - chain outputs
+
+Chains 0 to 31 belong to the tiles (chain c of tile t is chain ``4t + c``),
+chains 32 and 33 to the core-domain logic of the top and chain 34 to the
+AXI4-Lite logic. In the scan shift mode both clocks run at 10 ns. The chains
+are stitched in the layout, and the RTL drives ``scan_out`` low.
+
+Tile interface
+--------------
+
+Each tile has ``LANES`` lanes and is instantiated eight times with no
+parameter override. Tiles are numbered along the activation chain: t0 to t3
+are the south row from west to east (S0 to S3), and t4 to t7 are the north
+row from east to west (N3 to N0). The top drives every south tile directly,
+and every north tile through the feedthroughs of the south tile below it.
+All ports are on ``core_clk``, and every input and output of the tile is
+registered at the pin, except ``scan_en`` and the scan feedthroughs.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - reset, registered once in the tile
+   * - ``weight_valid``, ``weight_data``
+     - in
+     - 1, 96
+     - south
+     - one weight word; the sender holds a credit for it
+   * - ``weight_credit``
+     - out
+     - 1
+     - south
+     - high for one cycle for each word popped from the weight FIFO
+   * - ``control_start``
+     - in
+     - 1
+     - south
+     - one-cycle start of a product
+   * - ``control_segments``, ``control_rows``
+     - in
+     - 6, 9
+     - south
+     - segments (``COLUMNS/32``, 1 to 32) and image rows (1 to 256) of the
+       product, valid with ``control_start``
+   * - ``result_valid``, ``result_data``
+     - out
+     - 1, 32
+     - south
+     - one result word, with no back-pressure
+   * - ``chain_south_valid``, ``chain_south_data``, ``chain_south_ready``
+     - in, in, out
+     - 1, 128, 1
+     - south
+     - activation chunk input from below
+   * - ``chain_west_valid``, ``chain_west_data``, ``chain_west_ready``
+     - in, in, out
+     - 1, 128, 1
+     - west
+     - activation chunk input from the west
+   * - ``chain_east_valid``, ``chain_east_data``, ``chain_east_ready``
+     - out, out, in
+     - 1, 128, 1
+     - east
+     - activation chunk output to the east
+   * - ``chain_north_valid``, ``chain_north_data``, ``chain_north_ready``
+     - out, out, in
+     - 1, 128, 1
+     - north
+     - activation chunk output to the north
+   * - ``ft_south_weight_valid``, ``ft_south_weight_data``
+     - in
+     - 1, 96
+     - south
+     - weight words for the tile above
+   * - ``ft_south_weight_credit``
+     - out
+     - 1
+     - south
+     - credits of the tile above
+   * - ``ft_south_result_valid``, ``ft_south_result_data``
+     - out
+     - 1, 32
+     - south
+     - result words of the tile above
+   * - ``ft_north_rst_n``
+     - out
+     - 1
+     - north
+     - reset of the tile above
+   * - ``ft_north_weight_valid``, ``ft_north_weight_data``
+     - out
+     - 1, 96
+     - north
+     - weight words to the tile above
+   * - ``ft_north_weight_credit``
+     - in
+     - 1
+     - north
+     - credits from the tile above
+   * - ``ft_north_control_start``, ``ft_north_control_segments``,
+       ``ft_north_control_rows``
+     - out
+     - 1, 6, 9
+     - north
+     - product start of the tile above
+   * - ``ft_north_result_valid``, ``ft_north_result_data``
+     - in
+     - 1, 32
+     - north
+     - result words from the tile above
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - south
+     - the tile's own chains
+   * - ``ft_south_scan_in``, ``ft_south_scan_out``
+     - in, out
+     - 4, 4
+     - south
+     - chains of the tile above, unregistered
+   * - ``ft_north_scan_en``, ``ft_north_scan_in``, ``ft_north_scan_out``
+     - out, out, in
+     - 1, 4, 4
+     - north
+     - chains of the tile above, unregistered
+
+**Feedthroughs.** Every registered feedthrough (``ft_north_rst_n``, the
+weight words and credits, the control and the result words) crosses the
+tile in exactly two cycles: one register at the input pin and one at the
+output pin. ``ft_north_rst_n`` follows ``core_rst_n`` by two cycles, and
+``ft_north_control_*`` follows ``control_*`` by two cycles, so the tile
+above starts its product two cycles after the tile below. The scan
+feedthroughs are wires: ``ft_north_scan_en`` is ``scan_en``,
+``ft_north_scan_in`` is ``ft_south_scan_in`` and ``ft_south_scan_out`` is
+``ft_north_scan_out``.
+
+**Weight words.** The top holds a credit counter for each tile, set to the
+depth of the tile's weight FIFO (12 words) by the core reset, and sends a
+word only while the counter is above zero. The tile pops a word when every
+lane's stream buffer has room for a slot, and it pops exactly
+``control_rows`` words in each product, even after every lane has finished.
+
+**Activation chain.** A chunk is 128 bits: token 0 of columns ``8k`` to
+``8k+7`` in bits ``8i`` to ``8i+7`` and token 1 in bits ``64+8i`` to
+``64+8i+7``. The chunks of a product arrive in order, from chunk 0, on one
+of the two inputs, and the top ties the other input's valid low. A tile
+holds its input ready low while it has no product, so a chunk that arrives
+early waits. The tile drives every chunk on both outputs together, and its
+output register advances only when both readies are high. The top ties
+both readies of t7 high. A product has exactly ``4*control_segments``
+chunks, and the tile receives and forwards every one of them, even after
+every lane has finished.
+
+**Result words.** Once every lane has finished, every chunk of the product
+has been received and every weight word has been popped, the tile sends its
+``2*LANES`` result words on consecutive cycles, word w being token
+``w / LANES`` of lane ``w mod LANES``. The top holds one product's words in
+a FIFO for each tile, so the tile needs no credit. The tile is then idle
+until the next ``control_start``.
