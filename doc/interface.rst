@@ -367,7 +367,7 @@ are the south row from west to east (S0 to S3), and t4 to t7 are the north
 row from east to west (N3 to N0). The top drives every south tile directly,
 and every north tile through the feedthroughs of the south tile below it.
 All ports are on ``core_clk``, and every input and output of the tile is
-registered at the pin, except ``scan_en`` and the scan feedthroughs.
+registered at the pin, except the scan ports and the scan feedthroughs.
 
 .. list-table:: Tile ports
    :header-rows: 1

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no
+part in it and had only the requirements and the architecture in hand. They
+worked concrete cases through it and recomputed its budgets, and they
+reported only faults that they could show with a failing case. Findings
+DR-1 to DR-10 come from that review. The revised architecture was reviewed
+again in the same way, and that review found SR-1 to SR-6. Every finding
+was fixed in the Specification and the Interface document.
+
+The last column names the testbench run, model test, flow run or script
+that covers the finding. The runs table records whether it has passed.
+"Not run yet" means that nothing covers the finding so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lane 0 of t0 has 20 of every 32 columns set and lane 1 only 4. Fed
+       the same slots, lane 1 runs two segments ahead, fills its queue and
+       buffer with entries that are not eligible, and the tile stops
+       popping. Credits stop for all tiles, lane 0 starves and the window
+       never moves.
+     - high
+     - A zero byte in a weight position is padding. The packer pads every
+       lane so that no lane in the array leads the slowest by more than its
+       16-byte stream buffer, and refuses images that do not fit. The
+       performance model sizes the buffer and flags a run that stops
+       making progress.
+     - dr1 (the skewed matrix), workload, and a model test that packs the
+       skewed matrix and runs it to completion
+   * - DR-2
+     - Chunk 0 reaches t0 about 4 cycles after start, but a lane needs 5
+       stream bytes (about 10 cycles) for its first entry. With all queues
+       empty the window dropped chunks 0 to 3, and columns 0 to 31 could
+       never issue. The same happens when a queue empties mid-product.
+     - high
+     - Each lane publishes a column cursor, and chunk ``base`` is dropped
+       only when every cursor has passed it and no granted request reads
+       it.
+     - every bench product, cut_short (queues that empty while their lanes
+       wait for a bitmap)
+   * - DR-3
+     - A lite reset at cycle 150 of a product returned its column count,
+       stream length and buffer to their defaults, so the feeders stopped
+       early or read the wrong buffer. A fill aimed at the buffer being
+       read wrote a single-port SRAM under the product.
+     - high
+     - The sequencer copies every product parameter at start. The fill unit
+       latches its target per packet and holds ``fill_tready`` low for a
+       packet to the weights or the running buffer until the product ends,
+       and during a lite reset.
+     - lite_reset (a lite reset mid-product, and fills aimed at the running
+       buffer and at the weights)
+   * - DR-4
+     - 9,831 um\ :sup:`2` of SRAMs and about 2,700 um\ :sup:`2` of cells
+       in a strip 90 um tall fill only about 35% of it, against 52%. The
+       command's own figure counts the tiles and matches neither.
+     - high
+     - The top's utilization is measured by the project's script over the
+       strip. The quarter turn proposed first is withdrawn (SR-3), so the
+       miss stands in signoff/pending with its figure (33% to 34%) and its
+       cause, the 84 um height of the SRAM.
+     - not run yet (floorplan run and utilization script)
+   * - DR-5
+     - At six lanes the row map covered rows 0 to 47 only, and two rows a
+       lane needed 640 bytes of stream against 512.
+     - medium
+     - A product covers ``8*LANES`` rows, and the 380-cycle limit holds for
+       an ``8*LANES`` by 512 matrix. ``LANES`` is 8.
+     - workload
+   * - DR-6
+     - A one-cycle done launched at 2 ns is gone before the lite flops
+       sample at 4 ns, and a one-lite-cycle start is seen on two core edges,
+       so a product runs twice.
+     - medium
+     - Core events set sticky status bits. Lite strobes pass a rising-edge
+       detector in the core domain.
+     - back_to_back (checks every done, interrupt and the product count)
+   * - DR-7
+     - S0 drives each chunk east and north. With the unused north ready
+       tied low, an output that waits for both readies never fires.
+     - medium
+     - The output register advances when both readies are high, and the
+       top ties the ready of every unused chain output high.
+     - every bench product (chunk 0 must reach t7). The tie-offs in the
+       pin line-up report are not run yet.
+   * - DR-8
+     - A core reset of 16 cycles mid-product left busy set and done never
+       came. A start written during the reset got OKAY, and a start in the
+       first lite cycle after release reached tiles still in reset.
+     - medium
+     - A core-ready flag crosses into the lite domain, and a start while
+       not ready gets SLVERR and starts nothing. Busy is read from core
+       state. A dropped product sets ``ABORTED``, which can raise ``irq``.
+     - core_reset (mid-product, and a start in the first cycle after
+       release)
+   * - DR-9
+     - At 1,024 columns and 50% density a lane needs 32 x 4 + 512 = 640
+       bytes, and the weight SRAMs hold 384.
+     - medium
+     - The capacity is stated (384 bytes a lane, 256 rows). The packer
+       refuses larger images, and a start with more than 256 rows or an
+       illegal column count gets SLVERR and sets ``ERROR``.
+     - illegal_start, columns, and a model test that packs a 384-byte and
+       a 385-byte row
+   * - DR-10
+     - ``lite_clk`` comes from an outside divider whose clock-to-output is
+       34 to 42 ps at FF and 69 to 95 ps at SS. With aligned edges the SDC
+       closed core-to-lite hold against an edge that is really later, and
+       gave lite-to-core paths setup time that they do not have.
+     - medium
+     - The offset is stated at the ports as 0 to 100 ps. The SDC models it
+       as early and late source latency, and every crossing path is closed
+       over the range.
+     - not run yet (``signoff`` timing in ``func`` at SS and FF, and the
+       flat-timing script)
+   * - SR-1
+     - A product was declared done on its last result beat, while chunks
+       were still travelling the chain. A start accepted then could mix
+       the chunks of two products.
+     - high
+     - Busy and done wait until every weight word and chunk of the product
+       has been consumed, the feeders are done and every tile is idle. A
+       start while busy gets SLVERR and starts nothing.
+     - cut_short (a sparse tail, then a start on done), back_to_back (a
+       start while busy)
+   * - SR-2
+     - The top's IR analysis had currents for its own cells and SRAMs only,
+       so the grid above the eight tiles carried no tile current and its
+       drop read too low.
+     - high
+     - The top's analysis applies each tile's power, measured in the
+       workload run, to that tile instance at its M6 supply pins.
+     - not run yet (``signoff`` drop analysis of the top)
+   * - SR-3
+     - The SRAMs turned a quarter turn cannot be made in a FinFET process,
+       where macros may only be placed R0, R180, MX or MY.
+     - high
+     - The SRAMs stand upright in a strip 90 um tall. The top's
+       utilization miss is listed in signoff/pending.
+     - not run yet (floorplan run and the CI check of macro orientation)
+   * - SR-4
+     - A core reset of one cycle reached the north row two cycles after the
+       south row, so stale credits, weight words and result words stayed
+       in the north-row paths and arrived at logic that had already left
+       reset.
+     - high
+     - The top stretches the reset so that every tile and feedthrough
+       stage is in reset together for at least 12 cycles.
+     - core_reset (a one-cycle reset mid-product, then a full product)
+   * - SR-5
+     - A core reset in the middle of a fill packet made the fill unit take
+       the packet's remaining beats as a new packet at the new address. A
+       reset in the middle of a result packet left it without
+       ``result_tlast``.
+     - medium
+     - The packet-open bits survive a core reset alone. The fill unit then
+       discards beats up to and including ``fill_tlast``, and the collector
+       sends one terminating beat of zeros with ``result_tlast``.
+     - core_reset (a reset in a weight fill packet and in a result
+       packet)
+   * - SR-6
+     - A hop from a flop through an output buffer and a short wire takes
+       about 40 ps at FF, while the receiving tile's clock can be 100 ps
+       later. Nothing budgeted hold between tiles.
+     - high
+     - The tile SDC gives ``-min`` delays of -70 ps at the inputs and -50
+       ps at the outputs, which the tile meets with delay inside it, so a
+       hop covers 100 ps of skew, OCV and the hold uncertainty. Flat timing
+       checks every hop.
+     - not run yet (tile sign-off and the flat-timing script)
+
+The first review also checked these points and found them sound: the XOR switch
+settings and broadcast, S2's masking of its own previous picks, the row map
+and result beat order, exact INT32 sums, the credit loop of about 13 cycles
+against 12 credits, weight capacity at 512 columns, the activation buffer
+size and feed rate, pins per edge, single-cycle timing of the multiplier,
+accumulator and butterfly at SS, and the split of the IR limit into 1% and
+2%.

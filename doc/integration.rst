@@ -1,0 +1,267 @@
+Integration
+===========
+
+The vector unit is one hard block, ``svu_top``, which you place 64 times on
+the die. Each copy is 407.832 um by 266.952 um as derived in the
+Specification. The outline is fixed at RTL freeze and is not frozen yet. Every signal pin is
+on the south edge, where the unit abuts the fabric router. The unit has one
+supply pair, fed from the bumps through its own M8 and M9 mesh.
+
+Instancing
+----------
+
+Instantiate ``svu_top`` with no parameter override. ``LANES`` is 8 inside
+the unit, and the hard block is built at that size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Clock
+   * - clocks and resets
+     - ``core_clk``, ``lite_clk``, ``core_rst_n``, ``lite_rst_n``
+     - 4
+     - own
+   * - fill port (AXI4-Stream in)
+     - ``fill_tvalid``, ``fill_tready``, ``fill_tdata[255:0]``,
+       ``fill_tlast``
+     - 259
+     - ``core_clk``
+   * - result port (AXI4-Stream out)
+     - ``result_tvalid``, ``result_tready``, ``result_tdata[255:0]``,
+       ``result_tlast``
+     - 259
+     - ``core_clk``
+   * - registers (AXI4-Lite slave)
+     - ``axil_*``, 8-bit address, 32-bit data
+     - 98
+     - ``lite_clk``
+   * - interrupt
+     - ``irq``
+     - 1
+     - ``lite_clk``
+   * - scan
+     - ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``
+     - 71
+     - both
+   * - total
+     -
+     - 692
+     -
+
+The Interface document gives every port, register and data format.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Source
+   * - ``core_clk``
+     - 1.0 GHz
+     - the memory fabric clock, one eighth of the 8.0 Gb/s HBM3E pin rate
+   * - ``lite_clk``
+     - 500 MHz
+     - a divide-by-two flop clocked by ``core_clk``, outside the unit
+
+At the unit's pins, every rising edge of ``lite_clk`` must follow a rising
+edge of ``core_clk`` by 0 to 100 ps. The range must hold the divider's
+clock-to-output (34 to 42 ps at FF and 69 to 95 ps at SS for a lightly
+loaded DFFHQNx1) and any skew of your clock tree between the two pins. The
+unit's crossing paths are closed over exactly this range, so an offset
+outside it is not covered. No clock of the unit is asynchronous.
+
+In the ``scan_shift`` mode both clocks run at 10 ns (100 MHz) and
+``scan_en`` is 1.
+
+Resets and power-up
+-------------------
+
+Both resets are active low and synchronous, ``core_rst_n`` to ``core_clk``
+and ``lite_rst_n`` to ``lite_clk``. You must synchronize them outside the
+unit. At power-up:
+
+#. Bring up the supply and start both clocks.
+#. Assert ``core_rst_n`` and ``lite_rst_n`` together for at least four
+   ``lite_clk`` cycles.
+#. Release both.
+#. Wait until ``STATUS.CORE_READY`` reads 1, at most 40 ``core_clk``
+   cycles after ``core_rst_n`` is released. Until then ``fill_tready`` is
+   low and a start is refused.
+
+After power-up either reset can be asserted alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - The product in flight is dropped and ``STATUS.ABORTED`` is set. The
+       registers keep their values, and so do the SRAMs. A fill packet cut
+       by the reset is discarded up to its last beat, and a cut result
+       packet is closed by one beat of zeros with ``result_tlast``.
+   * - ``lite_rst_n`` alone
+     - The registers return to their reset values and ``irq`` falls. A
+       product in flight completes and sends all its results.
+   * - both together
+     - Everything returns to idle, including the bits that record an open
+       packet.
+
+South-edge pin order
+--------------------
+
+The 692 signal pins follow the pin order of the fabric router that abuts
+the south edge. The order is written down at RTL freeze and is not frozen
+yet. It will be handed over with the other views.
+
+Port timing
+-----------
+
+The budgets below are the outside's share of each cycle, counted from the
+mean clock arrival at the unit's port registers. An input delay is the time
+that your logic takes from its clock to the unit's pin, and an output delay
+is the time that your logic needs from the unit's pin to its own register.
+Your logic must stay within the ranges below, at both corners. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF
+in the unit's analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``fill_*``
+     - ``core_clk``
+     - 0 to 400 ps
+     - 0 to 400 ps
+   * - ``result_*``
+     - ``core_clk``
+     - 0 to 450 ps
+     - 0 to 450 ps
+   * - ``axil_*``, ``irq``
+     - ``lite_clk``
+     - 0 to 1.0 ns
+     - 0 to 1.0 ns
+
+Scan
+----
+
+The unit has 35 scan chains, all shifted at 100 MHz. Chains 0 to 31 belong
+to the tiles (chain c of tile t is chain ``4t + c``), chains 32 and 33 to
+the top's core-domain logic and chain 34 to the AXI4-Lite logic. Every scan
+flop drives the chain from its inverting output, so a bit that passes a
+chain of n flops comes out inverted when n is odd. The chain lengths are
+reported by the scan run and are not measured yet. Hold ``scan_en`` at 0 in
+functional mode.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M9 and M8
+     - the unit's mesh, fed at the bumps
+   * - M7
+     - straps over the tiles, joined to each tile's M6 supply pins
+   * - M1 to M6
+     - the top's own grid in the strip, and the grid inside each tile
+
+The bump positions over the unit are not fixed yet. They will be stated
+here with the outline at RTL freeze, and the unit's drop analysis feeds the
+grid at those positions only. The unit's static drop is at most 3% of the
+supply from its bumps to any cell (2% in the top and 1% in a tile). Your
+chip grid above the bumps comes on top of that. The analysis counts 5 mW
+for each 256x128 SRAM and 3 mW for each 256x64 SRAM, 36 mW in all. The
+power of the whole unit comes from the workload run and is not measured
+yet.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``svu_tile``
+     - ``svu_top``
+   * - GDS
+     - yes
+     - yes
+   * - LEF (block abstract)
+     - yes
+     - yes
+   * - Liberty
+     - SS and FF
+     - not handed over
+   * - netlist
+     - yes
+     - yes
+   * - SPEF
+     - yes
+     - yes
+   * - SDC
+     - ``func`` and ``scan_shift``
+     - ``func`` and ``scan_shift``
+   * - south-edge pin order
+     -
+     - at RTL freeze
+
+The tile's Liberty views are written one corner at a time, from an SDC
+without a driving cell on the clock. A view written with several corners
+loaded carries the slow clock-to-output at the fast corner, and a driving
+cell adds its delay to every arc, and both would hide hold at the top. ASAP7
+has one set of extraction rules, so one SPEF serves both corners.
+
+The kit has no layout for its fakeram macros. The GDS therefore holds the
+eight SRAMs as empty cells of the right size and pins, and you must merge
+real memories of the same outline and pins before tape-out.
+
+Estimates
+---------
+
+The fakeram Liberty views exist at the typical corner only. Their instances
+are timed with a 10% derate at SS and FF, so every timing figure on a path
+through an SRAM is an estimate, and so is every power figure that uses the
+SRAMs. Figures that rest on these views, or on the tile's abstract, are
+marked as estimates wherever they are reported.
+
+Software
+--------
+
+A product runs in this order:
+
+#. Pack the weight matrix into a weight image with the project's packer. It
+   refuses an image in which a lane needs more than 256 rows (384 bytes).
+#. Fill the weights. Write ``FILL_TARGET`` = 0 and ``FILL_ADDR`` = 0, then
+   send three beats for every image row.
+#. Fill the activations. Write ``FILL_TARGET`` = 1 or 2 and ``FILL_ADDR`` =
+   0, then send ``COLUMNS/16`` beats (four 64-bit words a beat, token 0 and
+   token 1 of each chunk in turn).
+#. Write ``COLUMNS``, ``STREAM_ROWS``, ``ACT_SELECT`` and ``IRQ_ENABLE``.
+#. Write 1 to ``CONTROL.START``. An OKAY response means that the product
+   has started. SLVERR means that it was refused, because the core is not
+   ready, a product is running, or the parameters are illegal (then
+   ``STATUS.ERROR`` is set).
+#. Wait for ``STATUS.DONE``, or for ``irq`` with ``IRQ_ENABLE`` bit 8 set.
+#. Take the 16 result beats from the result port. They leave as the product
+   ends, so the receiver must accept them for the product to finish.
+#. Write 1 to ``STATUS.DONE`` to clear it.
+
+You can fill the other activation buffer while a product runs, which hides
+the fill time. A fill to the weights or to the running product's buffer
+waits until the product ends. Never start a product while a fill packet to
+its buffer or to the weights is still open, because the product would read
+partly written data. After ``STATUS.ABORTED``, send again any fill packet
+that the core reset cut, then start the product again.

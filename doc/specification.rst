@@ -1,0 +1,817 @@
+Specification
+=============
+
+The sparse vector unit multiplies a bitmap-compressed INT8 weight matrix by
+two INT8 token vectors of up to 1,024 columns and returns two exact INT32
+sums for every row. It is built from eight copies of one hardened lane tile
+(``svu_tile``) and a top level (``svu_top``) that holds the feeders, the
+eight SRAMs and the ports. The kit is ASAP7 and the core clock runs at
+1.0 GHz. You find what is seen at the ports and in the registers in the
+Interface document, which this document does not repeat.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - lanes per tile (``LANES``)
+     - 8
+   * - rows in a product
+     - ``8*LANES`` = 64
+   * - owner of matrix row ``8l + t``
+     - lane l of tile t
+   * - columns in a product
+     - 32 to 1,024, a multiple of 32
+   * - peak rate
+     - 128 multiply-accumulates a cycle (64 lanes, two tokens)
+   * - weight SRAMs
+     - six ``fakeram_256x128``, one image row of 768 bits at one address
+   * - activation SRAMs
+     - two ``fakeram_256x64``, one buffer of two tokens by 1,024 columns each
+   * - planned cells
+     - about 25,000 a tile and 14,000 in the top, 214,000 in all
+
+Every sum is exact, because the largest magnitude is ``1024 * 128 * 128 =
+2**24``, well inside INT32.
+
+Tile
+----
+
+Lane l of tile t owns matrix row ``8l + t``. Tiles are numbered along the
+activation chain (see Floorplan). The tile contains these units, listed in
+order of design risk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - scheduler
+     - conflict matrix (stage S1), pick, switch settings and queue advance
+       (stage S2)
+   * - butterfly
+     - 32 inputs to 8 outputs, five stages of 2:1 nodes with broadcast, 16
+       bits (two tokens) a path
+   * - lanes
+     - stream decoder, lookahead queue of four (column, value) entries, two
+       8x8 signed multipliers, two INT32 accumulators
+   * - window
+     - four chunk slots of 128 bits, the base chunk index and the drop rule
+   * - weight input
+     - port register, weight FIFO of 12 words of 96 bits, credit return, a
+       stream buffer of 128 bits for each lane
+   * - chain
+     - two-entry skid buffer at the input, output register, forward path
+   * - result drain
+     - ``2*LANES`` words of 32 bits a product
+   * - feedthroughs
+     - registered weight, credit, control, result and reset paths for the
+       tile above, and wired scan paths
+
+Weight input and stream buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A weight word of 96 bits carries one 12-bit slot for every lane. The tile
+writes each arriving word into its FIFO. It pops the FIFO when every lane's
+stream buffer has room for 12 more bits and the product still has words to
+pop. It pops exactly ``control_rows`` words in a product and returns one
+credit for every word popped. Each lane's stream buffer holds 128 bits (16
+bytes).
+
+For each segment of 32 columns, a lane's byte stream holds a 4-byte
+little-endian bitmap and then one byte for each set bit, in column order.
+The lane's stream decoder reads it in that order. A zero byte where a weight is expected is
+padding. The decoder skips it and consumes no bitmap bit. Decoded (column,
+value) entries go into the lane's lookahead queue.
+
+The decoder must sustain one queue entry a cycle across segment
+boundaries, so a bitmap must not cost the lane an issue cycle. The densest
+lane of the benchmark needs about 346 bytes (282 weights and 16 bitmaps of
+4 bytes) in about 282 cycles, which is 1.23 bytes a cycle. A decoder of one
+byte a cycle would add 64 cycles to the product and break the throughput
+budget. The weight stream supplies 1.5 bytes a cycle to every lane, so the
+supply itself is not the limit. Padding bytes may cost a decode cycle each.
+The packer puts padding into the lanes that run ahead, which have cycles to
+spare.
+
+Because every lane receives the same number of slots per image row, a
+sparse lane runs ahead of a dense one in columns. With the window and the
+shared pop, an unbounded lead deadlocks the array. The packer therefore pads
+the lanes so that, at every image row, no lane in the whole array leads the
+slowest lane by more than its stream buffer holds. The performance model
+checks that packed images make progress to the end.
+
+The credit loop of a north-row tile is about 13 cycles long (SRAM read,
+feeder register, two feedthrough stages, pin register and FIFO up, the
+credit register, two feedthrough stages and the counter down). Twelve
+credits sustain 12/13 = 0.92 words a cycle. The densest lane needs 1.23 of
+the 1.5 bytes that a word brings, which is 0.82 words a cycle.
+
+Window
+~~~~~~
+
+A chunk holds columns ``8k`` to ``8k+7`` of both tokens. The window holds
+chunks ``base`` to ``base+3`` as far as they have arrived, chunk k in slot
+``k mod 4``. Column c therefore sits at butterfly input ``c mod 32``. A
+queue entry is eligible when its chunk ``c/8`` is in the window.
+
+Each lane publishes a column cursor, taken from the first of these that
+exists:
+
+#. the column of its oldest queued entry
+#. the column of its next nonzero not yet decoded, known from the current
+   bitmap
+#. the first column of the next segment whose bitmap has not arrived
+   (column 0 before the first bitmap)
+
+A lane that has decoded all ``control_segments`` segments and has an empty
+queue has no cursor. The window drops chunk ``base`` only when every cursor
+is at least ``8*(base+1)`` and no granted request still reads the chunk.
+This rule keeps a chunk that a lane has not decoded a request for yet, for
+example while its queue waits for the next bitmap.
+
+Butterfly
+~~~~~~~~~
+
+The butterfly takes the 32 window inputs of 16 bits (the token 0 and token
+1 bytes of one column) to lane rows 0 to 7. Stage k (k = 0 to 4) exchanges
+positions that differ in bit k. A request from lane row r for column c
+starts at position ``c mod 32``, and stage k replaces bit k of its position
+by bit k of r. After stage k the position is ``(r & m) | (c & ~m)`` with
+``m = (2 << k) - 1``, all taken modulo 32.
+
+The switch setting of the node that carries the request at stage k is bit k
+of c XOR bit k of r. The settings are thus computed on the fly from the
+column indices, as in the parallel interleavers of Parallel access by
+butterfly networks for any degree permutation polynomial and ARP
+interleavers (Introduction). Unlike those interleavers, the requests here
+depend on the data, so they are not contention-free by construction (see
+High Speed QPP Generator with Optimized Parallel Architecture for 4G LTE-A
+System, section 2), and the scheduler resolves the conflicts.
+
+Two requests in different lanes conflict when they need one node output
+for different columns. Requests for the same column share nodes, which is
+a broadcast, and never conflict. With eight lanes the positions of two
+different rows differ in bits 0 to 2 after stage 2, so a conflict can
+happen only in stages 0 and 1. For requests (r1, c1) and (r2, c2), with
+columns taken modulo 32, the rule is:
+
+.. code-block:: text
+
+   conflict = c1 != c2 and
+              ( (r1 ^ r2) & 1 == 0 and c1 >> 1 == c2 >> 1
+             or (r1 ^ r2) & 3 == 0 and c1 >> 2 == c2 >> 2 )
+
+The first term is stage 0 (lanes of equal parity asking for the two
+columns of one pair) and the second is stage 1 (lanes l and l+4 asking for
+two columns of one group of four).
+
+Scheduler
+~~~~~~~~~
+
+The loop from queue state to queue advance is two register stages.
+
+S1 reads the queues and the window. For every lane it registers two
+candidates, the queue head and the entry behind it, each with its
+eligibility, and for every pair of candidates in different lanes whether
+they conflict.
+
+S2 takes one effective candidate for each lane. That is the entry behind
+the head if S2 picked this lane's head in the previous cycle (S1's view is
+one cycle old), else the head. S2 then picks at most one candidate per lane
+so that no two picks conflict. It makes a greedy pass with rotating
+priority: a pointer advances by one lane every cycle, the lanes are taken
+in order from the pointer, and each lane takes its effective candidate if
+it is eligible and conflicts with no pick already made in this cycle. S2
+registers the picks and switch settings and removes the picked entries from
+the queues. A lane with an eligible entry therefore waits at most eight
+cycles, and a lane can issue every cycle.
+
+After S2 a nonzero passes the butterfly, the two multipliers and the two
+accumulators, one register stage each. The accumulators add exactly, with
+no rounding or saturation.
+
+Chain
+~~~~~
+
+A tile takes chunks from ``chain_west_`` or ``chain_south_``, whichever is
+valid, and drives each chunk on ``chain_east_`` and ``chain_north_``
+together. A received chunk is written into the window and into the output
+register in the same cycle, so each tile adds two cycles to the chain (its
+input and output registers) and a chunk reaches the next tile's input
+register one cycle after it leaves the output register. A chunk is accepted
+only when the window has a free slot and the output register is free or
+advancing. The output register advances only when both readies are high.
+
+Ready is registered at both pins, so a sender can still launch chunks that
+the receiver granted before its ready fell. The receiver must count those
+grants and keep room for them in its skid buffer. The chain needs a chunk
+every 4.4 cycles on average, because the densest lane moves through 512
+columns in about 282 cycles.
+
+A tile holds its input ready low while it has no product. It receives and
+forwards all ``4*control_segments`` chunks of a product, even after its
+lanes have finished.
+
+Result drain
+~~~~~~~~~~~~
+
+A tile drains its results once every lane has finished (all segments
+decoded, queue empty, pipeline drained), every chunk of the product has
+arrived and all ``control_rows`` words have been popped. It then sends
+``2*LANES`` words on consecutive cycles, with no back-pressure. Word w is
+token ``w / LANES`` of lane ``w mod LANES``. The top's collector then builds
+result beat b from word b of every tile.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+The weight words, credits, control and result words of the tile above, and
+its reset, cross the tile in exactly two register stages, one at the input
+pin and one at the output pin. This is within the three cycles allowed. The
+scan feedthroughs (``scan_en`` and the four chains of the tile above) are
+plain wires. The tile places each feedthrough's input pin under its output
+pin, so a crossing is about one tile height of wire.
+
+Reset
+~~~~~
+
+The tile registers ``core_rst_n`` once at its pin and uses it as a
+synchronous active-low reset. There is no asynchronous reset. Control state
+is reset. Datapath registers that are always written before they are read
+have no reset.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - register block
+     - AXI4-Lite slave on ``lite_clk`` with the registers of the Interface
+       document
+   * - fill unit
+     - writes 256-bit beats into two weight SRAMs at a time (three beats an
+       image row), or four 64-bit words into one activation SRAM (one beat
+       in four cycles), with the packet-open bit
+   * - weight feeder
+     - reads all six weight SRAMs at one address when all eight credit
+       counters are above zero, and sends 96 bits to each tile
+   * - activation feeder
+     - reads words ``2k`` and ``2k+1`` of the selected buffer and sends
+       chunk k to S0, one chunk in two cycles at most
+   * - result collector
+     - a FIFO of 16 words for each tile, one 256-bit beat a cycle from word
+       b of every tile, ``result_tlast`` on beat 15, the packet-open bit
+   * - sequencer
+     - parameter copies, start, done, the reset stretch and the core-ready
+       flag, in the core domain
+   * - wrappers
+     - ``svu_sram_256x128``, ``svu_sram_256x64`` and ``svu_clock_gate``
+
+Weight SRAM i holds bits ``128i`` to ``128i+127`` of every image row, and a
+fill beat writes SRAMs ``2(k mod 3)`` and ``2(k mod 3)+1``. Tile t's word
+lies in bits ``96t`` to ``96t+95``, so each SRAM feeds two tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Image bits
+     - Feeds
+   * - 0
+     - 0 to 127
+     - t0 (96 bits), t1 (32)
+   * - 1
+     - 128 to 255
+     - t1 (64), t2 (64)
+   * - 2
+     - 256 to 383
+     - t2 (32), t3 (96)
+   * - 3
+     - 384 to 511
+     - t4 (96), t5 (32)
+   * - 4
+     - 512 to 639
+     - t5 (64), t6 (64)
+   * - 5
+     - 640 to 767
+     - t6 (32), t7 (96)
+
+The kit's simulation model of the fakeram ORs each write into the old word,
+so the wrappers carry the project's own model of the macro. The fakeram
+Liberty is typical only. Its instances carry a 10% derate, and every figure
+that depends on it is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - 1.0 ns
+     - the tiles, the feeders, the fill unit, the collector, the sequencer
+   * - ``lite_clk``
+     - 2.0 ns
+     - the register block
+
+``lite_clk`` is divided from ``core_clk`` outside the unit and enters on its
+own port. Its rising edges follow every other ``core_clk`` rising edge by 0
+to 100 ps at the ports. The SDC gives ``lite_clk`` a source latency of 0 ps
+early and 100 ps late, so that every crossing path is closed over the whole
+range. No path between the clocks is false or multicycle. The ``lite_clk``
+tree is built to the insertion delay of the ``core_clk`` tree at the
+crossing registers. The tiles see only ``core_clk``.
+
+.. list-table:: Crossing paths (30 ps setup and 8 ps hold uncertainty)
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Worst offset
+     - Window
+   * - core to lite
+     - setup
+     - 0 ps
+     - 1,000 - 30 = 970 ps
+   * - core to lite
+     - hold
+     - 100 ps
+     - the path must take at least 100 + 8 = 108 ps plus the hold time
+   * - lite to core
+     - setup
+     - 100 ps
+     - 1,000 - 100 - 30 = 870 ps
+   * - lite to core
+     - hold
+     - 0 ps
+     - 8 ps plus the hold time
+
+An event that crosses from the core domain to the lite domain (done,
+aborted, error) sets a sticky status bit, which holds until software clears
+it. A strobe from the lite domain (start) is turned into a single core-cycle
+pulse by a rising-edge detector in the core domain, so a product starts
+exactly once. The core-ready flag is registered into the lite domain. Busy
+is read from core state.
+
+Core reset stretch
+~~~~~~~~~~~~~~~~~~
+
+The top registers ``core_rst_n`` and stretches it. A south-row tile sees
+the stretched reset one cycle later (its pin register), and a north-row
+tile three cycles later (the two feedthrough stages and its pin register).
+If the top holds its reset for L cycles, the top, every tile and every
+feedthrough stage are in reset together for L - 3 cycles. The Interface
+document asks for at least 12, so the top must hold its reset for at least
+15 cycles after the last cycle in which ``core_rst_n`` is sampled low. Twelve
+cycles are twice the longest registered path between the top and a
+north-row tile and back (three stages each way), so no credit, weight word
+or result word sent before the reset arrives after it.
+
+The sequencer raises the core-ready flag only after the reset has been
+released in every tile, and the feeders stay idle until then. With a
+stretch of 15 cycles, three cycles of lag, one cycle for the flag and up to
+four core cycles to cross into the lite domain, ``STATUS.CORE_READY``
+returns about 23 cycles after ``core_rst_n`` is released, within the 40
+cycles allowed.
+
+Packet-open bits
+~~~~~~~~~~~~~~~~
+
+The fill unit and the result collector each keep one bit that records an
+open packet. These two bits are reset only when both resets are asserted
+together (``lite_rst_n`` is registered into the core domain for this, as a
+timed path). A core reset alone keeps them. After such a reset the fill
+unit discards every beat up to and including the next ``fill_tlast``, and
+the collector sends one terminating beat of zeros with ``result_tlast``
+high, as the Interface document states.
+
+Throughput budget
+-----------------
+
+The workload is the 64 x 512 matrix with each entry nonzero with
+probability one half, drawn from a fixed seed, times two random vectors,
+with the weights and vectors loaded and ``result_tready`` high. The
+testbench counts core cycles from the handshake of the start write on
+AXI4-Lite to the handshake of the last result beat, both counted, and
+reports the slowest product as ``FIGURE matvec_cycles``. It must be at most
+380.
+
+A row holds 256 nonzeros on average, with a standard deviation of
+``sqrt(512/4) = 11.3``. The densest of 64 rows holds about 282 (271 to 303
+over 1,000 seeds), and the lane that owns it sets the length of the product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - densest row, one nonzero a cycle
+     - 282
+   * - start into the core domain (lite register, edge detector)
+     - 3
+   * - first entry (parameter copy, SRAM read, feeder and pin registers,
+       FIFO, three words for the first bitmap, decode, queue)
+     - 10
+   * - chain fill to t7, two cycles a tile
+     - 16
+   * - conflict, window and weight-coupling stalls of the critical lane, 10%
+       of the densest row
+     - 28
+   * - last issue to last beat (three pipeline stages, finish, 16 words,
+       feedthrough, top register, FIFO, beat register)
+     - 25
+   * - total
+     - 364
+
+The first entry and the chain fill overlap in part, so the sum is an upper
+bound. It leaves 16 cycles of margin, so the budget holds for a workload
+whose densest row holds up to 298 nonzeros. The stall share is the figure
+that the performance model must confirm before the scheduler RTL is
+written. The measured figures are in the runs table.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the trial synthesis. The figures
+below are derived from the planned tile of 25,000 cells, whose cell area is
+taken as 4,265 um\ :sup:`2` (86 um by 87 um at 57%, about 0.17 um\
+:sup:`2` a cell).
+
+Top strip
+~~~~~~~~~
+
+ASAP7 is a FinFET process, so the SRAMs stand upright (R0, R180, MX or
+MY), and no quarter turn is allowed. Upright, the ``fakeram_256x128`` is
+16.72 um wide and 84 um tall, and the ``fakeram_256x64`` is 16.72 um by
+42 um, so the two activation SRAMs stack in one 84 um column. The strip is
+90 um tall: 84 um of SRAM and 3 um above and below for the supply
+connections and the routing along the macros. The upright macro's M4
+supply rails run east to west, so the top's vertical M5 straps cross them.
+
+Outline
+~~~~~~~
+
+The die is the strip, two rows of four tiles, one channel between the rows
+and three between the columns, and a margin on the west, east and north
+edges. The margin holds the tie cells for the unused inputs of the outer
+tiles, whose pins face the die edge. With channels c, margin m and strip
+S, the die is ``4W + 3c + 2m`` wide and ``S + 2H + c + m`` tall. For a ratio
+of 3:2 with ``W*H`` near 7,450 um\ :sup:`2`, W comes out near 92 um and H
+near 81 um. The exact figures follow the routing grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - tile width W
+     - 91.992 um
+     - ``0.024 + 1916 * 0.048``, so a mirrored M5 pin lands on a track
+   * - tile height H
+     - 81.000 um
+     - 300 rows of 0.27 um
+   * - tile area
+     - 7,451 um\ :sup:`2`
+     - 57.2% for 4,265 um\ :sup:`2` of cells
+   * - channels
+     - 9.960 um
+     - below 10 um, tile pitch 101.952 um = 2124 M5 tracks
+   * - edge margin (west, east, north)
+     - 4.992 um
+     - 104 tracks of 0.048 um
+   * - strip height S
+     - 90.000 um
+     - upright SRAMs
+   * - die
+     - 407.832 um by 266.952 um
+     - ratio 1.53:1
+   * - tile ratio
+     - 1.14:1
+     - near square
+
+Every tile origin lies on a multiple of 0.048 um in both directions, so the
+tile's M4 and M5 pins land on the top's tracks. If you change the tile
+width at RTL freeze, keep it at 0.024 um plus a whole number of 0.048 um
+tracks, or the mirrored pins of the north row fall between tracks.
+
+.. list-table:: Tile placement (origin is the lower left corner)
+   :header-rows: 1
+
+   * - Tile
+     - Chain index
+     - Origin (um)
+     - Orientation
+   * - S0
+     - t0
+     - 4.992, 90.000
+     - R0
+   * - S1
+     - t1
+     - 106.944, 90.000
+     - R0
+   * - S2
+     - t2
+     - 208.896, 90.000
+     - R0
+   * - S3
+     - t3
+     - 310.848, 90.000
+     - R0
+   * - N3
+     - t4
+     - 310.848, 180.960
+     - MY
+   * - N2
+     - t5
+     - 208.896, 180.960
+     - MY
+   * - N1
+     - t6
+     - 106.944, 180.960
+     - MY
+   * - N0
+     - t7
+     - 4.992, 180.960
+     - MY
+
+Top utilization
+~~~~~~~~~~~~~~~
+
+The top's utilization is its own cells and SRAMs over its own area, the
+strip below the tile array, measured by the project's script. The
+command's own figure counts the tiles and would read about 66%.
+
+The SRAMs take 9,831 um\ :sup:`2`, and the top's 14,000 cells take about
+2,400 to 2,700 um\ :sup:`2` (the upper figure allows for its many flops).
+The strip is 407.832 um by 90 um, or 36,705 um\ :sup:`2`, so the top's
+utilization is 33% to 34%. Reaching 52% would need a strip of 24,100 um\
+:sup:`2`, about 59 um tall at this width, which is less than the 84 um of
+the SRAM. Even a strip exactly as tall as the SRAM would give only 37%. The
+target is therefore missed by the height of the upright SRAM, and the miss
+is listed in signoff/pending with its figure and this cause.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Each weight SRAM stands under the tiles that it feeds, and its pins (all on
+one edge, on M4) face the feeder logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Placed under
+   * - activation 0 and 1, stacked
+     - the west end of column 0, MY with their pins facing the activation
+       feeder, which drives S0's ``chain_south_`` pins
+   * - weight 0 and 5
+     - column 0 (they feed S0 and N0 in full)
+   * - weight 1 and 4
+     - the boundary of columns 1 and 2
+   * - weight 2 and 3
+     - the west half of column 3 (they feed S3 and N3 in full)
+
+The two SRAMs of a pair face each other, the west one MY and the east one
+R0, across a strip of feeder logic. Each origin lies on a multiple of
+0.048 um, so the M4 pins land on tracks. The feeder registers sit under the
+south-edge pins of the tile that they drive. The top's clock tree reaches
+the north row on M7 over the south row, and the channels hold no cells
+other than tie cells.
+
+Tile pins
+~~~~~~~~~
+
+The pins follow the data flow. The counts come from the tile port table of
+the Interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Contents
+   * - south
+     - M5
+     - 427
+     - ``core_clk``, ``core_rst_n``, ``weight_``, ``control_``,
+       ``result_``, ``chain_south_``, ``scan_en``, ``scan_in``,
+       ``scan_out`` and the ``ft_south_`` pins
+   * - north
+     - M5
+     - 287
+     - ``chain_north_`` and the ``ft_north_`` pins
+   * - west
+     - M4
+     - 130
+     - ``chain_west_``
+   * - east
+     - M4
+     - 130
+     - ``chain_east_``, at the same heights as ``chain_west_``
+
+At a pitch of three M5 tracks (0.144 um), the south edge's 427 pins take
+61.5 um of the 92 um edge.
+
+The north row is placed MY, so a pin at x in the tile's own frame lies at
+``W - x`` in the die. A north-edge pin of a south tile must face the
+south-edge pin of the tile above that it connects to, so it sits at ``W -
+x``, where x is that south-edge pin's position. This covers each
+``ft_north_`` pin and its partner (``ft_north_weight_`` and ``weight_``,
+``ft_north_rst_n`` and ``core_rst_n``, and so on) and ``chain_north_`` with
+``chain_south_``. The 287 north-edge pins all have such a partner among the
+south-edge pins. ``chain_west_`` and ``chain_east_`` sit at the same
+heights, because MY does not change heights. Every neighbor connection then
+runs pin to pin across its channel.
+
+``chain_south_`` sits near the west end of the south edge, close to the
+activation SRAMs under S0, so ``chain_north_`` sits near the east end of the
+north edge, where S3 meets N3. Each feedthrough's south-edge input sits
+roughly under its north-edge output.
+
+The chain visits t0 = S0, S1, S2, S3, t4 = N3, N2, N1, t7 = N0. The top feeds
+S0 on ``chain_south_``, S3 feeds N3 on ``chain_north_``, and every other hop
+runs west to east in the frame of the tile. The top ties every unused chain
+input with valid low and data low, and the ready of every unused chain
+output high (both of N0's, S3's east output and the north outputs of S0 to
+S2). It also ties low the inputs on the north edge of the north row and the
+``ft_south_`` inputs of the north row.
+
+Inside the tile, the port registers sit at their pins and the weight FIFO
+near the south edge. The butterfly and scheduler sit in the middle, with
+four lanes on either side.
+
+Power grid
+----------
+
+Tiles route signals on M1 to M6 and have their supply pins on M6 straps.
+The top routes signals on M1 to M7. It runs M7 straps over the tiles,
+joined to each tile's M6 straps, and a mesh on M8 and M9 above everything,
+fed at the bump positions that the Integration document states.
+
+The static IR drop may be 3% of the supply on each rail, and the drops of
+the two levels add, so the limit is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - At 0.70 V
+     - Analysed from
+   * - ``svu_tile``
+     - 1%
+     - 7 mV
+     - its own M6 supply pins
+   * - ``svu_top``
+     - 2%
+     - 14 mV
+     - the bumps, down to every top cell, SRAM pin and tile supply pin
+
+The top's analysis must carry each tile's power at that tile's M6 supply
+pins. Each copy counts with its own power measured in the workload run.
+Without it, the top grid would be analysed with no current for eight
+tiles. The SRAMs count 5 mW for each 256x128 and 3 mW for each 256x64.
+SLVT cells are at most 35% of each level.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH). Its only output is QN, so each flop
+inverts the chain, and no scan flop has an asynchronous reset. A bit shifted
+through a chain of n flops leaves it inverted when n is odd. Clock gates
+are instantiated through ``svu_clock_gate``, whose scan enable drives the
+gate's SE pin, so every gated flop shifts. In the ``scan_shift`` mode every
+clock runs at 10 ns and ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Clock
+   * - 0 to 31
+     - chain ``4t + c`` is chain c of tile t
+     - ``core_clk``
+   * - 32, 33
+     - the top's core-domain flops
+     - ``core_clk``
+   * - 34
+     - the AXI4-Lite flops
+     - ``lite_clk``
+
+Each tile has four chains, stitched by location and balanced in length.
+The chains of a north-row tile pass through the south tile below on the
+unregistered scan feedthroughs. No chain mixes the two clocks, so no chain
+needs a lockup latch. When you flush a pattern through a chain, as the
+scan shift simulation does for every chain, expect the inversion rule
+above.
+
+Timing budgets at the tile ports
+--------------------------------
+
+Every tile input and output is registered at its pin, except ``scan_en``
+and the scan paths. The scan ports keep the hold budget of a hop below and
+get 30% of the 10 ns shift cycle for setup. Tile-to-tile and feedthrough hops therefore run from a register in one
+tile to a register in the next. The tile's own sign-off
+sees only its half of each hop, so its SDC gives the other half as input and
+output delays, counted from the mean clock arrival at the tile's registers.
+
+.. list-table:: Tile port budgets, every mode and corner
+   :header-rows: 1
+
+   * - Constraint
+     - Value
+     - Leaves inside the tile
+   * - ``set_input_delay -max``
+     - 600 ps
+     - at most 370 ps from pin to register, setup included
+   * - ``set_output_delay -max``
+     - 600 ps
+     - at most 370 ps from clock to pin
+   * - ``set_input_delay -min``
+     - -70 ps
+     - at least 78 ps from pin to register, beyond the hold time
+   * - ``set_output_delay -min``
+     - -50 ps
+     - at least 58 ps from clock to pin
+
+Setup
+~~~~~
+
+A hop has 1,000 - 30 = 970 ps. The launching tile may take 370 ps from its
+clock to its pin and the receiving tile 370 ps from its pin to its
+register, setup included. Both figures are checked with 5% OCV in each
+tile's own sign-off. That leaves 230 ps for the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - core skew between the two tiles' registers
+     - 100
+   * - OCV on the clock paths below their last common point (5% early and
+       late on an estimated 400 ps each at SS)
+     - 40
+   * - channel wire, pin to pin
+     - 90 at most (a 10 um wire takes a few ps)
+
+Each budget covers its outside: the input delay of 600 ps is the other
+tile's 370 ps, 100 ps of skew, 40 ps of OCV and 90 ps of wire, and the
+output delay likewise. With registers at the pins the tile's real paths are
+expected near 200 ps at SS, so setup is not the hard side.
+
+Hold
+~~~~
+
+A flop, an output buffer and a short wire give roughly 40 ps at FF, while
+the receiving tile's clock can be up to 100 ps later than the launching
+tile's. A hop must therefore take at least this long from the launching
+clock to the receiving register's D pin, at FF with the early derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - core skew, capture later than launch
+     - 100
+   * - OCV on the clock paths below their last common point (5% early and
+       late on an estimated 200 ps each at FF)
+     - 20
+   * - hold uncertainty
+     - 8
+   * - total, beyond the receiving flop's hold time
+     - 128
+
+The budget splits this between the two tiles. With 8 ps of hold
+uncertainty in each tile's own check, an output ``-min`` delay of -50 ps
+makes the launching tile hold its output for 50 + 8 = 58 ps after its
+clock, and an input ``-min`` delay of -70 ps makes the receiving tile take
+70 + 8 = 78 ps from its pin to its register beyond the hold time. Together
+that is 136 ps, 8 ps above the 128 ps needed, with no credit for the
+channel wire. The launching side gets the smaller share because its flop
+and output buffer already give most of it. Each tile meets its share with
+delay cells inside the tile, next to the port registers, because the
+channels carry wires only. The bare hop gives about 40 ps, so a hop gains
+about 90 ps of delay cells at FF. At SS the same cells give about 1.5
+times the delay, so the slow corner's hold is covered as well.
+
+The clock path lengths are estimates until the trees are built. The
+budgets are the tile's target. The project's flat-timing script checks
+every tile-to-tile and feedthrough path of the assembled array with the
+real skew, at both corners and in both modes. Hops between the top and a
+south tile are checked in the top's own sign-off, through the tile's
+Liberty.

@@ -1,0 +1,1 @@
+# Sparse vector unit models
