@@ -100,9 +100,28 @@ spare.
 Because every lane receives the same number of slots per image row, a
 sparse lane runs ahead of a dense one in columns. With the window and the
 shared pop, an unbounded lead deadlocks the array. The packer therefore pads
-the lanes so that, at every image row, no lane in the whole array leads the
-slowest lane by more than its stream buffer holds. The performance model
-checks that packed images make progress to the end.
+the lanes, and the rule that it follows is tighter than a bound on the
+lead alone, because lanes that wait at the edge of the window also hold up
+the shared pop and starve the densest lane.
+
+The rule is stated on byte positions of the lane streams. The cursor of a
+lane at its byte p is the column of the weight for a weight byte, the
+column of the next weight for a padding byte, ``32*s`` for a bitmap byte of
+segment s, and infinite past the end of the stream. Let ``m(p)`` be the
+smallest cursor over all 64 lanes at byte p. Every weight byte at byte q,
+for column c, must satisfy ``c/8 <= m(q + L)/8 + D`` (integer division).
+The packer uses ``L = 0`` and ``D = 2``, and falls back to ``L = 16`` and
+``D = 3`` for an image that would overflow 384 bytes otherwise. It inserts
+each padding byte just before the weight that would break the rule, never
+before a bitmap.
+
+Any ``L`` up to 16 with ``D`` up to 3 cannot deadlock. A lane that is
+blocked with a full buffer and a full queue holds an entry at least 19
+bytes behind the slowest lane, which the window can still serve, and the
+same holds between tiles through the credits. The performance model
+confirms it: the unpadded image of DR-1 stops making progress, and every
+padded image completes. The looser rule ``L = 16``, ``D = 3`` alone gives
+498 cycles on the benchmark, with 39% stalls on the critical lane.
 
 The credit loop of a north-row tile is about 13 cycles long (SRAM read,
 feeder register, two feedthrough stages, pin register and FIFO up, the
@@ -437,7 +456,31 @@ The first entry and the chain fill overlap in part, so the sum is an upper
 bound. It leaves 16 cycles of margin, so the budget holds for a workload
 whose densest row holds up to 298 nonzeros. The stall share is the figure
 that the performance model must confirm before the scheduler RTL is
-written. The measured figures are in the runs table.
+written.
+
+The performance model (``python3 -m model.report``) gives 368 cycles for
+the benchmark at seed 2024, whose densest row holds 282 nonzeros. The
+critical lane stalls for 39 cycles (12.1%): 15 on conflicts, 20 on an empty
+queue and 4 on the window. Over 50 seeds the product takes 365 to 389
+cycles with a median of 373, and one seed (36) exceeds 380. These figures
+assume the decoder below. A decoder of one byte a cycle gives 411 cycles,
+and a 32-byte stream buffer gains only about 5 cycles.
+
+.. list-table:: Decoder rate against throughput (performance model)
+   :header-rows: 1
+
+   * - Decoder
+     - Benchmark cycles
+     - 50 seeds over 380
+   * - one byte a cycle
+     - 411
+     - 50
+   * - whole bitmap in one cycle, one item a cycle
+     - 372
+     - 21
+   * - bitmap and the first weight in one cycle
+     - 368
+     - 1
 
 Floorplan
 ---------
