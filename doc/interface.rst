@@ -3,7 +3,7 @@ Interface
 
 The vector unit (``svu_top``) multiplies a bitmap-compressed INT8 weight
 matrix of ``8*LANES`` rows by two INT8 token vectors and returns two exact
-INT32 sums for every row. ``LANES`` is 8, so a product covers 64 rows. You
+INT32 sums for every row. ``LANES`` is 6, so a product covers 48 rows. You
 load the weights and the activations through the fill port, program the
 product through the AXI4-Lite registers, start it, and read the sums from
 the result port. This document gives what is seen at the ports and in the
@@ -162,10 +162,10 @@ Result port
      - 1
      - last beat of a product
 
-Every product sends one packet of ``2*LANES`` (16) beats. Beat b carries
+Every product sends one packet of ``2*LANES`` (12) beats. Beat b carries
 token ``b / LANES`` of rows ``8*(b mod LANES)`` to ``8*(b mod LANES)+7``,
 with row ``8*(b mod LANES)+t`` in bits ``32t`` to ``32t+31`` as a two's
-complement INT32. Beat 15 has ``result_tlast`` high. The sums are exact,
+complement INT32. Beat 11 has ``result_tlast`` high. The sums are exact,
 since the largest magnitude is ``1024 * 128 * 128 = 2**24``.
 
 AXI4-Lite port
@@ -298,8 +298,8 @@ Weight image
 
 The weight image holds the matrix in 256 rows of 768 bits. Row r holds
 one 96-bit word for every tile, tile t's word in bits ``96t`` to
-``96t+95``. A word carries one 12-bit slot for every lane, lane l's slot in
-bits ``12l`` to ``12l+11`` (``96/LANES`` bits, rounded down, at other lane
+``96t+95``. A word carries one 16-bit slot for every lane, lane l's slot in
+bits ``16l`` to ``16l+15`` (``96/LANES`` bits, rounded down, at other lane
 counts). A product reads rows 0 to ``STREAM_ROWS - 1``, and every tile pops
 exactly one word of each row.
 
@@ -314,11 +314,11 @@ because a stored weight is never zero. Padding can stand before any weight
 byte of a segment, and after the last segment. Once a lane has decoded the
 ``COLUMNS/32`` segments of the product it ignores the rest of its slots.
 
-The packer pads the lanes so that, at every image row, no lane in the array
-is ahead of the slowest lane by more than its stream buffer can hold (the
-specification gives the rule and the buffer size). It refuses an image in
+The packer pads the lanes so that no lane in the array runs so far ahead
+of the slowest lane that it blocks the shared pop (the specification gives
+the rule and the buffer size). It refuses an image in
 which a lane's stream, padding included, needs more than 256 rows
-(384 bytes). An image that breaks the padding rule can stop the product
+(512 bytes). An image that breaks the padding rule can stop the product
 without an error, and the unit then stays busy until a core reset.
 
 Activation buffers

@@ -74,9 +74,9 @@ order of design risk:
 Weight input and stream buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A weight word of 96 bits carries one 12-bit slot for every lane. The tile
+A weight word of 96 bits carries one 16-bit slot for every lane. The tile
 writes each arriving word into its FIFO. It pops the FIFO when every lane's
-stream buffer has room for 12 more bits and the product still has words to
+stream buffer has room for 16 more bits and the product still has words to
 pop. It pops exactly ``control_rows`` words in a product and returns one
 credit for every word popped. Each lane's stream buffer holds 128 bits (16
 bytes).
@@ -89,10 +89,10 @@ value) entries go into the lane's lookahead queue.
 
 The decoder must sustain one queue entry a cycle across segment
 boundaries, so a bitmap must not cost the lane an issue cycle. The densest
-lane of the benchmark needs about 346 bytes (282 weights and 16 bitmaps of
-4 bytes) in about 282 cycles, which is 1.23 bytes a cycle. A decoder of one
+lane of the benchmark needs about 338 bytes (274 weights and 16 bitmaps of
+4 bytes) in about 274 cycles, which is 1.23 bytes a cycle. A decoder of one
 byte a cycle would add 64 cycles to the product and break the throughput
-budget. The weight stream supplies 1.5 bytes a cycle to every lane, so the
+budget. The weight stream supplies 2 bytes a cycle to every lane, so the
 supply itself is not the limit. Padding bytes may cost a decode cycle each.
 The packer puts padding into the lanes that run ahead, which have cycles to
 spare.
@@ -108,10 +108,10 @@ The rule is stated on byte positions of the lane streams. The cursor of a
 lane at its byte p is the column of the weight for a weight byte, the
 column of the next weight for a padding byte, ``32*s`` for a bitmap byte of
 segment s, and infinite past the end of the stream. Let ``m(p)`` be the
-smallest cursor over all 64 lanes at byte p. Every weight byte at byte q,
+smallest cursor over all 48 lanes at byte p. Every weight byte at byte q,
 for column c, must satisfy ``c/8 <= m(q + L)/8 + D`` (integer division).
 The packer uses ``L = 0`` and ``D = 2``, and falls back to ``L = 16`` and
-``D = 3`` for an image that would overflow 384 bytes otherwise. It inserts
+``D = 3`` for an image that would overflow 512 bytes otherwise. It inserts
 each padding byte just before the weight that would break the rule, never
 before a bitmap.
 
@@ -121,13 +121,13 @@ bytes behind the slowest lane, which the window can still serve, and the
 same holds between tiles through the credits. The performance model
 confirms it: the unpadded image of DR-1 stops making progress, and every
 padded image completes. The looser rule ``L = 16``, ``D = 3`` alone gives
-498 cycles on the benchmark, with 39% stalls on the critical lane.
+434 cycles on the benchmark, with 31% stalls on the critical lane.
 
 The credit loop of a north-row tile is about 13 cycles long (SRAM read,
 feeder register, two feedthrough stages, pin register and FIFO up, the
 credit register, two feedthrough stages and the counter down). Twelve
 credits sustain 12/13 = 0.92 words a cycle. The densest lane needs 1.23 of
-the 1.5 bytes that a word brings, which is 0.82 words a cycle.
+the 2 bytes that a word brings, which is 0.62 words a cycle.
 
 Window
 ~~~~~~
@@ -417,7 +417,7 @@ high, as the Interface document states.
 Throughput budget
 -----------------
 
-The workload is the 64 x 512 matrix with each entry nonzero with
+The workload is the 48 x 512 matrix with each entry nonzero with
 probability one half, drawn from a fixed seed, times two random vectors,
 with the weights and vectors loaded and ``result_tready`` high. The
 testbench counts core cycles from the handshake of the start write on
@@ -426,7 +426,7 @@ reports the slowest product as ``FIGURE matvec_cycles``. It must be at most
 380.
 
 A row holds 256 nonzeros on average, with a standard deviation of
-``sqrt(512/4) = 11.3``. The densest of 64 rows holds about 282 (271 to 303
+``sqrt(512/4) = 11.3``. The densest of 48 rows holds about 281 (268 to 299
 over 1,000 seeds), and the lane that owns it sets the length of the product.
 
 .. list-table::
@@ -435,36 +435,36 @@ over 1,000 seeds), and the lane that owns it sets the length of the product.
    * - Part
      - Cycles
    * - densest row, one nonzero a cycle
-     - 282
+     - 281
    * - start into the core domain (lite register, edge detector)
      - 3
    * - first entry (parameter copy, SRAM read, feeder and pin registers,
-       FIFO, three words for the first bitmap, decode, queue)
-     - 10
+       FIFO, two words for the first bitmap, decode, queue)
+     - 9
    * - chain fill to t7, two cycles a tile
      - 16
    * - conflict, window and weight-coupling stalls of the critical lane, 10%
        of the densest row
      - 28
-   * - last issue to last beat (three pipeline stages, finish, 16 words,
+   * - last issue to last beat (three pipeline stages, finish, 12 words,
        feedthrough, top register, FIFO, beat register)
-     - 25
+     - 21
    * - total
-     - 364
+     - 358
 
 The first entry and the chain fill overlap in part, so the sum is an upper
-bound. It leaves 16 cycles of margin, so the budget holds for a workload
-whose densest row holds up to 298 nonzeros. The stall share is the figure
+bound. It leaves 22 cycles of margin, so the budget holds for a workload
+whose densest row holds up to 303 nonzeros. The stall share is the figure
 that the performance model must confirm before the scheduler RTL is
 written.
 
-The performance model (``python3 -m model.report``) gives 368 cycles for
-the benchmark at seed 2024, whose densest row holds 282 nonzeros. The
-critical lane stalls for 39 cycles (12.1%): 15 on conflicts, 20 on an empty
-queue and 4 on the window. Over 50 seeds the product takes 365 to 389
-cycles with a median of 373, and one seed (36) exceeds 380. These figures
-assume the decoder below. A decoder of one byte a cycle gives 411 cycles,
-and a 32-byte stream buffer gains only about 5 cycles.
+The performance model (``python3 -m model.report``) gives 350 cycles for
+the benchmark at seed 2024, whose densest row holds 274 nonzeros. The
+critical lane stalls for 35 cycles (11.3%): 15 on conflicts and 20 on the
+window. Over 50 seeds the product takes 342 to 379 cycles with a median of
+354, and no seed exceeds 380. These figures assume the decoder below. A
+decoder of one byte a cycle gives 395 cycles, and a 32-byte stream buffer
+gains nothing on the benchmark.
 
 .. list-table:: Decoder rate against throughput (performance model)
    :header-rows: 1
@@ -473,14 +473,14 @@ and a 32-byte stream buffer gains only about 5 cycles.
      - Benchmark cycles
      - 50 seeds over 380
    * - one byte a cycle
-     - 411
+     - 395
      - 50
    * - whole bitmap in one cycle, one item a cycle
-     - 372
-     - 21
-   * - bitmap and the first weight in one cycle
-     - 368
+     - 355
      - 1
+   * - bitmap and the first weight in one cycle
+     - 350
+     - 0
 
 Floorplan
 ---------

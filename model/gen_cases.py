@@ -43,9 +43,9 @@ def density_0_case():
     return matrix, [workloads.random_tokens(generator, 512) for _ in range(2)]
 
 
-# Use 320 columns, the widest product whose full rows fit 384 stream bytes
+# Use the widest product whose full rows fit a lane stream
 def density_100_case():
-    columns = 320
+    columns = 32 * (packer.LANE_BYTES // (4 + 32))
     generator = np.random.default_rng(400)
     matrix = workloads.nonzero_values(generator, (reference.ROWS, columns))
     matrix[0:8] = -128
@@ -60,9 +60,10 @@ def columns_32_case():
     return matrix, [workloads.random_tokens(generator, 32) for _ in range(2)]
 
 
-# Fill lane 0 of every tile to exactly 384 stream bytes
+# Fill lane 0 of every tile to exactly the stream capacity
 def columns_1024_case():
     columns = 1024
+    weights = packer.LANE_BYTES // (columns // 32) - 4
     generator = np.random.default_rng(600)
     matrix = np.zeros((reference.ROWS, columns), dtype=np.int64)
     for row in range(reference.ROWS):
@@ -71,8 +72,8 @@ def columns_1024_case():
             matrix[row, 32 * segment + picked] = workloads.nonzero_values(generator, 6)
     for tile in range(packer.TILES):
         matrix[row_of(tile, 0)] = 0
-        even = np.arange(0, columns, 4)
-        matrix[row_of(tile, 0), even] = workloads.nonzero_values(generator, even.size)
+        spread = (32 * np.arange(columns // 32 * weights)) // weights
+        matrix[row_of(tile, 0), spread] = workloads.nonzero_values(generator, spread.size)
     return matrix, [workloads.random_tokens(generator, columns) for _ in range(2)]
 
 

@@ -2,9 +2,8 @@
 
 import numpy as np
 
-from model.reference import LANES, ROWS
+from model.reference import LANES, ROWS, TILES
 
-TILES = 8
 SLOT_BITS = 96 // LANES
 IMAGE_ROWS = 256
 LANE_BYTES = IMAGE_ROWS * SLOT_BITS // 8
@@ -19,7 +18,7 @@ NO_CURSOR = 1 << 20
 # The cursor of a lane at stream byte p is the column of the weight at byte p,
 # the column of the next weight for a padding byte, 32*s for a bitmap byte of
 # segment s, and none (infinite) past the end of the stream. With m(p) the
-# smallest cursor of all 64 lanes at byte p, every weight byte at byte q, for
+# smallest cursor of all lanes at byte p, every weight byte at byte q, for
 # column c, must satisfy
 #
 #     c // 8 <= m(q + lookahead) // 8 + lead

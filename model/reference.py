@@ -2,8 +2,9 @@
 
 import numpy as np
 
-LANES = 8
-ROWS = 8 * LANES
+TILES = 8
+LANES = 6
+ROWS = TILES * LANES
 TOKENS = 2
 
 
@@ -43,8 +44,8 @@ def result_beats(row_sums):
     for beat in range(2 * LANES):
         token = beat // LANES
         word = 0
-        for t in range(8):
-            row = 8 * (beat % LANES) + t
+        for t in range(TILES):
+            row = TILES * (beat % LANES) + t
             word |= (int(row_sums[row, token]) & 0xFFFFFFFF) << (32 * t)
         beats.append(word)
     return beats

@@ -4,16 +4,17 @@ import unittest
 
 import numpy as np
 
-from model import packer, performance, workloads
+from model import packer, performance, reference, workloads
 from model.packer import row_of
 
 
 def lane_stream(rows, row):
     tile, lane = packer.position(row)
     shift = 96 * tile + packer.SLOT_BITS * lane
+    slot_mask = (1 << packer.SLOT_BITS) - 1
     bits = 0
     for r, word in enumerate(rows):
-        bits |= ((word >> shift) & 0xFFF) << (packer.SLOT_BITS * r)
+        bits |= ((word >> shift) & slot_mask) << (packer.SLOT_BITS * r)
     return list(bits.to_bytes(len(rows) * packer.SLOT_BITS // 8, "little"))
 
 
@@ -73,18 +74,27 @@ class PackerTest(unittest.TestCase):
                         self.assertLessEqual(columns[q] // 8, limit, f"row {row} byte {q}")
 
     def test_capacity(self):
-        matrix = np.zeros((64, 512), dtype=np.int64)
+        columns = 512
+        segments = columns // 32
+        self.assertEqual(packer.LANE_BYTES % segments, 0)
+        weights = packer.LANE_BYTES // segments - 4
+        row = row_of(3, reference.LANES - 1)
+
+        # Fill one lane to exactly the capacity
+        matrix = np.zeros((reference.ROWS, columns), dtype=np.int64)
         generator = np.random.default_rng(21)
-        for segment in range(16):
-            matrix[row_of(3, 5), 32 * segment:32 * segment + 20] = workloads.nonzero_values(generator, 20)
+        for segment in range(segments):
+            matrix[row, 32 * segment:32 * segment + weights] = workloads.nonzero_values(generator, weights)
         image = packer.pack(matrix)
-        print(f"  384-byte lane: {len(image.streams[row_of(3, 5)])} bytes, "
+        print(f"  {packer.LANE_BYTES}-byte lane: {len(image.streams[row])} bytes, "
               f"{image.stream_rows} stream rows", flush=True)
-        self.assertEqual(len(image.streams[row_of(3, 5)]), 384)
-        self.assertEqual(image.stream_rows, 256)
-        self.assertTrue(np.array_equal(packer.unpack(image.rows, 512), matrix))
-        matrix[row_of(3, 5), 20] = 7
-        print("  385-byte lane must be refused", flush=True)
+        self.assertEqual(len(image.streams[row]), packer.LANE_BYTES)
+        self.assertEqual(image.stream_rows, packer.IMAGE_ROWS)
+        self.assertTrue(np.array_equal(packer.unpack(image.rows, columns), matrix))
+
+        # Add one weight beyond it
+        matrix[row, weights] = 7
+        print(f"  {packer.LANE_BYTES + 1}-byte lane must be refused", flush=True)
         with self.assertRaises(packer.PackError):
             packer.pack(matrix)
         with self.assertRaises(packer.PackError):
@@ -97,7 +107,7 @@ class PackerTest(unittest.TestCase):
                 packer.check_columns(columns)
             if columns:
                 with self.assertRaises(packer.PackError):
-                    packer.pack(np.zeros((64, columns), dtype=np.int64))
+                    packer.pack(np.zeros((reference.ROWS, columns), dtype=np.int64))
         for columns in (32, 1024):
             packer.check_columns(columns)
 

@@ -21,8 +21,8 @@ def butterfly_positions(row, column):
 class PerformanceTest(unittest.TestCase):
     def test_conflict_rule(self):
         print("  conflict rule against butterfly paths", flush=True)
-        for row_a in range(8):
-            for row_b in range(8):
+        for row_a in range(reference.LANES):
+            for row_b in range(reference.LANES):
                 if row_a == row_b:
                     continue
                 for column_a in range(32):

@@ -33,11 +33,11 @@ class ReferenceTest(unittest.TestCase):
             row_sums[row, 1] = -(row + 1)
         beats = reference.result_beats(row_sums)
         print(f"  checking {len(beats)} beats", flush=True)
-        self.assertEqual(len(beats), 16)
+        self.assertEqual(len(beats), 2 * reference.LANES)
         for beat, word in enumerate(beats):
-            token = beat // 8
-            for t in range(8):
-                row = 8 * (beat % 8) + t
+            token = beat // reference.LANES
+            for t in range(reference.TILES):
+                row = reference.TILES * (beat % reference.LANES) + t
                 field = (word >> (32 * t)) & 0xFFFFFFFF
                 expected = (row + 1) if token == 0 else (-(row + 1)) & 0xFFFFFFFF
                 self.assertEqual(field, expected, f"beat {beat} field {t}")
@@ -45,9 +45,9 @@ class ReferenceTest(unittest.TestCase):
     def test_rejects_bad_operands(self):
         print("  checking operand shapes and ranges", flush=True)
         with self.assertRaises(ValueError):
-            reference.sums(np.zeros((63, 32)), np.zeros((2, 32)))
+            reference.sums(np.zeros((reference.ROWS - 1, 32)), np.zeros((2, 32)))
         with self.assertRaises(ValueError):
-            reference.sums(np.full((64, 32), 128), np.zeros((2, 32)))
+            reference.sums(np.full((reference.ROWS, 32), 128), np.zeros((2, 32)))
 
 
 if __name__ == "__main__":
