@@ -65,7 +65,9 @@ event that occurs while ``lite_rst_n`` is asserted (done, aborted) is not
 recorded in ``STATUS``, but ``PRODUCT_COUNT`` and ``LAST_CYCLES`` still
 count it, because they live in the core domain. While ``lite_rst_n`` is
 asserted, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
-``axil_arready``, ``axil_rvalid`` and ``fill_tready`` are low. A fill
+``axil_arready`` and ``axil_rvalid`` are low, and ``fill_tready`` is low
+from the second ``core_clk`` edge after the ``lite_clk`` edge that samples
+``lite_rst_n`` low until the same delay after its release. A fill
 packet that the reset interrupts continues at its latched target and
 address afterwards.
 
@@ -98,8 +100,10 @@ Fill port
 
 A packet is the run of beats up to and including the beat with
 ``fill_tlast`` high. The fill unit latches ``FILL_TARGET`` and
-``FILL_ADDR`` at the first beat of every packet, so a register write
-during a packet affects only the next packet. There is no ``tkeep``, and
+``FILL_ADDR`` in the cycle before the first beat of every packet can be
+accepted, so a register write during a packet affects only the next
+packet, and only if its response came before that packet's first beat was
+offered. There is no ``tkeep``, and
 every beat is written in full.
 
 .. list-table:: Fill targets
@@ -132,8 +136,8 @@ is the weight image or the activation buffer that the product reads, until
 the product ends. A packet to the other buffer proceeds. A packet that has
 begun is never held off by a later start, because a start is refused only
 on its own conditions (see ``CONTROL``); a product that starts during a
-fill packet to its own buffer or to the weights therefore reads partly
-written data, and software must not start one then.
+fill packet to its own buffer or to the weights therefore reads undefined
+data, and software must not start one then.
 
 Result port
 -----------
@@ -212,7 +216,8 @@ Registers
      - 0
      - Bit 0 ``BUSY`` (read only), bit 1 ``CORE_READY`` (read only), bit 8
        ``DONE``, bit 9 ``ABORTED``, bit 10 ``ERROR``. Bits 8 to 10 are
-       sticky and are cleared by writing 1.
+       sticky and are cleared by writing 1. An event in the same cycle as
+       a write of 1 to its bit leaves the bit set.
    * - 0x08
      - ``IRQ_ENABLE``
      - RW
@@ -356,7 +361,8 @@ Scan
 Chains 0 to 31 belong to the tiles (chain c of tile t is chain ``4t + c``),
 chains 32 and 33 to the core-domain logic of the top and chain 34 to the
 AXI4-Lite logic. In the scan shift mode both clocks run at 10 ns. The chains
-are stitched in the layout, and the RTL drives ``scan_out`` low.
+are stitched in the layout. The RTL connects chains 0 to 31 to the tiles
+and drives ``scan_out[34:32]`` low.
 
 Tile interface
 --------------
@@ -367,7 +373,9 @@ are the south row from west to east (S0 to S3), and t4 to t7 are the north
 row from east to west (N3 to N0). The top drives every south tile directly,
 and every north tile through the feedthroughs of the south tile below it.
 All ports are on ``core_clk``, and every input and output of the tile is
-registered at the pin, except the scan ports and the scan feedthroughs.
+registered at the pin, except the scan ports, the scan feedthroughs, and
+``chain_east_ready`` and ``chain_north_ready``, which come straight from the
+next tile's ready register and decide the advance of the output register.
 
 .. list-table:: Tile ports
    :header-rows: 1

@@ -1,0 +1,150 @@
+// Result collector
+
+module svu_top_result_collector (
+    input  logic             core_clk,
+    input  logic             core_rst_n,
+    input  logic             core_reset,
+    input  logic             core_ready,
+    input  logic             both_reset,
+    input  logic             scan_en,
+
+    input  logic [7:0]       word_valid,
+    input  logic [7:0][31:0] word_data,
+
+    output logic             result_tvalid,
+    input  logic             result_tready,
+    output logic [255:0]     result_tdata,
+    output logic             result_tlast,
+
+    output logic             results_sent
+);
+
+    // Words of one product from each tile, two tokens of every lane
+    localparam int LANES = 6;
+    localparam int WORDS = 2 * LANES;
+
+    logic [7:0][4:0] word_count;
+    logic [3:0]      beat_index;
+    logic            packet_open;
+    logic            packet_cut;
+    logic            terminating;
+
+    // Load the next beat once every tile has delivered its word
+    logic [7:0]   word_present;
+    logic [255:0] beat_data;
+    logic         handshake;
+    logic         beat_load;
+    logic         terminate_load;
+    logic         output_load;
+
+    assign handshake = result_tvalid && result_tready;
+    assign beat_load = &word_present && (!result_tvalid || result_tready);
+    assign terminate_load = packet_cut && core_ready && !result_tvalid;
+    assign output_load = beat_load || terminate_load;
+
+    // Store each tile's words
+    for (genvar tile = 0; tile < 8; tile++) begin : g_tile
+        logic [WORDS-1:0][31:0] words;
+
+        always_ff @(posedge core_clk) begin
+            if (core_reset || (beat_load && beat_index == 4'(WORDS - 1))) begin
+                word_count[tile] <= 5'd0;
+            end else if (word_valid[tile]) begin
+                word_count[tile] <= word_count[tile] + 5'd1;
+            end
+        end
+
+        for (genvar index = 0; index < WORDS; index++) begin : g_word
+            logic word_clk;
+
+            svu_clock_gate u_word_gate (
+                .clk      (core_clk),
+                .enable   (word_valid[tile] && word_count[tile] == 5'(index)),
+                .scan_en  (scan_en),
+                .gated_clk(word_clk)
+            );
+
+            logic [31:0] stored;
+
+            always_ff @(posedge word_clk) begin
+                stored <= word_data[tile];
+            end
+
+            assign words[index] = stored;
+        end
+
+        assign word_present[tile] = word_count[tile] > {1'b0, beat_index};
+        assign beat_data[32 * tile +: 32] = words[beat_index];
+    end
+
+    // Step through the beats of the product
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            beat_index <= 4'd0;
+        end else if (beat_load) begin
+            beat_index <= beat_index + 4'd1;
+        end
+    end
+
+    // Drive the result port from registers
+    // Ready and the raw reset close the port from the cycle after the reset
+    // is sampled, ahead of the stretched reset.
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            result_tvalid <= 1'b0;
+        end else begin
+            result_tvalid <= core_rst_n && core_ready && (output_load || (result_tvalid && !result_tready));
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            result_tlast <= 1'b0;
+            terminating <= 1'b0;
+        end else if (output_load) begin
+            result_tlast <= terminate_load || beat_index == 4'(WORDS - 1);
+            terminating <= terminate_load;
+        end
+    end
+
+    logic output_clk;
+
+    svu_clock_gate u_output_gate (
+        .clk      (core_clk),
+        .enable   (output_load),
+        .scan_en  (scan_en),
+        .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        result_tdata <= terminate_load ? 256'd0 : beat_data;
+    end
+
+    // Report the product's last beat in the cycle after its handshake
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            results_sent <= 1'b0;
+        end else begin
+            results_sent <= handshake && result_tlast && !terminating;
+        end
+    end
+
+    // Track an open packet across a core reset
+    always_ff @(posedge core_clk) begin
+        if (both_reset) begin
+            packet_open <= 1'b0;
+        end else if (handshake) begin
+            packet_open <= !result_tlast;
+        end
+    end
+
+    // Close a packet that a core reset cut with one zero beat
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            packet_cut <= packet_open;
+        end else if (terminate_load) begin
+            packet_cut <= 1'b0;
+        end
+    end
+
+endmodule

@@ -1,0 +1,29 @@
+// Single-port RAM model, 256 words of 128 bits
+
+module fakeram_256x128 (
+    output logic [127:0] rd_out,
+    input  logic [7:0]   addr_in,
+    input  logic         we_in,
+    input  logic [127:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+
+    logic [127:0] memory [256];
+
+    // Read the addressed word, the old one during a write
+    // While ce_in is low, rd_out keeps the word of the last access.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+    // Replace the addressed word
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+endmodule
