@@ -43,8 +43,9 @@ that covers the finding. The runs table records whether it has passed.
        never issue. The same happens when a queue empties mid-product.
      - high
      - Each lane publishes a column cursor, and chunk ``base`` is dropped
-       only when every cursor has passed it and no granted request reads
-       it.
+       only when every cursor has passed it. A picked entry holds its
+       lane's cursor until the end of the pick cycle, so the chunk outlives
+       the butterfly's read in the next cycle.
      - every bench product, cut_short (queues that empty while their lanes
        wait for a bitmap)
    * - DR-3
@@ -73,8 +74,10 @@ that covers the finding. The runs table records whether it has passed.
      - At six lanes the row map covered rows 0 to 47 only, and two rows a
        lane needed 640 bytes of stream against 512.
      - medium
-     - A product covers ``8*LANES`` rows, and the 380-cycle limit holds for
-       an ``8*LANES`` by 512 matrix. ``LANES`` is 8.
+     - A product covers ``8*LANES`` rows, one a lane, and the 380-cycle
+       limit holds for an ``8*LANES`` by 512 matrix. ``LANES`` is 6, so a
+       product covers 48 rows and each lane has 512 bytes of stream in
+       16-bit slots.
      - workload
    * - DR-6
      - A one-cycle done launched at 2 ns is gone before the lite flops
@@ -104,13 +107,13 @@ that covers the finding. The runs table records whether it has passed.
        release)
    * - DR-9
      - At 1,024 columns and 50% density a lane needs 32 x 4 + 512 = 640
-       bytes, and the weight SRAMs hold 384.
+       bytes, more than the weight SRAMs hold for it.
      - medium
-     - The capacity is stated (384 bytes a lane, 256 rows). The packer
+     - The capacity is stated (512 bytes a lane, 256 rows). The packer
        refuses larger images, and a start with more than 256 rows or an
        illegal column count gets SLVERR and sets ``ERROR``.
-     - illegal_start, columns, and a model test that packs a 384-byte and
-       a 385-byte row
+     - illegal_start, columns, and a model test that packs a 512-byte and
+       a 513-byte row
    * - DR-10
      - ``lite_clk`` comes from an outside divider whose clock-to-output is
        34 to 42 ps at FF and 69 to 95 ps at SS. With aligned edges the SDC

@@ -10,7 +10,7 @@ supply pair, fed from the bumps through its own M8 and M9 mesh.
 Instancing
 ----------
 
-Instantiate ``svu_top`` with no parameter override. ``LANES`` is 8 inside
+Instantiate ``svu_top`` with no parameter override. ``LANES`` is 6 inside
 the unit, and the hard block is built at that size.
 
 .. list-table::
@@ -243,7 +243,7 @@ Software
 A product runs in this order:
 
 #. Pack the weight matrix into a weight image with the project's packer. It
-   refuses an image in which a lane needs more than 256 rows (384 bytes).
+   refuses an image in which a lane needs more than 256 rows (512 bytes).
 #. Fill the weights. Write ``FILL_TARGET`` = 0 and ``FILL_ADDR`` = 0, then
    send three beats for every image row.
 #. Fill the activations. Write ``FILL_TARGET`` = 1 or 2 and ``FILL_ADDR`` =
@@ -255,7 +255,7 @@ A product runs in this order:
    ready, a product is running, or the parameters are illegal (then
    ``STATUS.ERROR`` is set).
 #. Wait for ``STATUS.DONE``, or for ``irq`` with ``IRQ_ENABLE`` bit 8 set.
-#. Take the 16 result beats from the result port. They leave as the product
+#. Take the 12 result beats from the result port. They leave as the product
    ends, so the receiver must accept them for the product to finish.
 #. Write 1 to ``STATUS.DONE`` to clear it.
 

@@ -18,15 +18,15 @@ Sizes
    * - Item
      - Value
    * - lanes per tile (``LANES``)
-     - 8
+     - 6
    * - rows in a product
-     - ``8*LANES`` = 64
+     - ``8*LANES`` = 48
    * - owner of matrix row ``8l + t``
      - lane l of tile t
    * - columns in a product
      - 32 to 1,024, a multiple of 32
    * - peak rate
-     - 128 multiply-accumulates a cycle (64 lanes, two tokens)
+     - 96 multiply-accumulates a cycle (48 lanes, two tokens)
    * - weight SRAMs
      - six ``fakeram_256x128``, one image row of 768 bits at one address
    * - activation SRAMs
@@ -53,11 +53,11 @@ order of design risk:
      - conflict matrix (stage S1), pick, switch settings and queue advance
        (stage S2)
    * - butterfly
-     - 32 inputs to 8 outputs, five stages of 2:1 nodes with broadcast, 16
+     - 32 inputs to 6 outputs, five stages of 2:1 nodes with broadcast, 16
        bits (two tokens) a path
    * - lanes
      - stream decoder, lookahead queue of four (column, value) entries, two
-       8x8 signed multipliers, two INT32 accumulators
+       8x8 signed multipliers, two INT32 accumulators in 16-bit halves
    * - window
      - four chunk slots of 128 bits, the base chunk index and the drop rule
    * - weight input
@@ -87,15 +87,22 @@ The lane's stream decoder reads it in that order. A zero byte where a weight is 
 padding. The decoder skips it and consumes no bitmap bit. Decoded (column,
 value) entries go into the lane's lookahead queue.
 
-The decoder must sustain one queue entry a cycle across segment
-boundaries, so a bitmap must not cost the lane an issue cycle. The densest
-lane of the benchmark needs about 338 bytes (274 weights and 16 bitmaps of
-4 bytes) in about 274 cycles, which is 1.23 bytes a cycle. A decoder of one
-byte a cycle would add 64 cycles to the product and break the throughput
-budget. The weight stream supplies 2 bytes a cycle to every lane, so the
-supply itself is not the limit. Padding bytes may cost a decode cycle each.
-The packer puts padding into the lanes that run ahead, which have cycles to
-spare.
+The decoder takes one item a cycle: a whole 4-byte bitmap, one weight byte
+or one padding byte. A bitmap is loaded in one cycle from the first four
+bytes of the stream buffer, so a segment costs one decode cycle more than
+it has weights. The queue hides that cycle only when it already holds an
+entry, which happens when the lane was held up earlier by a conflict or the
+window. The critical lane of the benchmark decodes 16 bitmaps and loses 15
+cycles with an empty queue, where a decoder that also takes the first
+weight in the bitmap cycle loses one. That decoder would give 350 cycles
+instead of 357 (see Throughput budget), at the cost of a second byte path
+and a two-item step in every lane.
+
+A decoder of one byte a cycle would spend four cycles on every bitmap and
+break the throughput budget. The weight stream supplies 2 bytes a cycle to
+every lane, so the supply itself is not the limit. Padding bytes cost a
+decode cycle each. The packer puts padding into the lanes that run ahead,
+which have cycles to spare.
 
 Because every lane receives the same number of slots per image row, a
 sparse lane runs ahead of a dense one in columns. With the window and the
@@ -121,13 +128,15 @@ bytes behind the slowest lane, which the window can still serve, and the
 same holds between tiles through the credits. The performance model
 confirms it: the unpadded image of DR-1 stops making progress, and every
 padded image completes. The looser rule ``L = 16``, ``D = 3`` alone gives
-434 cycles on the benchmark, with 31% stalls on the critical lane.
+424 cycles on the benchmark, with 28.5% stalls on the critical lane.
 
 The credit loop of a north-row tile is about 13 cycles long (SRAM read,
 feeder register, two feedthrough stages, pin register and FIFO up, the
 credit register, two feedthrough stages and the counter down). Twelve
-credits sustain 12/13 = 0.92 words a cycle. The densest lane needs 1.23 of
-the 2 bytes that a word brings, which is 0.62 words a cycle.
+credits sustain 12/13 = 0.92 words a cycle. The densest lane of the
+benchmark needs about 338 bytes (274 weights and 16 bitmaps of 4 bytes) in
+at least 274 cycles. That is at most 1.23 of the 2 bytes that a word
+brings, or 0.62 words a cycle.
 
 Window
 ~~~~~~
@@ -147,16 +156,26 @@ exists:
    (column 0 before the first bitmap)
 
 A lane that has decoded all ``control_segments`` segments and has an empty
-queue has no cursor. The window drops chunk ``base`` only when every cursor
-is at least ``8*(base+1)`` and no granted request still reads the chunk.
-This rule keeps a chunk that a lane has not decoded a request for yet, for
-example while its queue waits for the next bitmap.
+queue has no cursor. The window drops chunk ``base`` when every cursor is
+at least ``8*(base+1)``, at most one chunk a cycle. This rule keeps a chunk
+that a lane has not decoded a request for yet, for example while its queue
+waits for the next bitmap. One drop a cycle keeps pace with the chain,
+which delivers at most one chunk a cycle. Each cursor is compared for
+equality with the base chunk only, which is enough because a cursor never
+falls behind the base.
+
+Granted requests need no record. S2 removes a picked entry from its queue
+at the end of the pick cycle, so during that cycle the entry is still the
+lane's oldest and holds the lane's cursor in its chunk. The butterfly reads
+the window in the next cycle, and a drop decided in that cycle takes effect
+only at its end. A slot is written only when it holds no chunk, so the read
+always finds its chunk in place.
 
 Butterfly
 ~~~~~~~~~
 
 The butterfly takes the 32 window inputs of 16 bits (the token 0 and token
-1 bytes of one column) to lane rows 0 to 7. Stage k (k = 0 to 4) exchanges
+1 bytes of one column) to lane rows 0 to 5. Stage k (k = 0 to 4) exchanges
 positions that differ in bit k. A request from lane row r for column c
 starts at position ``c mod 32``, and stage k replaces bit k of its position
 by bit k of r. After stage k the position is ``(r & m) | (c & ~m)`` with
@@ -173,10 +192,12 @@ System, section 2), and the scheduler resolves the conflicts.
 
 Two requests in different lanes conflict when they need one node output
 for different columns. Requests for the same column share nodes, which is
-a broadcast, and never conflict. With eight lanes the positions of two
-different rows differ in bits 0 to 2 after stage 2, so a conflict can
-happen only in stages 0 and 1. For requests (r1, c1) and (r2, c2), with
-columns taken modulo 32, the rule is:
+a broadcast, and never conflict. Every row is below 8, so after stage 2
+the positions of two different rows differ in one of bits 0 to 2, and a
+conflict can happen only in stages 0 and 1. From stage 2 on, a node carries
+at most the one lane whose row equals the low three bits of its position,
+and its setting comes straight from that lane's column. For requests (r1,
+c1) and (r2, c2), with columns taken modulo 32, the rule is:
 
 .. code-block:: text
 
@@ -185,8 +206,8 @@ columns taken modulo 32, the rule is:
              or (r1 ^ r2) & 3 == 0 and c1 >> 2 == c2 >> 2 )
 
 The first term is stage 0 (lanes of equal parity asking for the two
-columns of one pair) and the second is stage 1 (lanes l and l+4 asking for
-two columns of one group of four).
+columns of one pair) and the second is stage 1 (lanes 0 and 4, or 1 and 5,
+asking for two columns of one group of four).
 
 Scheduler
 ~~~~~~~~~
@@ -202,16 +223,24 @@ S2 takes one effective candidate for each lane. That is the entry behind
 the head if S2 picked this lane's head in the previous cycle (S1's view is
 one cycle old), else the head. S2 then picks at most one candidate per lane
 so that no two picks conflict. It makes a greedy pass with rotating
-priority: a pointer advances by one lane every cycle, the lanes are taken
-in order from the pointer, and each lane takes its effective candidate if
-it is eligible and conflicts with no pick already made in this cycle. S2
-registers the picks and switch settings and removes the picked entries from
-the queues. A lane with an eligible entry therefore waits at most eight
+priority. A pointer starts at lane 0 in the first cycle of every product
+and advances by one lane every cycle. The lanes are taken in order from the
+pointer, and each lane takes its effective candidate if it is eligible and
+conflicts with no pick already made in this cycle. S2 works out the pass
+for all six pointer positions in parallel and selects one with the pointer.
+It registers the picks and switch settings and removes the picked entries
+from the queues. A lane with an eligible entry therefore waits at most six
 cycles, and a lane can issue every cycle.
 
-After S2 a nonzero passes the butterfly, the two multipliers and the two
-accumulators, one register stage each. The accumulators add exactly, with
-no rounding or saturation.
+After S2 a nonzero passes the butterfly and the two multipliers, one
+register stage each, while its weight is recoded into Booth digits beside
+the butterfly. Each accumulator then takes two cycles. The low 16 bits add
+the product in the first, and the high 16 bits add the product's sign and
+the low half's carry in the second, so no adder in the loop is wider than
+16 bits. The sums are exact, with no rounding or saturation, once the high
+half has added. A lane is therefore idle five cycles after its last pick,
+and the drain starts one cycle later than it would with a single-cycle
+accumulator.
 
 Chain
 ~~~~~
@@ -225,11 +254,15 @@ register one cycle after it leaves the output register. A chunk is accepted
 only when the window has a free slot and the output register is free or
 advancing. The output register advances only when both readies are high.
 
-Ready is registered at both pins, so a sender can still launch chunks that
-the receiver granted before its ready fell. The receiver must count those
-grants and keep room for them in its skid buffer. The chain needs a chunk
-every 4.4 cycles on average, because the densest lane moves through 512
-columns in about 282 cycles.
+The receiver drives its ready from a register, and the sender takes
+``chain_east_ready`` and ``chain_north_ready`` into the advance of its
+output register without a pin register. A chunk moves in exactly the
+cycles in which valid and that registered ready are both high, so no chunk
+is in flight when ready falls, and the receiver counts no grants. The
+ready is computed from the next cycle's skid count, and the second skid
+entry lets the chain move one chunk a cycle in spite of that register. The
+chain needs a chunk every 4.9 cycles on average, because the densest lane
+of the benchmark moves through 512 columns in about 314 cycles.
 
 A tile holds its input ready low while it has no product. It receives and
 forwards all ``4*control_segments`` chunks of a product, even after its
@@ -285,8 +318,8 @@ Top level
      - reads words ``2k`` and ``2k+1`` of the selected buffer and sends
        chunk k to S0, one chunk in two cycles at most
    * - result collector
-     - a FIFO of 16 words for each tile, one 256-bit beat a cycle from word
-       b of every tile, ``result_tlast`` on beat 15, the packet-open bit
+     - a FIFO of 12 words for each tile, one 256-bit beat a cycle from word
+       b of every tile, ``result_tlast`` on beat 11, the packet-open bit
    * - sequencer
      - parameter copies, start, done, the reset stretch and the core-ready
        flag, in the core domain
@@ -439,47 +472,61 @@ over 1,000 seeds), and the lane that owns it sets the length of the product.
    * - start into the core domain (lite register, edge detector)
      - 3
    * - first entry (parameter copy, SRAM read, feeder and pin registers,
-       FIFO, two words for the first bitmap, decode, queue)
-     - 9
+       FIFO, two words for the first bitmap, bitmap decode, weight decode,
+       queue)
+     - 10
    * - chain fill to t7, two cycles a tile
+     - 16
+   * - segment bitmaps, one decode cycle each
      - 16
    * - conflict, window and weight-coupling stalls of the critical lane, 10%
        of the densest row
      - 28
-   * - last issue to last beat (three pipeline stages, finish, 12 words,
+   * - last issue to last beat (four pipeline stages, finish, 12 words,
        feedthrough, top register, FIFO, beat register)
-     - 21
+     - 22
    * - total
-     - 358
+     - 376
 
-The first entry and the chain fill overlap in part, so the sum is an upper
-bound. It leaves 22 cycles of margin, so the budget holds for a workload
-whose densest row holds up to 303 nonzeros. The stall share is the figure
-that the performance model must confirm before the scheduler RTL is
-written.
+The first entry and the chain fill overlap in part, and the queue hides a
+bitmap now and then, so the sum is an upper bound. It leaves 4 cycles of
+margin, so the budget holds for a workload whose densest row holds up to
+285 nonzeros. The benchmark's densest row holds 274, but the densest row
+exceeds 285 in 18% of 1,000 seeds.
 
-The performance model (``python3 -m model.report``) gives 350 cycles for
+The performance model (``python3 -m model.report``) gives 357 cycles for
 the benchmark at seed 2024, whose densest row holds 274 nonzeros. The
-critical lane stalls for 35 cycles (11.3%): 15 on conflicts and 20 on the
-window. Over 50 seeds the product takes 342 to 379 cycles with a median of
-354, and no seed exceeds 380. These figures assume the decoder below. A
-decoder of one byte a cycle gives 395 cycles, and a 32-byte stream buffer
-gains nothing on the benchmark.
+critical lane stalls for 40 cycles (12.7% of its issue span): 16 on
+conflicts, 9 on the window and 15 with an empty queue. The
+conflict and window stalls stay within the 10% of the budget. Over 50
+seeds the product takes 352 to 387 cycles with a median of 361.5. One seed
+exceeds 380 (seed 36, 387 cycles, whose densest row holds 291 nonzeros and
+whose critical lane stalls for 13.4% of its span). These figures are for
+the tile's decoder of one item a cycle. A 32-byte stream buffer gains
+nothing on the benchmark.
 
 .. list-table:: Decoder rate against throughput (performance model)
    :header-rows: 1
 
    * - Decoder
      - Benchmark cycles
+     - 50 seeds, median
      - 50 seeds over 380
    * - one byte a cycle
-     - 395
+     - 394
+     - 402
      - 50
-   * - whole bitmap in one cycle, one item a cycle
-     - 355
+   * - whole bitmap in one cycle, one item a cycle (built)
+     - 357
+     - 361.5
      - 1
    * - bitmap and the first weight in one cycle
      - 350
+     - 351
+     - 0
+   * - two bytes a cycle
+     - 349
+     - 355.5
      - 0
 
 Floorplan
@@ -693,7 +740,7 @@ S2). It also ties low the inputs on the north edge of the north row and the
 
 Inside the tile, the port registers sit at their pins and the weight FIFO
 near the south edge. The butterfly and scheduler sit in the middle, with
-four lanes on either side.
+three lanes on either side.
 
 Power grid
 ----------
@@ -764,12 +811,16 @@ above.
 Timing budgets at the tile ports
 --------------------------------
 
-Every tile input and output is registered at its pin, except ``scan_en``
-and the scan paths. The scan ports keep the hold budget of a hop below and
-get 30% of the 10 ns shift cycle for setup. Tile-to-tile and feedthrough hops therefore run from a register in one
-tile to a register in the next. The tile's own sign-off
-sees only its half of each hop, so its SDC gives the other half as input and
-output delays, counted from the mean clock arrival at the tile's registers.
+Every tile input and output is registered at its pin, except ``scan_en``,
+the scan paths and the two chain readies. ``chain_east_ready`` and
+``chain_north_ready`` pass through the advance logic of the output register
+to the chain, window and skid registers and to their clock gates, and this
+logic must fit the input budget below. The scan ports keep the hold budget
+of a hop below and get 30% of the 10 ns shift cycle for setup. Tile-to-tile
+and feedthrough hops therefore run from a register in one tile to a
+register in the next. The tile's own sign-off sees only its half of each
+hop, so its SDC gives the other half as input and output delays, counted
+from the mean clock arrival at the tile's registers.
 
 .. list-table:: Tile port budgets, every mode and corner
    :header-rows: 1

@@ -25,19 +25,22 @@ WEIGHT_LATENCY = 5
 CREDIT_LATENCY = 4
 RESULT_LATENCY = 2
 ACTIVATION_READ_CYCLES = 2
-PIPELINE_AFTER_PICK = 3
+
+# Butterfly, multiplier, low accumulator half and high accumulator half
+PIPELINE_AFTER_PICK = 4
 
 # Decoder choices as (items per cycle, bitmap taken whole)
 #
 # An item is a byte, or a whole bitmap where the bitmap is taken whole. At most
-# one weight enters the queue per cycle.
+# one weight enters the queue per cycle. The tile's decoder is "bitmap", and the
+# others stay for comparison.
 DECODERS = {
     "byte": (1, False),
     "bitmap": (1, True),
     "bitmap_weight": (2, True),
     "two_bytes": (2, False),
 }
-DEFAULT_DECODER = "bitmap_weight"
+DEFAULT_DECODER = "bitmap"
 
 BITMAP = 0
 WEIGHT = 1
@@ -197,14 +200,13 @@ def simulate(image, tokens, decoder=DEFAULT_DECODER, buffer_bytes=BUFFER_BYTES,
                           for lane in lanes)
 
             # Read the window for last cycle's picks in the butterfly stage
-            for pick_cycle, l, column, value in tile.in_flight:
-                if pick_cycle == cycle - 1:
-                    if not tile.base <= column // 8 < tile.received:
-                        raise AssertionError(f"t{t} lane {l} column {column} left the window before its read")
-                    lanes[l].sums[0] += value * tokens[0][column]
-                    lanes[l].sums[1] += value * tokens[1][column]
-            tile.in_flight = [entry for entry in tile.in_flight if entry[0] == cycle - 1]
-            reading = {entry[2] // 8 for entry in tile.in_flight}
+            # The drop rule keeps no record of granted requests, so this read checks that
+            # every picked chunk is still held one cycle after its pick.
+            for l, column, value in tile.in_flight:
+                if not tile.base <= column // 8 < tile.received:
+                    raise AssertionError(f"t{t} lane {l} column {column} left the window before its read")
+                lanes[l].sums[0] += value * tokens[0][column]
+                lanes[l].sums[1] += value * tokens[1][column]
 
             # Snapshot queues and window for S1
             window_low = tile.base
@@ -221,9 +223,10 @@ def simulate(image, tokens, decoder=DEFAULT_DECODER, buffer_bytes=BUFFER_BYTES,
             smallest_cursor = min(lane.cursor() for lane in lanes)
 
             # Pick in S2 from the previous snapshot
+            # The priority pointer starts at lane 0 in the first cycle of every product.
             picks = []
             if active:
-                pointer = cycle % LANES
+                pointer = (cycle - tile.start) % LANES
                 for offset in range(LANES):
                     l = (pointer + offset) % LANES
                     entries = tile.snapshot[l]
@@ -290,9 +293,8 @@ def simulate(image, tokens, decoder=DEFAULT_DECODER, buffer_bytes=BUFFER_BYTES,
                 credit_events[cycle + tile.credit_latency].append(t)
                 progress = True
 
-            # Drop chunks that every cursor has passed
-            while (tile.base < window_high and smallest_cursor >= 8 * (tile.base + 1)
-                   and tile.base not in reading):
+            # Drop the base chunk once every cursor has passed it
+            if tile.base < window_high and smallest_cursor >= 8 * (tile.base + 1):
                 tile.base += 1
                 progress = True
 
@@ -311,7 +313,7 @@ def simulate(image, tokens, decoder=DEFAULT_DECODER, buffer_bytes=BUFFER_BYTES,
 
             tile.snapshot = snapshot
             tile.picked_before = picked_now
-            tile.in_flight.extend((cycle, l, column, value) for l, column, value in picks)
+            tile.in_flight = picks
 
         # Hand chunks along the chain
         for t in range(1, TILES):

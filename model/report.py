@@ -21,10 +21,10 @@ def describe(result):
             f"({100 * result.stall_share:.1f}%: {reasons or 'none'})")
 
 
-def run_seed(seed):
+def run_seed(seed, decoder=performance.DEFAULT_DECODER):
     matrix, tokens = workloads.benchmark(seed=seed)
     image = packer.pack(matrix)
-    result = performance.simulate(image, tokens)
+    result = performance.simulate(image, tokens, decoder=decoder)
     if not np.array_equal(result.sums, reference.sums(matrix, tokens)):
         raise AssertionError(f"seed {seed}: model sums differ from the reference")
     return seed, result.cycles, result.densest_weights, image.rule
@@ -87,6 +87,17 @@ def main():
     for low in range(min(cycles) // 10 * 10, max(cycles) + 1, 10):
         count = sum(1 for c in cycles if low <= c < low + 10)
         print(f"  {low}..{low + 9}: {'#' * count} {count}", flush=True)
+
+    # Spread the other decoders over the same seeds
+    others = [decoder for decoder in performance.DECODERS if decoder != performance.DEFAULT_DECODER]
+    print(f"other decoders over {SEEDS} seeds", flush=True)
+    with multiprocessing.Pool(WORKERS) as pool:
+        runs = pool.starmap(run_seed, [(seed, decoder) for decoder in others for seed in range(1, SEEDS + 1)])
+    for index, decoder in enumerate(others):
+        cycles = [c for _, c, _, _ in runs[index * SEEDS:(index + 1) * SEEDS]]
+        over = sum(1 for c in cycles if c > LIMIT_CYCLES)
+        print(f"  decoder {decoder}: cycles min {min(cycles)}, median {statistics.median(cycles)}, "
+              f"max {max(cycles)}, over {LIMIT_CYCLES} cycles: {over} of {SEEDS}", flush=True)
     return 1 if failed else 0
 
 

@@ -1,7 +1,7 @@
 // Activation butterfly
 
 module svu_tile_butterfly #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                   clk,
     input  logic [3:0][127:0]      window_slot,

@@ -1,7 +1,7 @@
 // Result drain
 
 module svu_tile_result_drain #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                   clk,
     input  logic                   rst_n,

@@ -1,7 +1,7 @@
 // Tile scheduler
 
 module svu_tile_scheduler #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                  clk,
     input  logic                  rst_n,

@@ -1,7 +1,7 @@
 // Lane stream buffer
 
 module svu_tile_stream_buffer #(
-    parameter int SLOT = 12
+    parameter int SLOT = 16
 ) (
     input  logic            clk,
     input  logic            rst_n,

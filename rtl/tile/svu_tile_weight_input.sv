@@ -1,7 +1,7 @@
 // Weight input
 
 module svu_tile_weight_input #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                  clk,
     input  logic                  rst_n,

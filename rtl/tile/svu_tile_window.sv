@@ -1,7 +1,7 @@
 // Activation window
 
 module svu_tile_window #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
