@@ -50,7 +50,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "instance": "dut.g_column[0].u_south",
     "plusargs": [

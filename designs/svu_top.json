@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

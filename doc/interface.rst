@@ -66,8 +66,9 @@ recorded in ``STATUS``, but ``PRODUCT_COUNT`` and ``LAST_CYCLES`` still
 count it, because they live in the core domain. While ``lite_rst_n`` is
 asserted, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
 ``axil_arready`` and ``axil_rvalid`` are low, and ``fill_tready`` is low
-from the second ``core_clk`` edge after the ``lite_clk`` edge that samples
-``lite_rst_n`` low until the same delay after its release. A fill
+from the first ``core_clk`` edge after the ``lite_clk`` edge that samples
+``lite_rst_n`` low until the first ``core_clk`` edge after the ``lite_clk``
+edge that samples its release. A fill
 packet that the reset interrupts continues at its latched target and
 address afterwards.
 

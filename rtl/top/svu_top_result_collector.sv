@@ -79,7 +79,7 @@ module svu_top_result_collector (
 
     // Step through the beats of the product
     always_ff @(posedge core_clk) begin
-        if (core_reset) begin
+        if (core_reset || (beat_load && beat_index == 4'(WORDS - 1))) begin
             beat_index <= 4'd0;
         end else if (beat_load) begin
             beat_index <= beat_index + 4'd1;

@@ -1,0 +1,1471 @@
+// Vector unit testbench
+`timescale 1ns/1ps
+
+module svu_top_tb;
+
+    // Register map
+    localparam logic [7:0] CONTROL = 8'h00;
+    localparam logic [7:0] STATUS = 8'h04;
+    localparam logic [7:0] IRQ_ENABLE = 8'h08;
+    localparam logic [7:0] COLUMNS = 8'h0C;
+    localparam logic [7:0] STREAM_ROWS = 8'h10;
+    localparam logic [7:0] ACT_SELECT = 8'h14;
+    localparam logic [7:0] FILL_TARGET = 8'h18;
+    localparam logic [7:0] FILL_ADDR = 8'h1C;
+    localparam logic [7:0] LAST_CYCLES = 8'h20;
+    localparam logic [7:0] PRODUCT_COUNT = 8'h24;
+
+    // Status bits
+    localparam int BUSY = 0;
+    localparam int CORE_READY = 1;
+    localparam int DONE = 8;
+    localparam int ABORTED = 9;
+    localparam int ERROR = 10;
+
+    // Responses
+    localparam logic [1:0] OKAY = 2'b00;
+    localparam logic [1:0] SLVERR = 2'b10;
+
+    // Fill targets
+    localparam int WEIGHTS = 0;
+    localparam int BUFFER0 = 1;
+    localparam int BUFFER1 = 2;
+    localparam int DISCARD = 3;
+
+    // Sizes that follow from the lane count
+    localparam int LANES = 6;
+    localparam int ROWS = 8 * LANES;
+    localparam int BEATS = 2 * LANES;
+    localparam int SLOT_BITS = 96 / LANES;
+    localparam longint TIMEOUT = 5000;
+
+    // Run selection
+    string test_name;
+    int seed;
+    longint watchdog_cycles;
+
+    // Clocks and resets
+    real period_ns;
+    logic core_clk;
+    logic lite_clk;
+    logic core_rst_n;
+    logic lite_rst_n;
+    longint core_cycle = 0;
+
+    // Fill port
+    logic fill_tvalid;
+    logic fill_tready;
+    logic [255:0] fill_tdata;
+    logic fill_tlast;
+
+    // Result port
+    logic result_tvalid;
+    logic result_tready;
+    logic [255:0] result_tdata;
+    logic result_tlast;
+
+    // AXI4-Lite port
+    logic axil_awvalid;
+    logic axil_awready;
+    logic [7:0] axil_awaddr;
+    logic axil_wvalid;
+    logic axil_wready;
+    logic [31:0] axil_wdata;
+    logic [3:0] axil_wstrb;
+    logic axil_bvalid;
+    logic axil_bready;
+    logic [1:0] axil_bresp;
+    logic axil_arvalid;
+    logic axil_arready;
+    logic [7:0] axil_araddr;
+    logic axil_rvalid;
+    logic axil_rready;
+    logic [31:0] axil_rdata;
+    logic [1:0] axil_rresp;
+
+    // Interrupt and scan
+    logic irq;
+    logic scan_en;
+    logic [34:0] scan_in;
+    logic [34:0] scan_out;
+
+    svu_top dut (
+        .core_clk     (core_clk),
+        .lite_clk     (lite_clk),
+        .core_rst_n   (core_rst_n),
+        .lite_rst_n   (lite_rst_n),
+        .fill_tvalid  (fill_tvalid),
+        .fill_tready  (fill_tready),
+        .fill_tdata   (fill_tdata),
+        .fill_tlast   (fill_tlast),
+        .result_tvalid(result_tvalid),
+        .result_tready(result_tready),
+        .result_tdata (result_tdata),
+        .result_tlast (result_tlast),
+        .axil_awvalid (axil_awvalid),
+        .axil_awready (axil_awready),
+        .axil_awaddr  (axil_awaddr),
+        .axil_wvalid  (axil_wvalid),
+        .axil_wready  (axil_wready),
+        .axil_wdata   (axil_wdata),
+        .axil_wstrb   (axil_wstrb),
+        .axil_bvalid  (axil_bvalid),
+        .axil_bready  (axil_bready),
+        .axil_bresp   (axil_bresp),
+        .axil_arvalid (axil_arvalid),
+        .axil_arready (axil_arready),
+        .axil_araddr  (axil_araddr),
+        .axil_rvalid  (axil_rvalid),
+        .axil_rready  (axil_rready),
+        .axil_rdata   (axil_rdata),
+        .axil_rresp   (axil_rresp),
+        .irq          (irq),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    svu_axil_master u_axil (
+        .lite_clk    (lite_clk),
+        .lite_rst_n  (lite_rst_n),
+        .core_cycle  (core_cycle),
+        .axil_awvalid(axil_awvalid),
+        .axil_awready(axil_awready),
+        .axil_awaddr (axil_awaddr),
+        .axil_wvalid (axil_wvalid),
+        .axil_wready (axil_wready),
+        .axil_wdata  (axil_wdata),
+        .axil_wstrb  (axil_wstrb),
+        .axil_bvalid (axil_bvalid),
+        .axil_bready (axil_bready),
+        .axil_bresp  (axil_bresp),
+        .axil_arvalid(axil_arvalid),
+        .axil_arready(axil_arready),
+        .axil_araddr (axil_araddr),
+        .axil_rvalid (axil_rvalid),
+        .axil_rready (axil_rready),
+        .axil_rdata  (axil_rdata),
+        .axil_rresp  (axil_rresp)
+    );
+
+    svu_fill_driver u_fill (
+        .core_clk   (core_clk),
+        .core_cycle (core_cycle),
+        .fill_tvalid(fill_tvalid),
+        .fill_tready(fill_tready),
+        .fill_tdata (fill_tdata),
+        .fill_tlast (fill_tlast)
+    );
+
+    svu_result_monitor u_result (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .core_cycle   (core_cycle),
+        .result_tvalid(result_tvalid),
+        .result_tready(result_tready),
+        .result_tdata (result_tdata),
+        .result_tlast (result_tlast)
+    );
+
+    // Hold scan in functional mode
+    assign scan_en = 1'b0;
+    assign scan_in = '0;
+
+    // Generate the core clock
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        core_clk = 1'b0;
+        forever #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    // Divide the core clock, each lite edge 50 ps after a core edge
+    initial begin
+        lite_clk = 1'b0;
+        forever begin
+            @(posedge core_clk);
+            #0.05;
+            lite_clk = ~lite_clk;
+        end
+    end
+
+    // Count core cycles
+    always @(posedge core_clk)
+        core_cycle <= core_cycle + 1;
+
+    // Report a failure and stop
+    task automatic fail(input string reason);
+        $display("BENCH FAIL %s: %s (core cycle %0d)", test_name, reason, core_cycle);
+        $fatal(1, "%s", reason);
+    endtask
+
+    // Report progress
+    task automatic note(input string message);
+        $display("[%0d] %s: %s", core_cycle, test_name, message);
+    endtask
+
+    // Stop a run that hangs
+    always @(posedge core_clk)
+        if (watchdog_cycles > 0 && core_cycle > watchdog_cycles)
+            fail($sformatf("watchdog expired after %0d core cycles", watchdog_cycles));
+
+    // Reset windows as the unit sees them
+    int core_quiet = 3;
+    logic lite_in_reset = 1'b1;
+    logic [1:0] lite_reset_delayed = 2'b11;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            core_quiet <= 3;
+        else if (core_quiet > 0)
+            core_quiet <= core_quiet - 1;
+        lite_reset_delayed <= {lite_reset_delayed[0], lite_in_reset};
+    end
+
+    always @(posedge lite_clk)
+        lite_in_reset <= !lite_rst_n;
+
+    // Check that no stream port accepts a transfer in reset
+    always @(negedge core_clk) begin
+
+        // The unit registers its resets, so outputs are judged from the fourth cycle of power-up
+        if (core_cycle >= 4 && core_quiet > 0 && (fill_tready || result_tvalid))
+            fail($sformatf("fill_tready %b result_tvalid %b while the core is in reset", fill_tready, result_tvalid));
+        if (core_cycle >= 4 && lite_reset_delayed[0] && fill_tready)
+            fail("fill_tready high from the first core edge after the lite reset was sampled");
+    end
+
+    // Clock steps
+    task automatic core_step();
+        @(posedge core_clk);
+        #0.2;
+    endtask
+
+    task automatic core_wait(input int cycles);
+        repeat (cycles) core_step();
+    endtask
+
+    task automatic lite_step();
+        u_axil.step();
+    endtask
+
+    task automatic lite_wait(input int cycles);
+        repeat (cycles) u_axil.step();
+    endtask
+
+    // Register operations, served in one process so that their code exists once
+    localparam int OPERATION_WRITE = 0;
+    localparam int OPERATION_READ = 1;
+    localparam int OPERATION_EXPECT = 2;
+    logic operation_request = 1'b0;
+    int operation_kind;
+    logic [7:0] operation_address;
+    logic [31:0] operation_data;
+    logic [31:0] operation_mask;
+    logic [3:0] operation_strobe;
+    int operation_order;
+    logic [1:0] operation_response;
+    logic [31:0] operation_result;
+
+    initial begin
+        logic [1:0] response;
+        forever begin
+            wait (operation_request);
+            if (operation_kind == OPERATION_WRITE) begin
+                u_axil.write(operation_address, operation_data, operation_strobe,
+                             operation_order < 0 ? $urandom_range(2) : operation_order, response);
+                if (response != operation_response)
+                    fail($sformatf("write of 0x%08h strobe %b to 0x%02h answered %0d, expected %0d", operation_data,
+                                   operation_strobe, operation_address, response, operation_response));
+            end else begin
+                u_axil.read(operation_address, operation_result, response);
+                if (response != OKAY)
+                    fail($sformatf("read of 0x%02h answered %0d", operation_address, response));
+                if (operation_kind == OPERATION_EXPECT && (operation_result & operation_mask) != (operation_data & operation_mask))
+                    fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", operation_address,
+                                   operation_result, operation_data, operation_mask));
+            end
+            operation_request = 1'b0;
+        end
+    end
+
+    task automatic write_expect(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input int order, input logic [1:0] expected);
+        operation_kind = OPERATION_WRITE;
+        operation_address = address;
+        operation_data = data;
+        operation_strobe = strobe;
+        operation_order = order;
+        operation_response = expected;
+        operation_request = 1'b1;
+        wait (!operation_request);
+    endtask
+
+    task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+        write_expect(address, data, 4'hF, -1, OKAY);
+    endtask
+
+    task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+        operation_kind = OPERATION_READ;
+        operation_address = address;
+        operation_request = 1'b1;
+        wait (!operation_request);
+        data = operation_result;
+    endtask
+
+    task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+        operation_kind = OPERATION_EXPECT;
+        operation_address = address;
+        operation_data = expected;
+        operation_mask = mask;
+        operation_request = 1'b1;
+        wait (!operation_request);
+    endtask
+
+    // Check irq once it has had time to follow the status
+    task automatic expect_irq(input logic expected);
+        lite_wait(3);
+        if (irq !== expected)
+            fail($sformatf("irq is %b, expected %b", irq, expected));
+    endtask
+
+    // Wait for irq to reach a level
+    task automatic wait_irq(input logic level);
+        longint waited;
+        waited = 0;
+        while (irq !== level) begin
+            lite_step();
+            waited++;
+            if (waited > TIMEOUT)
+                fail($sformatf("irq never went to %b", level));
+        end
+    endtask
+
+    // Memory contents that the fills have written
+    logic [767:0] image_model [256];
+    logic [2:0] image_written [256];
+    logic [63:0] buffer_model [2][256];
+    logic buffer_written [2][256];
+
+    initial begin
+        for (int r = 0; r < 256; r++) begin
+            image_model[r] = '0;
+            image_written[r] = '0;
+            for (int b = 0; b < 2; b++) begin
+                buffer_model[b][r] = '0;
+                buffer_written[b][r] = 1'b0;
+            end
+        end
+    end
+
+    // Record one written fill beat
+    task automatic apply_beat(input int target, input int address, input int index, input logic [255:0] data);
+        int row;
+        int part;
+        int word;
+        if (target == WEIGHTS) begin
+            row = (address + index / 3) % 256;
+            part = index % 3;
+            image_model[row][256 * part +: 256] = data;
+            image_written[row][part] = 1'b1;
+        end else if (target == BUFFER0 || target == BUFFER1) begin
+            for (int i = 0; i < 4; i++) begin
+                word = (address + 4 * index + i) % 256;
+                buffer_model[target - 1][word] = data[64 * i +: 64];
+                buffer_written[target - 1][word] = 1'b1;
+            end
+        end
+    endtask
+
+    // Fill requests, served in one process so that their code exists once
+    logic send_request = 1'b0;
+    logic [255:0] send_packet[$];
+    int send_target;
+    int send_address;
+    int send_first;
+    int send_count;
+    int send_offset;
+    bit send_last;
+    bit send_written;
+
+    initial begin
+        forever begin
+            wait (send_request);
+            u_fill.send(send_packet, send_first, send_count, send_last);
+            if (send_written)
+                for (int k = 0; k < send_count; k++)
+                    apply_beat(send_target, send_address, send_offset + k, send_packet[send_first + k]);
+            send_request = 1'b0;
+        end
+    end
+
+    // Send part of a packet and record the beats it writes
+    task automatic send_beats(input int target, input int address, input logic [255:0] beats[$], input int first,
+                              input int count, input int offset, input bit last, input bit written);
+        send_packet = beats;
+        send_target = target;
+        send_address = address;
+        send_first = first;
+        send_count = count;
+        send_offset = offset;
+        send_last = last;
+        send_written = written;
+        send_request = 1'b1;
+        wait (!send_request);
+    endtask
+
+    // Send a whole packet to a target and address
+    task automatic fill(input int target, input int address, input logic [255:0] beats[$]);
+        write_register(FILL_TARGET, target);
+        write_register(FILL_ADDR, address);
+        send_beats(target, address, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+    endtask
+
+    // Matrix that the weight image holds
+    byte decoded [ROWS][1024];
+    int decoded_count [ROWS];
+    logic [255:0] expected_beats [BEATS];
+
+    // Decode the image model as a lane does
+
+    // Loop bounds held in variables keep Verilator from unrolling the decoder
+    int segment_width = 32;
+    int slot_width = SLOT_BITS;
+
+    task automatic decode_image(input int stream_rows, input int segments);
+        logic stream_bits [256 * SLOT_BITS];
+        logic [7:0] stream [256 * SLOT_BITS / 8];
+        logic [SLOT_BITS - 1:0] slot;
+        logic [31:0] bitmap;
+        int length;
+        int position;
+        for (int r = 0; r < stream_rows; r++)
+            if (image_written[r] != 3'b111)
+                fail($sformatf("bench error: image row %0d is read but was never filled", r));
+        for (int row = 0; row < ROWS; row++) begin
+
+            // Gather the lane's byte stream
+            for (int r = 0; r < stream_rows; r++) begin
+                slot = image_model[r][96 * (row % 8) + SLOT_BITS * (row / 8) +: SLOT_BITS];
+                for (int i = 0; i < slot_width; i++)
+                    stream_bits[SLOT_BITS * r + i] = slot[i];
+            end
+            length = SLOT_BITS * stream_rows / 8;
+            for (int i = 0; i < length; i++)
+                for (int k = 0; k < 8; k++)
+                    stream[i][k] = stream_bits[8 * i + k];
+
+            // Walk the segments
+            position = 0;
+            decoded_count[row] = 0;
+            for (int c = 0; c < 1024; c++)
+                decoded[row][c] = 0;
+            for (int s = 0; s < segments; s++) begin
+                if (position + 4 > length)
+                    fail($sformatf("image: row %0d stream ends inside the bitmap of segment %0d", row, s));
+                bitmap = {stream[position + 3], stream[position + 2], stream[position + 1], stream[position]};
+                position += 4;
+                for (int j = 0; j < segment_width; j++) begin
+                    if (bitmap[j]) begin
+
+                        // Skip padding
+                        while (position < length && stream[position] == 8'h00)
+                            position++;
+                        if (position >= length)
+                            fail($sformatf("image: row %0d stream ends before column %0d", row, 32 * s + j));
+                        decoded[row][32 * s + j] = stream[position];
+                        decoded_count[row]++;
+                        position++;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Activation of one token and column in a buffer
+    function automatic int activation(input int buffer, input int token, input int column);
+        logic [63:0] word;
+        word = buffer_model[buffer][2 * (column / 8) + token];
+        return int'($signed(word[8 * (column % 8) +: 8]));
+    endfunction
+
+    // Compute the result beats of a product from the memory models
+    task automatic compute_expected(input int columns, input int stream_rows, input int buffer);
+        int sum;
+        int row;
+        decode_image(stream_rows, columns / 32);
+        for (int w = 0; w < columns / 4; w++)
+            if (!buffer_written[buffer][w])
+                fail($sformatf("bench error: buffer %0d word %0d is read but was never filled", buffer, w));
+        for (int b = 0; b < BEATS; b++) begin
+            for (int t = 0; t < 8; t++) begin
+                row = 8 * (b % LANES) + t;
+                sum = 0;
+                for (int c = 0; c < columns; c++)
+                    sum += int'(decoded[row][c]) * activation(buffer, b / LANES, c);
+                expected_beats[b][32 * t +: 32] = sum;
+            end
+        end
+    endtask
+
+    function automatic int densest_row();
+        int most;
+        most = 0;
+        for (int row = 0; row < ROWS; row++)
+            if (decoded_count[row] > most)
+                most = decoded_count[row];
+        return most;
+    endfunction
+
+    // Case files written by the model
+    string case_name;
+    logic [31:0] case_params [5];
+    int case_columns;
+    int case_rows;
+    int case_products;
+    int case_weight_beats;
+    int case_activation_beats;
+    logic [255:0] case_weights [768];
+    logic [255:0] case_activations [256];
+    logic [255:0] case_expected [64];
+    logic [8191:0] case_matrix [ROWS];
+
+    task automatic require_file(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            fail($sformatf("case file %s is missing (run python3 -m model.gen_cases)", path));
+        $fclose(handle);
+    endtask
+
+    // Load a case from tests/cases
+    task automatic load_case(input string name);
+        string directory;
+        directory = {"tests/cases/", name, "/"};
+        case_name = name;
+        require_file({directory, "params.hex"});
+        require_file({directory, "weight_fill.hex"});
+        require_file({directory, "activation_fill.hex"});
+        require_file({directory, "expected_results.hex"});
+        require_file({directory, "matrix.hex"});
+        for (int k = 0; k < 768; k++)
+            case_weights[k] = '0;
+        for (int k = 0; k < 256; k++)
+            case_activations[k] = '0;
+        for (int k = 0; k < 64; k++)
+            case_expected[k] = '0;
+        for (int k = 0; k < ROWS; k++)
+            case_matrix[k] = '0;
+        for (int k = 0; k < 5; k++)
+            case_params[k] = '0;
+        $readmemh({directory, "params.hex"}, case_params);
+        case_columns = case_params[0];
+        case_rows = case_params[1];
+        case_products = case_params[2];
+        case_weight_beats = case_params[3];
+        case_activation_beats = case_params[4];
+
+        // Check the parameters
+        if (case_columns % 32 != 0 || case_columns < 32 || case_columns > 1024)
+            fail($sformatf("case %s: bad column count %0d", name, case_columns));
+        if (case_rows < 1 || case_rows > 256 || case_weight_beats != 3 * case_rows)
+            fail($sformatf("case %s: bad stream rows %0d or weight beats %0d", name, case_rows, case_weight_beats));
+        if (case_activation_beats != case_columns / 16 || case_products < 1
+                || case_products * case_activation_beats > 256 || case_products > 4)
+            fail($sformatf("case %s: bad products %0d or activation beats %0d", name, case_products,
+                           case_activation_beats));
+
+        $readmemh({directory, "weight_fill.hex"}, case_weights);
+        $readmemh({directory, "activation_fill.hex"}, case_activations);
+        $readmemh({directory, "expected_results.hex"}, case_expected);
+        $readmemh({directory, "matrix.hex"}, case_matrix);
+        note($sformatf("case %s: %0d columns, %0d stream rows, %0d products", name, case_columns, case_rows,
+                       case_products));
+    endtask
+
+    // Fill the case's weights from a first row, wrapping past row 255
+    task automatic fill_case_weights(input int address, input int gap);
+        logic [255:0] beats[$];
+        int row;
+        int count;
+        count = (address == 0) ? case_rows : 256;
+        for (int k = 0; k < 3 * count; k++) begin
+            row = (address + k / 3) % 256;
+            beats.push_back(row < case_rows ? case_weights[3 * row + k % 3] : 256'd0);
+        end
+        u_fill.gap_percent = gap;
+        fill(WEIGHTS, address, beats);
+        u_fill.gap_percent = 0;
+    endtask
+
+    // Beats of one product's activations, starting at a word address
+    task automatic case_vector_beats(input int product, input int address, output logic [255:0] beats[$]);
+        int count;
+        int chunk;
+        count = ((256 - address) % 256) / 4 + case_activation_beats;
+        if (count > 64)
+            count = 64;
+        beats.delete();
+        for (int k = 0; k < count; k++) begin
+            chunk = (address / 4 + k) % 64;
+            beats.push_back(chunk < case_activation_beats ? case_activations[product * case_activation_beats + chunk]
+                                                          : 256'd0);
+        end
+    endtask
+
+    // Fill one product's activations into a buffer
+    task automatic fill_case_vectors(input int product, input int buffer, input int address, input int gap);
+        logic [255:0] beats[$];
+        case_vector_beats(product, address, beats);
+        u_fill.gap_percent = gap;
+        fill(BUFFER0 + buffer, address, beats);
+        u_fill.gap_percent = 0;
+    endtask
+
+    // Compare the decoded image and the sums with the model's files
+    task automatic cross_check(input int product);
+        logic [7:0] value;
+        for (int row = 0; row < ROWS; row++)
+            for (int c = 0; c < case_columns; c++) begin
+                value = case_matrix[row][8 * c +: 8];
+                if (byte'(value) != decoded[row][c])
+                    fail($sformatf("case %s: image decodes to %0d at row %0d column %0d, matrix holds %0d",
+                                   case_name, decoded[row][c], row, c, byte'(value)));
+            end
+        for (int b = 0; b < BEATS; b++)
+            if (expected_beats[b] != case_expected[BEATS * product + b])
+                fail($sformatf("case %s product %0d: own sums differ from the model's at beat %0d", case_name,
+                               product, b));
+    endtask
+
+    // Product bookkeeping
+    longint start_cycle;
+    int packets_wanted;
+    int count_model;
+
+    // Program the product registers
+    task automatic program_product(input int columns, input int stream_rows, input int buffer);
+        write_register(COLUMNS, columns);
+        write_register(STREAM_ROWS, stream_rows);
+        write_register(ACT_SELECT, buffer);
+    endtask
+
+    // Expected results, computed in one process so that the code exists once
+    logic compute_request = 1'b0;
+    int compute_columns;
+    int compute_rows;
+    int compute_buffer;
+    int compute_product;
+
+    initial begin
+        forever begin
+            wait (compute_request);
+            compute_expected(compute_columns, compute_rows, compute_buffer);
+            if (compute_product >= 0)
+                cross_check(compute_product);
+            for (int b = 0; b < BEATS; b++)
+                u_result.expect_beat(expected_beats[b], b == BEATS - 1);
+            compute_request = 1'b0;
+        end
+    end
+
+    // Queue the result beats of a product
+    task automatic expect_product(input int columns, input int stream_rows, input int buffer, input int product);
+        compute_columns = columns;
+        compute_rows = stream_rows;
+        compute_buffer = buffer;
+        compute_product = product;
+        compute_request = 1'b1;
+        wait (!compute_request);
+    endtask
+
+    // Start a programmed product
+    task automatic start_product(input int columns, input int stream_rows, input int buffer, input int product);
+        logic [1:0] response;
+        logic [31:0] status;
+        expect_product(columns, stream_rows, buffer, product);
+        packets_wanted = u_result.packet_count + 1;
+        u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+        if (response != OKAY)
+            fail($sformatf("start answered %0d", response));
+        start_cycle = (u_axil.address_cycle > u_axil.data_cycle) ? u_axil.address_cycle : u_axil.data_cycle;
+        read_register(STATUS, status);
+        if (!status[BUSY])
+            fail($sformatf("BUSY is 0 right after an accepted start (STATUS 0x%08h)", status));
+        note($sformatf("started %0d columns, %0d stream rows, buffer %0d", columns, stream_rows, buffer));
+    endtask
+
+    // Wait for the result packet of the running product
+    task automatic wait_results();
+        longint waited;
+        waited = 0;
+        while (u_result.packet_count < packets_wanted) begin
+            core_step();
+            waited++;
+            if (waited > TIMEOUT)
+                fail($sformatf("no result packet within %0d cycles", TIMEOUT));
+        end
+    endtask
+
+    // Wait for BUSY to fall and return the status that shows it
+    task automatic wait_idle(output logic [31:0] status);
+        int reads;
+        reads = 0;
+        do begin
+            read_register(STATUS, status);
+            reads++;
+            if (reads > 500)
+                fail("BUSY never fell");
+        end while (status[BUSY]);
+    endtask
+
+    // Finish a product and check its status, counts and time
+    task automatic finish_product(input bit clear_done, output longint cycles);
+        logic [31:0] status;
+        logic [31:0] last_cycles;
+        wait_results();
+        cycles = u_result.last_beat_cycle - start_cycle + 1;
+        wait_idle(status);
+        if (!status[DONE])
+            fail($sformatf("BUSY fell without DONE (STATUS 0x%08h)", status));
+        count_model++;
+        expect_register(PRODUCT_COUNT, count_model, 32'hFFFF_FFFF);
+        read_register(LAST_CYCLES, last_cycles);
+        if (last_cycles < BEATS || longint'(last_cycles) > cycles || longint'(last_cycles) + 20 < cycles)
+            fail($sformatf("LAST_CYCLES %0d against %0d cycles from the start handshake", last_cycles, cycles));
+        note($sformatf("product done: %0d cycles from the start handshake, LAST_CYCLES %0d", cycles, last_cycles));
+        if (clear_done) begin
+            write_register(STATUS, 32'h1 << DONE);
+            expect_register(STATUS, 32'h0, 32'h1 << DONE);
+        end
+    endtask
+
+    // Run one product to the end
+    task automatic run_product(input int columns, input int stream_rows, input int buffer, input int product,
+                               output longint cycles);
+        program_product(columns, stream_rows, buffer);
+        start_product(columns, stream_rows, buffer, product);
+        finish_product(1'b1, cycles);
+    endtask
+
+    // Poll STATUS until CORE_READY
+    task automatic wait_core_ready(output logic [31:0] status);
+        int reads;
+        reads = 0;
+        do begin
+            read_register(STATUS, status);
+            reads++;
+            if (reads > 100)
+                fail("CORE_READY never rose");
+        end while (!status[CORE_READY]);
+    endtask
+
+    // Assert both resets together
+    task automatic power_up();
+        logic [31:0] status;
+        core_rst_n = 1'b0;
+        lite_rst_n = 1'b0;
+        lite_wait(8);
+        core_rst_n = 1'b1;
+        lite_rst_n = 1'b1;
+        wait_core_ready(status);
+        if (status != 32'h2)
+            fail($sformatf("STATUS reads 0x%08h after power-up, expected 0x00000002", status));
+        count_model = 0;
+        note("out of reset");
+    endtask
+
+    // Assert the core reset alone for some core cycles
+    task automatic core_reset(input int cycles);
+        core_step();
+        core_rst_n = 1'b0;
+        core_wait(cycles);
+        core_rst_n = 1'b1;
+        count_model = 0;
+    endtask
+
+    // Expect no result beat and no busy product for a while
+    task automatic expect_no_start();
+        logic [31:0] status;
+        int beats;
+        beats = u_result.beat_count;
+        read_register(STATUS, status);
+        if (status[BUSY])
+            fail($sformatf("a refused start left BUSY set (STATUS 0x%08h)", status));
+        core_wait(200);
+        if (u_result.beat_count != beats)
+            fail("a refused start sent results");
+        expect_register(PRODUCT_COUNT, count_model, 32'hFFFF_FFFF);
+    endtask
+
+    // Sustained workload with the next vectors filled during each product
+    task automatic test_workload();
+        longint cycles;
+        longint slowest;
+        int buffer;
+        load_case("workload");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        slowest = 0;
+        for (int p = 0; p < case_products; p++) begin
+            buffer = p % 2;
+            program_product(case_columns, case_rows, buffer);
+            if (p + 1 < case_products) begin
+                write_register(FILL_TARGET, BUFFER0 + 1 - buffer);
+                write_register(FILL_ADDR, 0);
+            end
+            start_product(case_columns, case_rows, buffer, p);
+            fork
+                begin
+                    logic [255:0] beats[$];
+                    if (p + 1 < case_products) begin
+                        case_vector_beats(p + 1, 0, beats);
+                        send_beats(BUFFER0 + 1 - buffer, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+                    end
+                end
+                finish_product(1'b1, cycles);
+            join
+            if (cycles > slowest)
+                slowest = cycles;
+        end
+        note($sformatf("densest row holds %0d nonzeros", densest_row()));
+        $display("FIGURE matvec_cycles %0d", slowest);
+    endtask
+
+    // Skewed matrix of the lockstep deadlock
+    task automatic test_dr1();
+        longint cycles;
+        load_case("dr1_skewed");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        run_product(case_columns, case_rows, 0, 0, cycles);
+        run_product(case_columns, case_rows, 1, 1, cycles);
+    endtask
+
+    // Empty and full matrices
+    task automatic test_density();
+        longint cycles;
+        load_case("density_0");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        run_product(case_columns, case_rows, 0, 0, cycles);
+        load_case("density_100");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 1, 0, 0);
+        fill_case_vectors(1, 0, 0, 0);
+        run_product(case_columns, case_rows, 1, 0, cycles);
+        run_product(case_columns, case_rows, 0, 1, cycles);
+    endtask
+
+    // Narrowest product and the widest at capacity, with wrapping fill addresses
+    task automatic test_columns();
+        longint cycles;
+        load_case("columns_32");
+        fill_case_weights(254, 0);
+        fill_case_vectors(0, 0, 252, 0);
+        run_product(case_columns, case_rows, 0, 0, cycles);
+        load_case("columns_1024");
+        fill_case_weights(100, 0);
+        fill_case_vectors(0, 1, 128, 0);
+        fill_case_vectors(1, 0, 0, 0);
+        run_product(case_columns, case_rows, 1, 0, cycles);
+        run_product(case_columns, case_rows, 0, 1, cycles);
+    endtask
+
+    // Random back-pressure on both streams and on the responses
+    task automatic test_backpressure();
+        longint cycles;
+        load_case("workload");
+        u_axil.response_delay = 2;
+        fill_case_weights(0, 30);
+        fill_case_vectors(0, 0, 0, 30);
+        u_result.stall_percent = 40;
+        program_product(case_columns, case_rows, 0);
+        write_register(FILL_TARGET, BUFFER1);
+        write_register(FILL_ADDR, 0);
+        start_product(case_columns, case_rows, 0, 0);
+        fork
+            begin
+                logic [255:0] beats[$];
+                case_vector_beats(1, 0, beats);
+                u_fill.gap_percent = 50;
+                send_beats(BUFFER1, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+                u_fill.gap_percent = 0;
+            end
+            finish_product(1'b1, cycles);
+        join
+        u_result.stall_percent = 75;
+        run_product(case_columns, case_rows, 1, 1, cycles);
+        u_result.stall_percent = 0;
+        u_axil.response_delay = 0;
+    endtask
+
+    // Read and write every register
+    task automatic test_registers();
+        logic [7:0] addresses [10];
+        logic [31:0] resets [10];
+        logic [7:0] writable [6];
+        logic [31:0] masks [6];
+        logic [31:0] data;
+        logic [31:0] read_data;
+        logic [1:0] response;
+        logic [1:0] read_response;
+        longint cycles;
+
+        addresses = '{CONTROL, STATUS, IRQ_ENABLE, COLUMNS, STREAM_ROWS, ACT_SELECT, FILL_TARGET, FILL_ADDR,
+                      LAST_CYCLES, PRODUCT_COUNT};
+        resets = '{0, 32'h2, 0, 0, 0, 0, 0, 0, 0, 0};
+        writable = '{IRQ_ENABLE, COLUMNS, STREAM_ROWS, ACT_SELECT, FILL_TARGET, FILL_ADDR};
+        masks = '{32'h700, 32'h7FF, 32'h1FF, 32'h1, 32'h3, 32'hFF};
+
+        // Check the reset values
+        note("reset values");
+        for (int i = 0; i < 10; i++)
+            expect_register(addresses[i], resets[i], 32'hFFFF_FFFF);
+
+        // Write each register in every order and check the listed bits
+        note("read and write");
+        for (int i = 0; i < 6; i++) begin
+            for (int order = 0; order < 3; order++) begin
+                data = $urandom();
+                write_expect(writable[i], data, 4'hF, order, OKAY);
+                expect_register(writable[i], data & masks[i], 32'hFFFF_FFFF);
+            end
+            write_expect(writable[i], 32'hFFFF_FFFF, 4'hF, 0, OKAY);
+            expect_register(writable[i], masks[i], 32'hFFFF_FFFF);
+            write_expect(writable[i], 32'h0, 4'hF, 1, OKAY);
+            expect_register(writable[i], 32'h0, 32'hFFFF_FFFF);
+        end
+
+        // Write single bytes
+        note("byte strobes");
+        write_expect(COLUMNS, 32'h7FF, 4'b0001, 0, OKAY);
+        expect_register(COLUMNS, 32'h0FF, 32'hFFFF_FFFF);
+        write_expect(COLUMNS, 32'h500, 4'b1101, 0, OKAY);
+        expect_register(COLUMNS, 32'h000, 32'hFFFF_FFFF);
+        write_expect(COLUMNS, 32'h5FF, 4'b0010, 2, OKAY);
+        expect_register(COLUMNS, 32'h500, 32'hFFFF_FFFF);
+        write_expect(STREAM_ROWS, 32'h1FF, 4'b0000, 0, OKAY);
+        expect_register(STREAM_ROWS, 32'h0, 32'hFFFF_FFFF);
+        write_expect(IRQ_ENABLE, 32'h700, 4'b1101, 1, OKAY);
+        expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+
+        // Ignore address bits 1 and 0
+        note("address bits 1 and 0");
+        write_expect(8'h0E, 32'h123, 4'hF, 0, OKAY);
+        expect_register(8'h0D, 32'h123, 32'hFFFF_FFFF);
+        expect_register(8'h0F, 32'h123, 32'hFFFF_FFFF);
+        write_expect(8'h1F, 32'hA5, 4'hF, 0, OKAY);
+        expect_register(FILL_ADDR, 32'hA5, 32'hFFFF_FFFF);
+
+        // Leave the read-only registers alone
+        note("read-only registers");
+        write_expect(STATUS, 32'hFFFF_F8FF, 4'hF, 0, OKAY);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+        write_expect(LAST_CYCLES, 32'hFFFF_FFFF, 4'hF, 0, OKAY);
+        expect_register(LAST_CYCLES, 32'h0, 32'hFFFF_FFFF);
+        write_expect(PRODUCT_COUNT, 32'hFFFF_FFFF, 4'hF, 2, OKAY);
+        expect_register(PRODUCT_COUNT, 32'h0, 32'hFFFF_FFFF);
+
+        // Answer unmapped addresses with SLVERR
+        note("unmapped addresses");
+        foreach (addresses[i]) begin
+            u_axil.read(8'h28 + 8'(4 * i), read_data, read_response);
+            if (read_response != SLVERR || read_data != 0)
+                fail($sformatf("read of unmapped 0x%02h answered %0d with 0x%08h", 8'h28 + 8'(4 * i),
+                               read_response, read_data));
+        end
+        u_axil.read(8'hFC, read_data, read_response);
+        if (read_response != SLVERR || read_data != 0)
+            fail("read of unmapped 0xFC not answered SLVERR with 0");
+        write_expect(8'h28, 32'hFFFF_FFFF, 4'hF, 0, SLVERR);
+        write_expect(8'h80, 32'hFFFF_FFFF, 4'hF, 1, SLVERR);
+        write_expect(8'hEC, 32'hFFFF_FFFF, 4'hF, 2, SLVERR);
+        expect_register(COLUMNS, 32'h123, 32'hFFFF_FFFF);
+        expect_register(FILL_ADDR, 32'hA5, 32'hFFFF_FFFF);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+        for (int i = 0; i < 6; i++)
+            if (writable[i] != COLUMNS && writable[i] != FILL_ADDR)
+                expect_register(writable[i], 32'h0, 32'hFFFF_FFFF);
+
+        // Read and write one register in the same cycle
+        note("read and write together");
+        u_axil.write_and_read(COLUMNS, 32'h240, response, read_data, read_response);
+        if (response != OKAY || read_response != OKAY)
+            fail("simultaneous write and read not answered OKAY");
+        if (u_axil.read_cycle == u_axil.data_cycle && u_axil.read_cycle == u_axil.address_cycle) begin
+            if (read_data != 32'h123)
+                fail($sformatf("read accepted with the write returned 0x%08h, expected the old 0x123", read_data));
+        end else begin
+            note($sformatf("write and read were not accepted in one cycle (address %0d, data %0d, read %0d)",
+                           u_axil.address_cycle, u_axil.data_cycle, u_axil.read_cycle));
+            if (read_data != 32'h123 && read_data != 32'h240)
+                fail($sformatf("read beside a write returned 0x%08h", read_data));
+        end
+        expect_register(COLUMNS, 32'h240, 32'hFFFF_FFFF);
+
+        // Delay the responses
+        note("delayed responses");
+        u_axil.response_delay = 3;
+        write_expect(FILL_TARGET, 32'h2, 4'hF, 0, OKAY);
+        expect_register(FILL_TARGET, 32'h2, 32'hFFFF_FFFF);
+        write_expect(8'h30, 32'h1, 4'hF, 0, SLVERR);
+        u_axil.response_delay = 0;
+        write_register(FILL_TARGET, 0);
+        write_register(FILL_ADDR, 0);
+
+        // Set ERROR with an illegal start and follow it on irq
+        note("sticky bits and irq");
+        write_register(COLUMNS, 0);
+        write_expect(CONTROL, 32'h1, 4'hF, 0, SLVERR);
+        expect_register(STATUS, 32'h402, 32'hFFFF_FFFF);
+        expect_irq(1'b0);
+        write_register(IRQ_ENABLE, 32'h400);
+        expect_irq(1'b1);
+        write_register(IRQ_ENABLE, 32'h300);
+        expect_irq(1'b0);
+        write_register(STATUS, 32'h300);
+        expect_register(STATUS, 32'h402, 32'hFFFF_FFFF);
+        write_expect(STATUS, 32'h400, 4'b1101, 0, OKAY);
+        expect_register(STATUS, 32'h402, 32'hFFFF_FFFF);
+        write_register(IRQ_ENABLE, 32'h400);
+        expect_irq(1'b1);
+        write_register(STATUS, 32'h400);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+        expect_irq(1'b0);
+
+        // Write START with its byte masked or its bit clear
+        note("writes that do not start");
+        load_case("columns_32");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        program_product(case_columns, case_rows, 0);
+        write_expect(CONTROL, 32'h1, 4'b1110, 0, OKAY);
+        write_expect(CONTROL, 32'hFFFF_FFFE, 4'hF, 1, OKAY);
+        expect_no_start();
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+        expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF);
+
+        // Raise irq on DONE
+        note("DONE and irq");
+        write_register(IRQ_ENABLE, 32'h100);
+        start_product(case_columns, case_rows, 0, 0);
+        expect_irq(1'b0);
+        finish_product(1'b0, cycles);
+        expect_register(STATUS, 32'h102, 32'hFFFF_FFFF);
+        expect_irq(1'b1);
+        write_register(STATUS, 32'h0);
+        expect_register(STATUS, 32'h102, 32'hFFFF_FFFF);
+        write_register(STATUS, 32'h100);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+        expect_irq(1'b0);
+        expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF);
+    endtask
+
+    // Core reset alone, in a product, a fill packet and a result packet
+    task automatic test_core_reset();
+        longint cycles;
+        longint release_cycle;
+        logic [31:0] status;
+        logic [1:0] response;
+        logic [255:0] beats[$];
+        logic [255:0] junk[$];
+        logic [255:0] early[$];
+        int cut;
+        longint waited;
+
+        load_case("workload");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        write_register(IRQ_ENABLE, 32'h200);
+
+        // Drop a product with a long core reset
+        note("core reset in mid-product");
+        program_product(case_columns, case_rows, 0);
+        u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+        if (response != OKAY)
+            fail("start answered SLVERR");
+        core_wait(20);
+        core_step();
+        core_rst_n = 1'b0;
+        core_wait(2);
+        read_register(STATUS, status);
+        if (status[CORE_READY])
+            fail($sformatf("CORE_READY reads 1 during the core reset (STATUS 0x%08h)", status));
+        core_wait(14);
+        lite_step();
+        core_rst_n = 1'b1;
+        count_model = 0;
+        release_cycle = core_cycle;
+
+        // Start in the first lite cycle after the release
+        u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+        if (response != SLVERR)
+            fail("a start in the first lite cycle after the core reset was not refused");
+        if (u_axil.data_cycle > release_cycle + 3)
+            fail($sformatf("the start after the core reset was taken %0d cycles late", u_axil.data_cycle - release_cycle));
+        wait_core_ready(status);
+        if (core_cycle > release_cycle + 40 + 12)
+            fail($sformatf("CORE_READY read 1 only %0d cycles after the release", core_cycle - release_cycle));
+        note($sformatf("CORE_READY read 1 at %0d cycles after the release", core_cycle - release_cycle));
+
+        // Start as soon as CORE_READY reads 1
+        start_product(case_columns, case_rows, 0, 0);
+        if (status != 32'h202)
+            fail($sformatf("STATUS 0x%08h after the core reset, expected 0x00000202", status));
+        if (irq !== 1'b1)
+            fail("irq low with ABORTED set and enabled");
+        expect_register(COLUMNS, case_columns, 32'hFFFF_FFFF);
+        expect_register(STREAM_ROWS, case_rows, 32'hFFFF_FFFF);
+        expect_register(IRQ_ENABLE, 32'h200, 32'hFFFF_FFFF);
+        write_register(STATUS, 32'h200);
+        expect_irq(1'b0);
+        finish_product(1'b1, cycles);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+
+        // Pulse the core reset for one cycle in mid-product
+        note("one-cycle core reset in mid-product");
+        program_product(case_columns, case_rows, 0);
+        u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+        if (response != OKAY)
+            fail("start answered SLVERR");
+        core_wait(40);
+        core_reset(1);
+        wait_core_ready(status);
+        if (!status[ABORTED] || status[BUSY])
+            fail($sformatf("STATUS 0x%08h after a one-cycle core reset", status));
+        expect_register(PRODUCT_COUNT, 0, 32'hFFFF_FFFF);
+        write_register(STATUS, 32'h200);
+        run_product(case_columns, case_rows, 0, 0, cycles);
+
+        // Cut a weight packet: the beats before the reset stay, the rest up to tlast are discarded
+        note("core reset in a weight fill packet");
+        cut = 3 * (case_rows / 2) + 1;
+        for (int k = 0; k < 3 * case_rows; k++)
+            beats.push_back(case_weights[k]);
+        for (int k = 0; k < cut + 8; k++)
+            junk.push_back({$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(),
+                            $urandom()});
+        for (int k = 0; k < cut; k++)
+            early.push_back(junk[k]);
+        fill(WEIGHTS, 0, early);
+        write_register(FILL_TARGET, WEIGHTS);
+        write_register(FILL_ADDR, 0);
+        send_beats(WEIGHTS, 0, beats, 0, cut, 0, 1'b0, 1'b1);
+        core_wait(6);
+        core_reset(3);
+        u_fill.send(junk, cut, 8, 1'b1);
+        note($sformatf("discarded beats taken from cycle %0d", u_fill.first_cycle));
+        wait_core_ready(status);
+        if (status != 32'h2)
+            fail($sformatf("STATUS 0x%08h after a core reset with no product, expected 0x00000002", status));
+        run_product(case_columns, case_rows, 1, 1, cycles);
+
+        // Cut a result packet after five beats
+        note("core reset in a result packet");
+        u_result.stop_after = 5;
+        program_product(case_columns, case_rows, 0);
+        start_product(case_columns, case_rows, 0, 0);
+        waited = 0;
+        while (!(u_result.packet_beat == 5 && result_tvalid)) begin
+            core_step();
+            waited++;
+            if (waited > TIMEOUT)
+                fail("the sixth result beat never came");
+        end
+        core_wait(3);
+        core_reset(2);
+        u_result.clear();
+        u_result.expect_beat(256'd0, 1'b1);
+        packets_wanted = u_result.packet_count + 1;
+        u_result.stop_after = -1;
+        wait_results();
+        note("terminating beat received");
+        wait_core_ready(status);
+        if (status != 32'h202)
+            fail($sformatf("STATUS 0x%08h after the cut result packet, expected 0x00000202", status));
+        write_register(STATUS, 32'h200);
+        core_wait(100);
+        if (u_result.pending() != 0)
+            fail("beats still expected");
+        run_product(case_columns, case_rows, 1, 1, cycles);
+    endtask
+
+    // Lite reset alone, in a product and in a fill packet
+    task automatic test_lite_reset();
+        longint cycles;
+        longint product_end;
+        logic [31:0] status;
+        logic [31:0] data;
+        logic [31:0] last_cycles;
+        logic [1:0] response;
+        logic [255:0] beats[$];
+
+        load_case("workload");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+
+        // Reset the registers in mid-product, which still completes
+        note("lite reset in mid-product");
+        write_register(IRQ_ENABLE, 32'h700);
+        write_register(FILL_TARGET, BUFFER0);
+        write_register(FILL_ADDR, 32'h40);
+        program_product(case_columns, case_rows, 1);
+        start_product(case_columns, case_rows, 1, 1);
+        core_wait(30);
+        lite_step();
+        lite_rst_n = 1'b0;
+        lite_wait(2);
+        if (irq !== 1'b0)
+            fail("irq high during the lite reset");
+        lite_wait(2);
+        lite_rst_n = 1'b1;
+
+        // Read in the first lite cycle after the release
+        u_axil.read(COLUMNS, data, response);
+        if (response != OKAY || data != 0)
+            fail($sformatf("first read after the lite reset answered %0d with 0x%08h", response, data));
+        expect_register(STATUS, 32'h3, 32'hFFFF_FFFF);
+        for (int a = 8; a <= 8'h1C; a += 4)
+            expect_register(8'(a), 32'h0, 32'hFFFF_FFFF);
+        finish_product(1'b1, cycles);
+        expect_irq(1'b0);
+
+        // Continue a fill packet at its latched target after a lite reset
+        note("lite reset in an activation fill packet");
+        case_vector_beats(2, 0, beats);
+        write_register(FILL_TARGET, BUFFER0);
+        write_register(FILL_ADDR, 0);
+        u_fill.accepted_count = 0;
+        fork
+            send_beats(BUFFER0, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+            begin
+                while (u_fill.accepted_count < 10)
+                    core_step();
+                lite_step();
+                lite_rst_n = 1'b0;
+                lite_wait(6);
+                lite_rst_n = 1'b1;
+            end
+        join
+        expect_register(FILL_TARGET, 32'h0, 32'hFFFF_FFFF);
+        run_product(case_columns, case_rows, 0, 2, cycles);
+
+        // Continue a weight packet at its latched address after a lite reset
+        note("lite reset in a weight fill packet");
+        beats.delete();
+        for (int k = 3 * 128; k < 3 * case_rows; k++)
+            beats.push_back(case_weights[k]);
+        write_register(FILL_TARGET, WEIGHTS);
+        write_register(FILL_ADDR, 128);
+        u_fill.accepted_count = 0;
+        fork
+            send_beats(WEIGHTS, 128, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+            begin
+                while (u_fill.accepted_count < 30)
+                    core_step();
+                lite_step();
+                lite_rst_n = 1'b0;
+                lite_wait(3);
+                lite_rst_n = 1'b1;
+            end
+        join
+        expect_register(FILL_ADDR, 32'h0, 32'hFFFF_FFFF);
+        run_product(case_columns, case_rows, 0, 2, cycles);
+
+        // Let a product end during a lite reset: DONE is lost but the count is kept
+        note("product end during a lite reset");
+        program_product(case_columns, case_rows, 1);
+        start_product(case_columns, case_rows, 1, 1);
+        core_wait(20);
+        lite_step();
+        lite_rst_n = 1'b0;
+        wait_results();
+        core_wait(60);
+        lite_step();
+        lite_rst_n = 1'b1;
+        read_register(STATUS, status);
+        if (status != 32'h2)
+            fail($sformatf("STATUS 0x%08h after a product ended in the lite reset, expected 0x00000002", status));
+        count_model++;
+        expect_register(PRODUCT_COUNT, count_model, 32'hFFFF_FFFF);
+        read_register(LAST_CYCLES, last_cycles);
+        if (last_cycles < BEATS || longint'(last_cycles) > u_result.last_beat_cycle - start_cycle + 1)
+            fail($sformatf("LAST_CYCLES %0d after a product ended in the lite reset", last_cycles));
+
+        // Hold a fill to the running product's buffer, pass one to the other buffer
+        note("fills during a product");
+        program_product(case_columns, case_rows, 0);
+        write_register(FILL_TARGET, BUFFER1);
+        write_register(FILL_ADDR, 0);
+        start_product(case_columns, case_rows, 0, 2);
+        case_vector_beats(0, 0, beats);
+        send_beats(BUFFER1, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+        if (u_result.packet_count >= packets_wanted)
+            fail("the product ended before the fill of the other buffer, so the check is void");
+        write_register(FILL_TARGET, DISCARD);
+        send_beats(DISCARD, 0, beats, 0, 4, 0, 1'b1, 1'b1);
+        write_register(FILL_TARGET, BUFFER0);
+        case_vector_beats(1, 0, beats);
+        fork
+            send_beats(BUFFER0, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+            finish_product(1'b1, cycles);
+        join
+        product_end = u_result.last_beat_cycle;
+        if (u_fill.first_cycle <= product_end)
+            fail($sformatf("a fill to the running buffer was taken at cycle %0d, before the product ended at %0d",
+                           u_fill.first_cycle, product_end));
+
+        // Hold a weight fill until the product ends
+        note("weight fill during a product");
+        program_product(case_columns, case_rows, 1);
+        write_register(FILL_TARGET, WEIGHTS);
+        write_register(FILL_ADDR, 0);
+        start_product(case_columns, case_rows, 1, 0);
+        beats.delete();
+        for (int k = 0; k < 3 * case_rows; k++)
+            beats.push_back(case_weights[k]);
+        fork
+            send_beats(WEIGHTS, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+            finish_product(1'b1, cycles);
+        join
+        if (u_fill.first_cycle <= u_result.last_beat_cycle)
+            fail($sformatf("a weight fill was taken at cycle %0d, before the product ended at %0d",
+                           u_fill.first_cycle, u_result.last_beat_cycle));
+        run_product(case_columns, case_rows, 0, 1, cycles);
+    endtask
+
+    // Back-to-back products with DONE, irq and PRODUCT_COUNT each time
+    task automatic test_back_to_back();
+        longint cycles;
+        logic [31:0] status;
+        load_case("columns_32");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        write_register(IRQ_ENABLE, 32'h100);
+        for (int p = 0; p < 4; p++) begin
+            program_product(case_columns, case_rows, p % 2);
+            start_product(case_columns, case_rows, p % 2, p % 2);
+
+            // Refuse a start while busy, even with illegal parameters
+            write_expect(CONTROL, 32'h1, 4'hF, 0, SLVERR);
+            write_register(COLUMNS, 48);
+            write_expect(CONTROL, 32'h1, 4'hF, 1, SLVERR);
+            write_register(COLUMNS, case_columns);
+
+            wait_irq(1'b1);
+            wait_results();
+            finish_product(1'b0, cycles);
+            expect_register(STATUS, 32'h102, 32'hFFFF_FFFF);
+            write_register(STATUS, 32'h100);
+            expect_irq(1'b0);
+        end
+        core_wait(200);
+        expect_register(PRODUCT_COUNT, 4, 32'hFFFF_FFFF);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+    endtask
+
+    // Illegal parameters refused with ERROR
+    task automatic test_illegal_start();
+        longint cycles;
+        int columns [6];
+        int stream_rows [6];
+        load_case("columns_32");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        write_register(IRQ_ENABLE, 32'h400);
+        columns = '{0, 48, 1056, 32, 32, 2048};
+        stream_rows = '{case_rows, case_rows, case_rows, 0, 257, case_rows};
+        for (int i = 0; i < 6; i++) begin
+            note($sformatf("start with %0d columns and %0d stream rows", columns[i], stream_rows[i]));
+            program_product(columns[i], stream_rows[i], 0);
+            expect_register(COLUMNS, columns[i] & 32'h7FF, 32'hFFFF_FFFF);
+            write_expect(CONTROL, 32'h1, 4'hF, $urandom_range(2), SLVERR);
+            expect_register(STATUS, 32'h402, 32'hFFFF_FFFF);
+            expect_irq(1'b1);
+            expect_no_start();
+            write_register(STATUS, 32'h400);
+            expect_irq(1'b0);
+        end
+        run_product(case_columns, case_rows, 0, 0, cycles);
+        expect_register(STATUS, 32'h2, 32'hFFFF_FFFF);
+    endtask
+
+    // Queues that empty while waiting for a bitmap, and a product after a sparse tail
+    task automatic test_cut_short();
+        longint cycles;
+        logic [31:0] status;
+        logic [1:0] response;
+        load_case("cut_short");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        run_product(case_columns, case_rows, 0, 0, cycles);
+        run_product(case_columns, case_rows, 1, 1, cycles);
+
+        // Program the next product while the sparse tail runs, then start it on DONE
+        note("sparse tail then an immediate start");
+        load_case("sparse_tail");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        program_product(case_columns, case_rows, 0);
+        start_product(case_columns, case_rows, 0, 0);
+        write_register(ACT_SELECT, 1);
+        do
+            read_register(STATUS, status);
+        while (!status[DONE]);
+        if (status[BUSY])
+            fail($sformatf("STATUS 0x%08h shows DONE with BUSY", status));
+        if (u_result.packet_count < packets_wanted)
+            fail("DONE before the last result beat");
+        count_model++;
+        expect_product(case_columns, case_rows, 1, 1);
+        packets_wanted = u_result.packet_count + 1;
+        u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+        if (response != OKAY)
+            fail("start on DONE answered SLVERR");
+        start_cycle = (u_axil.address_cycle > u_axil.data_cycle) ? u_axil.address_cycle : u_axil.data_cycle;
+        write_register(STATUS, 32'h100);
+        finish_product(1'b1, cycles);
+    endtask
+
+    // Run the selected test
+    initial begin
+        core_rst_n = 1'b0;
+        lite_rst_n = 1'b0;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+            watchdog_cycles = 15000;
+        void'($urandom(seed));
+        $display("[0] %s: seed %0d, watchdog %0d core cycles", test_name, seed, watchdog_cycles);
+        power_up();
+        case (test_name)
+            "workload": test_workload();
+            "dr1": test_dr1();
+            "density": test_density();
+            "columns": test_columns();
+            "backpressure": test_backpressure();
+            "registers": test_registers();
+            "core_reset": test_core_reset();
+            "lite_reset": test_lite_reset();
+            "back_to_back": test_back_to_back();
+            "illegal_start": test_illegal_start();
+            "cut_short": test_cut_short();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        if (u_result.pending() != 0)
+            fail($sformatf("%0d result beats never arrived", u_result.pending()));
+        note($sformatf("finished after %0d core cycles", core_cycle));
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
