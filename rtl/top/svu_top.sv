@@ -352,11 +352,6 @@ module svu_top (
         end
     end
 
-    // Collect the chain outputs that go nowhere
-    logic unused_chain;
-
-    assign unused_chain = ^{chain_west_ready[0], chain_west_ready[4], chain_south_ready[7:5], chain_south_ready[3:1], chain_east_valid[3], chain_east_data[3], chain_east_valid[7], chain_east_data[7], chain_north_valid[7:4], chain_north_data[7:4], chain_north_valid[2:0], chain_north_data[2:0]};
-
     // Place a south tile and the north tile above it in each column
     // The north tile of column c is tile 7-c, and every stream of it passes
     // through the south tile's feedthroughs.
