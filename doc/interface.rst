@@ -45,9 +45,12 @@ idle. Inside the unit the reset is stretched, so that every tile and every
 feedthrough stage is held in reset together for at least 12 cycles. A
 product in flight is dropped, its remaining results are never sent, and
 ``STATUS.ABORTED`` is set. ``STATUS.CORE_READY`` is 0 from the cycle after
-``core_rst_n`` is sampled low until the unit is ready again, at most 40
-``core_clk`` cycles after ``core_rst_n`` is released. While the core is not
-ready, ``fill_tready`` and ``result_tvalid`` are low, and a start is
+``core_rst_n`` is sampled low until the unit is ready again. Take as edge 0
+the ``core_clk`` edge that first samples ``core_rst_n`` high after the
+reset. ``fill_tready`` stays low until edge 26 and rises at edge 26 if
+``lite_rst_n`` is high. A read of ``STATUS`` whose data is taken at a
+``lite_clk`` edge before edge 25 shows ``CORE_READY`` 0, and one taken at a
+``lite_clk`` edge after edge 26 shows 1. While the core is not ready, ``fill_tready`` and ``result_tvalid`` are low, and a start is
 refused. The registers keep their values.
 
 A core reset can cut a packet on either stream. If it cuts a fill packet,

@@ -430,11 +430,14 @@ north-row tile and back (three stages each way), so no credit, weight word
 or result word sent before the reset arrives after it.
 
 The sequencer raises the core-ready flag only after the reset has been
-released in every tile, and the feeders stay idle until then. With a
-stretch of 15 cycles, three cycles of lag, one cycle for the flag and up to
-four core cycles to cross into the lite domain, ``STATUS.CORE_READY``
-returns about 23 cycles after ``core_rst_n`` is released, within the 40
-cycles allowed.
+released in every tile, and the feeders stay idle until then. The top
+registers ``core_rst_n`` at edge 0 and counts from the next edge. The south
+row's pin registers take the release at edge 17 and the north row's at edge
+19. The flag rises at edge 25, six cycles later as margin, and
+``fill_tready`` follows at edge 26. ``STATUS.CORE_READY`` is seen from the
+first ``lite_clk`` edge after edge 25 or 26. This delay is the only trace of
+the stretch at the ports, so the Interface document states it exactly and
+the testbench checks it after every release.
 
 Packet-open bits
 ~~~~~~~~~~~~~~~~

@@ -235,6 +235,32 @@ module svu_top_tb;
             fail("fill_tready high from the first core edge after the lite reset was sampled");
     end
 
+    // Edges since the first core edge that samples core_rst_n high
+    // The Interface document fixes the rise of fill_tready at the 26th such edge. The reset stretch
+    // inside the unit is seen at the ports only through this delay.
+    localparam int READY_EDGES = 26;
+    int release_edges = READY_EDGES + 1;
+    int releases_timed = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            release_edges <= -1;
+        else if (release_edges <= READY_EDGES)
+            release_edges <= release_edges + 1;
+    end
+
+    // Check the rise of fill_tready after each release
+    always @(negedge core_clk) begin
+        if (release_edges >= 0 && release_edges < READY_EDGES && fill_tready)
+            fail($sformatf("fill_tready rose %0d core edges after the release of core_rst_n, expected %0d",
+                           release_edges, READY_EDGES));
+        if (release_edges == READY_EDGES && !lite_reset_delayed[0]) begin
+            if (!fill_tready)
+                fail($sformatf("fill_tready still low %0d core edges after the release of core_rst_n", READY_EDGES));
+            releases_timed++;
+        end
+    end
+
     // Clock steps
     task automatic core_step();
         @(posedge core_clk);
@@ -846,6 +872,8 @@ module svu_top_tb;
     // Empty and full matrices
     task automatic test_density();
         longint cycles;
+        logic [255:0] beat;
+        logic [255:0] beats[$];
         load_case("density_0");
         fill_case_weights(0, 0);
         fill_case_vectors(0, 0, 0, 0);
@@ -856,6 +884,23 @@ module svu_top_tb;
         fill_case_vectors(1, 0, 0, 0);
         run_product(case_columns, case_rows, 1, 0, cycles);
         run_product(case_columns, case_rows, 0, 1, cycles);
+
+        // Empty the south row under the full north row
+        // The south tiles then drop each chunk at once, and the chain backs up from N3 into the output
+        // register of S3, which must hold its chunk until N3 is ready.
+        note("empty south row under a full north row");
+        for (int k = 0; k < 3 * case_rows; k++) begin
+            beat = case_weights[k];
+            if (k % 3 == 0)
+                beat = '0;
+            else if (k % 3 == 1)
+                beat[127:0] = '0;
+            beats.push_back(beat);
+        end
+        fill(WEIGHTS, 0, beats);
+        program_product(case_columns, case_rows, 1);
+        start_product(case_columns, case_rows, 1, -1);
+        finish_product(1'b1, cycles);
     endtask
 
     // Narrowest product and the widest at capacity, with wrapping fill addresses
@@ -1191,6 +1236,11 @@ module svu_top_tb;
         if (u_result.pending() != 0)
             fail("beats still expected");
         run_product(case_columns, case_rows, 1, 1, cycles);
+
+        // Make sure every release above was timed
+        if (releases_timed < 5)
+            fail($sformatf("only %0d releases of core_rst_n were timed, expected 5", releases_timed));
+        note($sformatf("fill_tready rose %0d core edges after each of %0d releases", READY_EDGES, releases_timed));
     endtask
 
     // Lite reset alone, in a product and in a fill packet
