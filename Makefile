@@ -1,0 +1,60 @@
+# Vector unit build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+SIGNOFF_CORES ?= 4
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile
+
+.PHONY: help test model model-report cases bench bench-tile mutants coverage \
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan clean
+
+help:
+	@echo "make test          CI: model tests, bench, mutants, tile flow through global placement, early checks"
+	@echo "make model         model tests"
+	@echo "make model-report  performance model figures"
+	@echo "make cases         regenerate tests/cases from the model"
+	@echo "make bench         signoff lock, design and bench at both levels"
+	@echo "make mutants       signoff mutants at the top level"
+	@echo "make tile-place    tile through placement"
+	@echo "make top-place     top level through placement, with the tile's views"
+	@echo "make early         signoff --early at both levels"
+
+# Continuous integration
+test:
+	scripts/ci.sh
+
+# Models
+model:
+	python3 -m model.tests
+
+model-report:
+	python3 -m model.report
+
+cases:
+	python3 -m model.gen_cases
+
+# Function
+bench:
+	signoff run signoff/svu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/svu_top.bench
+	signoff run signoff/svu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/svu_tile.bench
+
+mutants:
+	signoff run signoff/svu_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/svu_top.mutants
+
+coverage:
+	signoff run signoff/svu_top.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/svu_top.coverage
+
+# Physical flow
+tile-synth tile-place tile-ci top-synth top-place:
+	$(FLOW) $@
+
+# Constraints and taps before routing
+early: tile-place top-synth
+	signoff run signoff/svu_tile.toml -j $(SIGNOFF_CORES) --early build/flow-tile/6_place.odb --out build/signoff/svu_tile.early
+	signoff run signoff/svu_top.toml -j $(SIGNOFF_CORES) --early build/flow-top/1_synth.v --out build/signoff/svu_top.early
+
+check-floorplan:
+	$(FLOW) tile-check top-check
+
+clean:
+	rm -rf build/flow-tile build/flow-top build/signoff build/ci

@@ -1,0 +1,107 @@
+Verification
+============
+
+The unit is verified at its ports by one self-checking testbench,
+``tb/svu_top_tb.sv``, written from the Interface document. The bench
+decodes every weight image that it writes, as a lane does, and computes
+every sum itself. For the cases that the model generates it also checks
+that its decoded matrix equals the model's and that its sums equal the
+reference model's (``model/reference.py``). You run it through the sign-off
+command:
+
+.. code-block:: sh
+
+   signoff run signoff/svu_top.toml --only lock,design,bench
+
+The tile has no bench of its own. It is tested where it stands, in all
+eight places, by the same runs (``signoff/svu_tile.toml``).
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. All eleven take about 5 s of
+simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Three products of the 48 x 512 benchmark at 50% density, with the
+       next vectors filled into the other buffer during each. Prints
+       ``FIGURE matvec_cycles`` for the slowest product, counted from the
+       start write's handshake to the last result beat.
+   * - ``dr1``
+     - The skewed matrix of DR-1, packed with padding.
+   * - ``density``
+     - Densities of 0% and 100% (448 columns, the widest that fits), and a
+       product whose south-row lanes are empty, so that the chain backs up
+       from N3 into S3.
+   * - ``columns``
+     - 32 columns, and 1,024 columns with lane 0 of every tile at its
+       capacity of 512 bytes.
+   * - ``backpressure``
+     - Random gaps on ``fill_tvalid`` and random ``result_tready``.
+   * - ``registers``
+     - Reset values, byte strobes, read-only and W1C bits, unmapped
+       addresses, address and data in either order, a read and a write of
+       one register together, and ``irq``.
+   * - ``core_reset``
+     - A long and a one-cycle core reset in mid-product, each followed by
+       an exact product; ``ABORTED`` and ``irq``; a start refused while the
+       core is not ready and accepted once it is; a core reset during a
+       fill packet and during a result packet.
+   * - ``lite_reset``
+     - A lite reset in mid-product that the product survives, and a fill
+       aimed at the running buffer held off while a fill to the other
+       buffer proceeds.
+   * - ``back_to_back``
+     - Products back to back, each ``DONE``, interrupt and
+       ``PRODUCT_COUNT``, and a start while busy refused.
+   * - ``illegal_start``
+     - Column counts of 0, 48 and 1,056 and stream lengths of 0 and 257
+       refused with ``ERROR``.
+   * - ``cut_short``
+     - A lane whose queue empties while it waits for a bitmap (DR-2), and a
+       product with nonzeros only in the first 32 of 1,024 columns followed
+       at once by another product.
+
+Beside the data, every run checks the port rules: no transfer in any reset
+window, ``fill_tready`` rising exactly 26 core edges after each release of
+``core_rst_n``, AXI4-Lite response order, stable result beats under
+back-pressure, and ``result_tlast`` on beat 11.
+
+Mutants
+-------
+
+The sign-off command draws mutants of the RTL and runs the bench on each
+(``--only mutants``). The first draw left three survivors. Two now fail
+the bench:
+
+* A stuck bit in the reset stretch counter shortened the stretch and the
+  ready delay. The Interface document now states the delay exactly, and
+  the bench checks it after every release.
+* An inverted term in S3's chain output let S3 overwrite a full output
+  register when N3 was not ready. No earlier run backed the chain up that
+  far, and the product with empty south-row lanes does.
+
+The third cannot be caught at the ports. It holds the weight feeder's
+credit-full flag of tile 7 at 1, so the feeder reports done before tile 7's
+last credits return. The feeder's done ends a product only together with
+the collector's record of the last result beat. A tile sends its result
+words only after it has popped all words of the product, and each credit
+reaches the feeder three cycles after its pop, through the same
+feedthrough stages as the result words, while the tile's last result word
+leaves its pin at least 14 cycles after the pop. Every counter is
+therefore full before the last beat can be sent, and a done that ignores
+one tile's credits ends every product in the same cycle.
+
+Open
+----
+
+* Coverage is not measured yet.
+* The gate-level runs of the bench (``gatesim``) wait for the final
+  netlists.
+* The project's own scan shift simulation and four-state reset
+  simulation are not written yet.
