@@ -5,9 +5,11 @@ The architecture was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the architecture in hand. They
 worked concrete cases through it and recomputed its budgets, and they
 reported only faults that they could show with a failing case. Findings
-DR-1 to DR-10 come from that review. The revised architecture was reviewed
-again in the same way, and that review found SR-1 to SR-6. Every finding
-was fixed in the Specification and the Interface document.
+DR-1 to DR-10 come from that review. A second review read the revised
+architecture and the requirements, without running anything, and found
+SR-1 to SR-6. Every finding has a fix in the Specification and the
+Interface document. SR-2 and SR-6 are fixed in the sign-off configuration
+and the constraints, and the runs that would show them are not made yet.
 
 The last column names the testbench run, model test, flow run or script
 that covers the finding. The runs table records whether it has passed.
@@ -30,8 +32,9 @@ that covers the finding. The runs table records whether it has passed.
        never moves.
      - high
      - A zero byte in a weight position is padding. The packer pads every
-       lane so that no lane in the array leads the slowest by more than its
-       16-byte stream buffer, and refuses images that do not fit. The
+       lane by the rule in the Specification (Weight input and stream
+       buffers), which keeps every lane within two chunks of the slowest
+       lane's cursor, and refuses images that do not fit. The
        performance model sizes the buffer and flags a run that stops
        making progress.
      - dr1 (the skewed matrix), workload, and a model test that packs the
@@ -187,4 +190,6 @@ and result beat order, exact INT32 sums, the credit loop of about 13 cycles
 against 12 credits, weight capacity at 512 columns, the activation buffer
 size and feed rate, pins per edge, single-cycle timing of the multiplier,
 accumulator and butterfly at SS, and the split of the IR limit into 1% and
-2%.
+2%. The RTL later split the accumulator over two cycles for timing, and
+changed the decoder rate, the window's drop rate and the pick pointer
+(Specification, Tile). Those changes have had no review of this kind.
