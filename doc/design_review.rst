@@ -190,6 +190,105 @@ and result beat order, exact INT32 sums, the credit loop of about 13 cycles
 against 12 credits, weight capacity at 512 columns, the activation buffer
 size and feed rate, pins per edge, single-cycle timing of the multiplier,
 accumulator and butterfly at SS, and the split of the IR limit into 1% and
-2%. The RTL later split the accumulator over two cycles for timing, and
-changed the decoder rate, the window's drop rate and the pick pointer
-(Specification, Tile). Those changes have had no review of this kind.
+2%.
+
+Review of the changes made with the RTL
+---------------------------------------
+
+The changes made while the RTL was written (six lanes, upright SRAMs, the
+one-item decoder, the two-cycle accumulator, one window drop a cycle, the
+pick pointer that restarts per product, unregistered chain readies, the
+padding rule, the exact release-to-ready timing, the packet-open bits and
+the result FIFO without credits) were reviewed in the same way, from the
+requirements, the architecture and the two documents, without the RTL or
+the bench. That review found RV-1 to RV-9 and found sound the butterfly
+conflict rule at six lanes (checked over every row and column pair), S2's
+use of a one-cycle-old snapshot, the window without a record of granted
+requests, the padding rule's deadlock bound, the split accumulator, the
+pointer's bound on a lane's wait, the chain and its skid buffer, the reset
+stretch and the rates of the credits and the activation feeder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The six lanes of t7 have no weight in columns 0 to 15, so they pass
+       chunks 0 and 1 before those chunks reach t7. A window that dropped a
+       chunk before its arrival would later take chunk 0 for chunk 4.
+     - medium
+     - The RTL already drops only a chunk that has arrived, since it counts
+       the chunks held from ``base``. The Specification (Window) now says
+       so.
+     - cut_short (the late_chunks case)
+   * - RV-2
+     - A start whose handshake meets the first cycles of a core reset can
+       be answered OKAY from a lite-side copy of ``CORE_READY`` that is one
+       cycle old, and then start nothing.
+     - medium
+     - Every start answered OKAY ends in exactly one of ``DONE`` and
+       ``ABORTED``. The register block sets ``ABORTED`` for a start that a
+       core reset catches before the core takes it.
+     - core_reset (a start at each lite edge around a reset)
+   * - RV-3
+     - The release-to-ready delay was stated at the moment a register's
+       data is taken, which the ports do not show, so no bench could check
+       it at the AXI4-Lite port.
+     - medium
+     - The Interface document states it at the ports, with the read and
+       write latencies.
+     - core_reset, registers
+   * - RV-4
+     - ``lite_rst_n`` sampled by a core flop straight from its pin would
+       have 1.0 ns of input delay and the offset of ``lite_clk`` against
+       it.
+     - low
+     - The RTL samples ``lite_rst_n`` only in ``lite_clk`` flops and passes
+       their output to the core. The Integration note now gives both
+       resets' budgets.
+     - not run yet (``signoff`` timing)
+   * - RV-5
+     - A lite reset that overlaps a core reset clears the packet-open bits
+       and the fill target, so the rest of a cut fill packet is written to
+       the weights and a cut result packet gets no terminating beat.
+     - low
+     - No design change. The Interface document says that a reset of both
+       domains forgets a cut packet, so the fill source and the result sink
+       must be reset with the unit.
+     - the Interface document (Core reset alone)
+   * - RV-6
+     - Read literally, "the next segment whose bitmap has not arrived" moves
+       a cursor past a chunk as soon as the bitmap's bytes are in the
+       buffer, and the window could drop it.
+     - low
+     - The cursor uses the next segment whose bitmap the decoder has not
+       loaded, as the RTL does.
+     - every product of the bench
+   * - RV-7
+     - The 380-cycle bound holds for the benchmark's fixed seed (357 cycles
+       in the model), but 1 of 50 seeds takes 387 cycles with the one-item
+       decoder.
+     - low
+     - No design change yet. The target is the fixed-seed workload, and the
+       README says so. A decoder that takes a bitmap and the next weight in
+       one cycle gives no seed over 380 in the model.
+     - workload (``FIGURE matvec_cycles``), model report
+   * - RV-8
+     - SRAM origins 3.000 um above the core edge put their M4 pins 0.024 um
+       off the top's M4 tracks.
+     - low
+     - The floorplan places the SRAMs on the track grid (origin y of
+       3.456 um). The Specification's outline is re-derived from the
+       six-lane tile.
+     - the top's floorplan and global-route run
+   * - RV-9
+     - ``STREAM_ROWS`` smaller than the packed image leaves a lane unfinished
+       and the unit busy, with no error.
+     - low
+     - The Interface document states it beside the padding rule.
+     - the Interface document (Weight image)

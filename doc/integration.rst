@@ -90,9 +90,10 @@ unit. At power-up:
 #. Assert ``core_rst_n`` and ``lite_rst_n`` together for at least four
    ``lite_clk`` cycles.
 #. Release both.
-#. Wait until ``STATUS.CORE_READY`` reads 1, at most 40 ``core_clk``
-   cycles after ``core_rst_n`` is released. Until then ``fill_tready`` is
-   low and a start is refused.
+#. Wait until ``STATUS.CORE_READY`` reads 1, about 26 ``core_clk``
+   cycles after ``core_rst_n`` is released (the Interface document gives
+   the exact edge). Until then ``fill_tready`` is low and a start is
+   refused.
 
 After power-up either reset can be asserted alone:
 
@@ -127,8 +128,9 @@ The budgets below are the outside's share of each cycle, counted from the
 mean clock arrival at the unit's port registers. An input delay is the time
 that your logic takes from its clock to the unit's pin, and an output delay
 is the time that your logic needs from the unit's pin to its own register.
-Your logic must stay within the ranges below, at both corners. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF
-in the unit's analysis.
+Your logic must stay within the ranges below, at both corners. Every port
+is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in the unit's
+analysis.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +151,14 @@ in the unit's analysis.
      - ``lite_clk``
      - 0 to 1.0 ns
      - 0 to 1.0 ns
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 0 to 500 ps
+     -
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 0 to 1.0 ns
+     -
 
 Scan
 ----

@@ -50,8 +50,8 @@ the ``core_clk`` edge that first samples ``core_rst_n`` high after the
 reset. ``fill_tready`` stays low until edge 26 and rises at edge 26 if
 ``lite_rst_n`` is high. A read of ``STATUS`` whose data is taken at a
 ``lite_clk`` edge before edge 25 shows ``CORE_READY`` 0, and one taken at a
-``lite_clk`` edge after edge 26 shows 1. While the core is not ready, ``fill_tready`` and ``result_tvalid`` are low, and a start is
-refused. The registers keep their values.
+``lite_clk`` edge after edge 26 shows 1. While the core is not ready,
+``fill_tready`` and ``result_tvalid`` are low, and a start is refused. The registers keep their values.
 
 A core reset can cut a packet on either stream. If it cuts a fill packet,
 the fill unit discards every beat up to and including the next beat with
@@ -59,7 +59,9 @@ the fill unit discards every beat up to and including the next beat with
 a result packet, the collector sends one terminating beat once it is ready
 again, with ``result_tdata`` all zero and ``result_tlast`` high. The bits
 that record an open packet are cleared only when both resets are asserted
-together.
+together. Such a reset, at power-up or when a lite reset overlaps a core
+reset, forgets a cut packet, so the fill source and the result sink must be
+reset with the unit.
 
 **Lite reset alone.** An assertion of ``lite_rst_n`` returns every register
 to its reset value and clears ``irq``. A product in flight completes on the
@@ -328,7 +330,10 @@ of the slowest lane that it blocks the shared pop (the specification gives
 the rule and the buffer size). It refuses an image in
 which a lane's stream, padding included, needs more than 256 rows
 (512 bytes). An image that breaks the padding rule can stop the product
-without an error, and the unit then stays busy until a core reset.
+without an error, and the unit then stays busy until a core reset. The
+same happens when ``STREAM_ROWS`` is smaller than the image that the packer
+made, because a lane whose last bytes lie in a row that is not read never
+finishes.
 
 Activation buffers
 ------------------

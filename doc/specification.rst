@@ -152,12 +152,15 @@ exists:
 #. the column of its oldest queued entry
 #. the column of its next nonzero not yet decoded, known from the current
    bitmap
-#. the first column of the next segment whose bitmap has not arrived
-   (column 0 before the first bitmap)
+#. the first column of the next segment whose bitmap the decoder has not
+   loaded (column 0 before the first bitmap)
 
 A lane that has decoded all ``control_segments`` segments and has an empty
-queue has no cursor. The window drops chunk ``base`` when every cursor is
-at least ``8*(base+1)``, at most one chunk a cycle. This rule keeps a chunk
+queue has no cursor. The window drops chunk ``base`` when the chunk has
+arrived and every cursor is at least ``8*(base+1)``, at most one chunk a
+cycle. The window counts the chunks it holds from ``base`` on, so a chunk
+that a tile's lanes have all passed before it arrives is written, dropped
+in a later cycle, and never taken for another chunk. This rule keeps a chunk
 that a lane has not decoded a request for yet, for example while its queue
 waits for the next bitmap. One drop a cycle keeps pace with the chain,
 which delivers at most one chunk a cycle. Each cursor is compared for
