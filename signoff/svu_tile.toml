@@ -14,6 +14,33 @@ sdc = ["constraints/svu_tile.sdc"]
 name = "scan_shift"
 sdc = ["constraints/svu_tile.sdc"]
 
+# Port budgets of the tile
+# Every port but the scan ports is registered at the pin. A hop between
+# tiles gives each side 370 ps of its cycle, and the minimum delays cover
+# 100 ps of skew between tiles (Specification, Tile port budgets).
+[[timing.port]]
+name = "*scan*"
+modes = ["func"]
+input_ns = [-0.07, 0.3]
+output_ns = [-0.05, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*scan*"
+modes = ["scan_shift"]
+input_ns = [-0.07, 3.0]
+output_ns = [-0.05, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_ns = [-0.07, 0.6]
+output_ns = [-0.05, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # SRAMs of the level above, which the bench simulates around the tile
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Count a step's outcome
+record() {
+    local name=$1 status=$2 log=$3 seconds=$4
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $seconds s, last lines of $log:"
+        tail -n 30 "$log"
+    fi
+}
+
+# Run one step in the foreground
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "ci: $name started"
+    "$@" >"$log" 2>&1
+    record "$name" $? "$log" $((SECONDS - start))
+}
+
+# Run the flow in the background
+# The tile goes through global placement with its checks, then through
+# placement, so that the top can be synthesized against the tile's views.
+echo "ci: flow started in the background"
+flow_start=$SECONDS
+(
+    make --no-print-directory -f flow/Makefile tile-ci &&
+        make --no-print-directory -f flow/Makefile top-synth
+) >build/ci/flow.log 2>&1 &
+flow_pid=$!
+
+# Check models and function while the flow runs
+step model python3 -m model.tests
+step bench_top signoff run signoff/svu_top.toml -j 4 --only lock,design,bench --out build/ci/signoff_top_bench
+step bench_tile signoff run signoff/svu_tile.toml -j 4 --only lock,design,bench --out build/ci/signoff_tile_bench
+step mutants_top signoff run signoff/svu_top.toml -j 4 --only mutants --out build/ci/signoff_top_mutants
+
+# Wait for the flow, then check constraints and taps
+echo "ci: waiting for the flow"
+wait "$flow_pid"
+record flow $? build/ci/flow.log $((SECONDS - flow_start))
+step early_tile signoff run signoff/svu_tile.toml -j 4 --early build/flow-tile/5_global_place.odb --out build/ci/signoff_tile_early
+step early_top signoff run signoff/svu_top.toml -j 4 --early build/flow-top/1_synth.v --out build/ci/signoff_top_early
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
