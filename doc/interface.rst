@@ -48,9 +48,15 @@ product in flight is dropped, its remaining results are never sent, and
 ``core_rst_n`` is sampled low until the unit is ready again. Take as edge 0
 the ``core_clk`` edge that first samples ``core_rst_n`` high after the
 reset. ``fill_tready`` stays low until edge 26 and rises at edge 26 if
-``lite_rst_n`` is high. A read of ``STATUS`` whose data is taken at a
-``lite_clk`` edge before edge 25 shows ``CORE_READY`` 0, and one taken at a
-``lite_clk`` edge after edge 26 shows 1. While the core is not ready,
+``lite_rst_n`` is high. A read of ``STATUS`` whose address handshake is at
+a ``lite_clk`` edge up to edge 22 shows ``CORE_READY`` 0, and one whose
+address handshake is at edge 24 or later shows 1. A start whose later
+handshake of address and data is at edge 22 or earlier is refused, and one
+at edge 24 or later is not refused for ``CORE_READY``. At edge 23 the read
+and the start see the flag at the ``lite_clk`` edge that follows edge 25,
+where it rises. The unit shows 0 there and refuses, a simulation without
+delays shows 1 and accepts, and the read and the start always agree. While
+the core is not ready,
 ``fill_tready`` and ``result_tvalid`` are low, and a start is refused. The registers keep their values.
 
 A core reset can cut a packet on either stream. If it cuts a fill packet,
@@ -191,7 +197,11 @@ address on ``lite_clk``: ``axil_awvalid``, ``axil_awready``,
 signals. Bits 1 and 0 of an address are ignored. A byte whose strobe is low
 is not written.
 
-One write and one read are handled at a time. The write address and data
+One write and one read are handled at a time. A read takes its data at
+the first ``lite_clk`` edge after its address handshake, and
+``axil_rvalid`` rises at that edge. A write takes effect, and a start is
+decided, at the first ``lite_clk`` edge after the later of its address and
+data handshakes, and ``axil_bvalid`` rises at that edge. The write address and data
 can arrive in either order or together. A read and a write that are
 accepted in the same cycle on one register return the value from before the
 write. An access to an address that is not in the map completes with SLVERR,
@@ -297,7 +307,10 @@ checked in this order:
      - the product starts once
 
 ``BUSY`` reads 1 from the write response of an accepted start until the
-product ends or is dropped. A product ends when its last result beat has
+product ends or is dropped. A start answered OKAY always ends in exactly
+one of ``DONE`` and ``ABORTED``. A core reset that catches it before the
+product begins drops it like a running product. ``BUSY`` falls,
+``ABORTED`` is set, and no result is sent. A product ends when its last result beat has
 been accepted, every weight word and activation chunk of the product has
 been consumed, and every tile is idle. ``DONE`` is then set, and
 ``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated before ``BUSY`` falls.

@@ -19,7 +19,7 @@ eight places, by the same runs (``signoff/svu_tile.toml``).
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All eleven take about 5 s of
+Each run is selected by ``+test=NAME``. All eleven take about 4 s of
 simulation together.
 
 .. list-table::
@@ -51,7 +51,10 @@ simulation together.
      - A long and a one-cycle core reset in mid-product, each followed by
        an exact product; ``ABORTED`` and ``irq``; a start refused while the
        core is not ready and accepted once it is; a core reset during a
-       fill packet and during a result packet.
+       fill packet and during a result packet; a start at every core edge
+       from 6 before to 8 after a core reset, each ending in SLVERR,
+       ``DONE`` or ``ABORTED`` (RV-2); ``STATUS`` reads and starts at every
+       lite edge after a release (RV-3).
    * - ``lite_reset``
      - A lite reset in mid-product that the product survives, and a fill
        aimed at the running buffer held off while a fill to the other
@@ -63,14 +66,24 @@ simulation together.
      - Column counts of 0, 48 and 1,056 and stream lengths of 0 and 257
        refused with ``ERROR``.
    * - ``cut_short``
-     - A lane whose queue empties while it waits for a bitmap (DR-2), and a
+     - A lane whose queue empties while it waits for a bitmap (DR-2), a
        product with nonzeros only in the first 32 of 1,024 columns followed
-       at once by another product.
+       at once by another product, and the ``late_chunks`` case, whose t7
+       lanes pass chunks 0 and 1 before those chunks arrive and whose t6
+       rows are all zero (RV-1).
 
 Beside the data, every run checks the port rules: no transfer in any reset
 window, ``fill_tready`` rising exactly 26 core edges after each release of
-``core_rst_n``, AXI4-Lite response order, stable result beats under
-back-pressure, and ``result_tlast`` on beat 11.
+``core_rst_n``, AXI4-Lite response order and a latency of one lite cycle
+for every response, stable result beats under back-pressure, and
+``result_tlast`` on beat 11.
+
+The bench puts each ``lite_clk`` edge 50 ps after its ``core_clk`` edge
+and has no delays, so at a lite edge it sees core flags as they are just
+after the core edge, where the unit sees them as they were before it. At
+the one lite edge where this matters (edge 23 after a release) the bench
+accepts either value of ``CORE_READY``, but requires the read and the
+start to agree.
 
 Mutants
 -------

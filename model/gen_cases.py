@@ -98,6 +98,18 @@ def sparse_tail_case():
     matrix[:, :32] = workloads.random_matrix(generator, 32, 0.5)
     return matrix, [workloads.random_tokens(generator, columns) for _ in range(2)]
 
+# Let the last tile's lanes pass chunks 0 and 1 before they arrive, beside an empty tile
+def late_chunks_case():
+    columns = 64
+    generator = np.random.default_rng(900)
+    matrix = workloads.random_matrix(generator, columns, 0.5)
+    last = [row_of(packer.TILES - 1, lane) for lane in range(reference.LANES)]
+    matrix[last] = 0
+    matrix[last[1:], 16:] = workloads.random_matrix(generator, columns - 16, 0.3, rows=len(last) - 1)
+    matrix[last[0], 32:40] = workloads.nonzero_values(generator, 8)
+    matrix[[row_of(packer.TILES - 2, lane) for lane in range(reference.LANES)]] = 0
+    return matrix, [workloads.random_tokens(generator, columns) for _ in range(2)]
+
 
 CASES = {
     "workload": workload_case,
@@ -108,6 +120,7 @@ CASES = {
     "columns_1024": columns_1024_case,
     "cut_short": cut_short_case,
     "sparse_tail": sparse_tail_case,
+    "late_chunks": late_chunks_case,
 }
 
 

@@ -261,6 +261,64 @@ module svu_top_tb;
         end
     end
 
+    // Core cycle at the drive point after edge 0 of the last release and after the last reset edge
+    longint edge_zero_cycle = 0;
+    longint reset_edge_cycle = 0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && release_edges == -1)
+            edge_zero_cycle <= core_cycle + 1;
+        if (!core_rst_n && release_edges != -1)
+            reset_edge_cycle <= core_cycle + 1;
+    end
+
+    // Response latency of the AXI4-Lite port in lite cycles
+    // A response rises at the first lite edge after the handshake that completes its request.
+    localparam int RESPONSE_LATENCY = 1;
+    longint lite_edges = 0;
+    longint read_taken_edge = -1;
+    longint address_taken_edge = -1;
+    longint data_taken_edge = -1;
+    longint write_taken_edge;
+    logic read_valid_before = 1'b0;
+    logic write_valid_before = 1'b0;
+    int reads_timed = 0;
+    int writes_timed = 0;
+
+    always @(posedge lite_clk)
+        lite_edges <= lite_edges + 1;
+
+    // Number the coming edge's handshakes and check the edge at which each response rose
+    always @(negedge lite_clk) begin
+        if (lite_in_reset) begin
+            read_taken_edge = -1;
+            address_taken_edge = -1;
+            data_taken_edge = -1;
+        end else begin
+            if (axil_rvalid && !read_valid_before) begin
+                if (lite_edges - read_taken_edge != RESPONSE_LATENCY)
+                    fail($sformatf("rvalid rose %0d lite cycles after the read address handshake, expected %0d",
+                                   lite_edges - read_taken_edge, RESPONSE_LATENCY));
+                reads_timed++;
+            end
+            if (axil_bvalid && !write_valid_before) begin
+                write_taken_edge = address_taken_edge > data_taken_edge ? address_taken_edge : data_taken_edge;
+                if (lite_edges - write_taken_edge != RESPONSE_LATENCY)
+                    fail($sformatf("bvalid rose %0d lite cycles after the later write handshake, expected %0d",
+                                   lite_edges - write_taken_edge, RESPONSE_LATENCY));
+                writes_timed++;
+            end
+            if (axil_arvalid && axil_arready)
+                read_taken_edge = lite_edges + 1;
+            if (axil_awvalid && axil_awready)
+                address_taken_edge = lite_edges + 1;
+            if (axil_wvalid && axil_wready)
+                data_taken_edge = lite_edges + 1;
+        end
+        read_valid_before = axil_rvalid;
+        write_valid_before = axil_bvalid;
+    end
+
     // Clock steps
     task automatic core_step();
         @(posedge core_clk);
@@ -1108,6 +1166,186 @@ module svu_top_tb;
         expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF);
     endtask
 
+    // Release a 3-cycle core reset so that the lite edges fall on the even or odd edges from edge 0
+    task automatic release_for_edge(input int edge_number);
+        core_step();
+        if (lite_clk != (edge_number % 2 == 0))
+            core_step();
+        core_rst_n = 1'b0;
+        core_wait(3);
+        core_rst_n = 1'b1;
+        count_model = 0;
+        core_step();
+    endtask
+
+    // Wait for the drive point two core edges before a lite edge of the given number
+    task automatic wait_for_edge(input int edge_number);
+        while (core_cycle - edge_zero_cycle < edge_number - 2)
+            core_step();
+        if (core_cycle - edge_zero_cycle != edge_number - 2 || !lite_clk)
+            fail($sformatf("bench error: edge %0d after the release is not a lite edge", edge_number));
+    endtask
+
+    // Read STATUS and write START at each lite edge around the rise of CORE_READY
+    // The read's data and the start's decision are both taken one lite cycle after the handshake. For a
+    // handshake at edge 23 that is the lite edge just after edge 25, where the flag rises. The unit, with
+    // its crossing hold margin, sees the old value there and a simulation without delays the new one, so
+    // either is allowed, but the read and the start must agree.
+    localparam int READY_FIRST = 17;
+    localparam int READY_LAST = 30;
+    localparam int READ_ZERO_UNTIL = 22;
+    localparam int READ_ONE_FROM = 24;
+
+    task automatic time_ready();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic [1:0] response;
+        int read_one_first;
+        int read_zero_last;
+        int start_first;
+        int start_refused_last;
+        bit read_one [READY_LAST + 1];
+
+        read_one_first = READY_LAST + 1;
+        read_zero_last = -1;
+        start_first = READY_LAST + 1;
+        start_refused_last = -1;
+        for (int k = READY_FIRST; k <= READY_LAST; k++) begin
+
+            // Read STATUS with its address handshake at edge k
+            release_for_edge(k);
+            wait_for_edge(k);
+            u_axil.read(STATUS, data, response);
+            if (u_axil.read_cycle - edge_zero_cycle != k || response != OKAY)
+                fail($sformatf("STATUS read meant for edge %0d was taken at edge %0d with response %0d", k,
+                               u_axil.read_cycle - edge_zero_cycle, response));
+            read_one[k] = data[CORE_READY];
+            if (data[CORE_READY] && k < read_one_first)
+                read_one_first = k;
+            if (!data[CORE_READY])
+                read_zero_last = k;
+            wait_core_ready(status);
+
+            // Write START with its address and data handshakes at edge k
+            release_for_edge(k);
+            wait_for_edge(k);
+            u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+            if (u_axil.address_cycle != u_axil.data_cycle || u_axil.data_cycle - edge_zero_cycle != k)
+                fail($sformatf("START meant for edge %0d was taken at edges %0d and %0d", k,
+                               u_axil.address_cycle - edge_zero_cycle, u_axil.data_cycle - edge_zero_cycle));
+            if ((response == OKAY) != read_one[k])
+                fail($sformatf("START at edge %0d answered %0d but CORE_READY read %b at the same edge", k,
+                               response, read_one[k]));
+            if (response == OKAY && k < start_first)
+                start_first = k;
+            if (response != OKAY)
+                start_refused_last = k;
+
+            // Drop an accepted product at once, before it sends a result
+            if (response == OKAY) begin
+                core_reset(3);
+                wait_core_ready(status);
+                if (status != 32'h202)
+                    fail($sformatf("STATUS 0x%08h after dropping the product started at edge %0d", status, k));
+                write_register(STATUS, 32'h1 << ABORTED);
+            end
+            wait_core_ready(status);
+            if (status != 32'h2)
+                fail($sformatf("STATUS 0x%08h after the START at edge %0d", status, k));
+        end
+        note($sformatf("CORE_READY reads 0 up to a read handshake at edge %0d and 1 from edge %0d", read_zero_last,
+                       read_one_first));
+        note($sformatf("START is refused up to a handshake at edge %0d and accepted from edge %0d",
+                       start_refused_last, start_first));
+        if (read_zero_last < READ_ZERO_UNTIL || read_zero_last >= READ_ONE_FROM || read_one_first > READ_ONE_FROM
+                || read_one_first <= READ_ZERO_UNTIL || read_one_first != read_zero_last + 1)
+            fail($sformatf("CORE_READY read 0 up to edge %0d and 1 from edge %0d, expected 0 up to %0d and 1 from %0d",
+                           read_zero_last, read_one_first, READ_ZERO_UNTIL, READ_ONE_FROM));
+        if (start_refused_last != read_zero_last || start_first != read_one_first)
+            fail($sformatf("START refused up to edge %0d and accepted from edge %0d, unlike the reads",
+                           start_refused_last, start_first));
+    endtask
+
+    // Write START around a core reset and check that it starts once or is refused cleanly
+    // Offset d is the core edge of the handshake less the first edge that samples core_rst_n low.
+    localparam int RACE_FIRST = -6;
+    localparam int RACE_LAST = 8;
+
+    task automatic race_start_with_reset();
+        logic [31:0] status;
+        logic [1:0] response;
+        int beats;
+        int refused;
+        int aborted;
+        int done;
+
+        refused = 0;
+        aborted = 0;
+        done = 0;
+        expect_product(case_columns, case_rows, 0, 0);
+        u_result.clear();
+        for (int d = RACE_FIRST; d <= RACE_LAST; d++) begin
+            wait_core_ready(status);
+            if (status != 32'h2)
+                fail($sformatf("STATUS 0x%08h before the START at offset %0d", status, d));
+            beats = u_result.beat_count;
+            packets_wanted = u_result.packet_count + 1;
+            for (int b = 0; b < BEATS; b++)
+                u_result.expect_beat(expected_beats[b], b == BEATS - 1);
+
+            // Sample the reset low 8 edges on, and place the handshake d edges after that, on a lite edge
+            core_step();
+            if (lite_clk != (d % 2 == 0))
+                core_step();
+            fork
+                begin
+                    core_wait(7);
+                    core_rst_n = 1'b0;
+                    core_wait(3);
+                    core_rst_n = 1'b1;
+                    count_model = 0;
+                end
+                begin
+                    core_wait(6 + d);
+                    u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+                end
+            join
+            if (u_axil.address_cycle != u_axil.data_cycle || u_axil.data_cycle - reset_edge_cycle != d)
+                fail($sformatf("START meant for offset %0d was taken at offset %0d", d,
+                               u_axil.data_cycle - reset_edge_cycle));
+
+            // Expect nothing after a refusal, and exactly one of DONE and ABORTED after an acceptance
+            wait_core_ready(status);
+            wait_idle(status);
+            if (response == SLVERR) begin
+                if (status != 32'h2)
+                    fail($sformatf("START at offset %0d refused but STATUS reads 0x%08h", d, status));
+                refused++;
+            end else if (status[DONE] && !status[ABORTED]) begin
+                wait_results();
+                expect_register(PRODUCT_COUNT, 1, 32'hFFFF_FFFF);
+                done++;
+            end else if (status[ABORTED] && !status[DONE]) begin
+                aborted++;
+            end else begin
+                fail($sformatf("START at offset %0d answered OKAY, then STATUS reads 0x%08h", d, status));
+            end
+            if (!status[DONE]) begin
+                core_wait(100);
+                if (u_result.beat_count != beats)
+                    fail($sformatf("START at offset %0d sent results without DONE", d));
+                expect_register(PRODUCT_COUNT, 0, 32'hFFFF_FFFF);
+                u_result.clear();
+            end
+            note($sformatf("START at offset %0d answered %s, STATUS 0x%08h", d, response == OKAY ? "OKAY" : "SLVERR",
+                           status));
+            write_register(STATUS, 32'h700);
+        end
+        note($sformatf("STARTs around a core reset: %0d refused, %0d aborted, %0d done", refused, aborted, done));
+        if (refused == 0 || aborted == 0)
+            fail("the STARTs around the core reset did not meet both a refusal and an abort");
+    endtask
+
     // Core reset alone, in a product, a fill packet and a result packet
     task automatic test_core_reset();
         longint cycles;
@@ -1236,6 +1474,13 @@ module svu_top_tb;
         if (u_result.pending() != 0)
             fail("beats still expected");
         run_product(case_columns, case_rows, 1, 1, cycles);
+
+        // Race a START with a core reset, then time CORE_READY and START after the release
+        note("START around a core reset");
+        program_product(case_columns, case_rows, 0);
+        race_start_with_reset();
+        note("CORE_READY and START after the release");
+        time_ready();
 
         // Make sure every release above was timed
         if (releases_timed < 5)
@@ -1482,6 +1727,15 @@ module svu_top_tb;
         start_cycle = (u_axil.address_cycle > u_axil.data_cycle) ? u_axil.address_cycle : u_axil.data_cycle;
         write_register(STATUS, 32'h100);
         finish_product(1'b1, cycles);
+
+        // Let the last tile's lanes pass chunks 0 and 1 before those chunks reach it
+        note("chunks passed before they arrive");
+        load_case("late_chunks");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        run_product(case_columns, case_rows, 0, 0, cycles);
+        run_product(case_columns, case_rows, 1, 1, cycles);
     endtask
 
     // Run the selected test
@@ -1513,6 +1767,10 @@ module svu_top_tb;
         endcase
         if (u_result.pending() != 0)
             fail($sformatf("%0d result beats never arrived", u_result.pending()));
+        if (reads_timed == 0 || writes_timed == 0)
+            fail("no AXI4-Lite response was timed");
+        note($sformatf("%0d read and %0d write responses rose %0d lite cycle after their handshakes", reads_timed,
+                       writes_timed, RESPONSE_LATENCY));
         note($sformatf("finished after %0d core cycles", core_cycle));
         $display("BENCH PASS");
         $finish;
