@@ -395,9 +395,11 @@ are the south row from west to east (S0 to S3), and t4 to t7 are the north
 row from east to west (N3 to N0). The top drives every south tile directly,
 and every north tile through the feedthroughs of the south tile below it.
 All ports are on ``core_clk``, and every input and output of the tile is
-registered at the pin, except the scan ports, the scan feedthroughs, and
-``chain_east_ready`` and ``chain_north_ready``, which come straight from the
-next tile's ready register and decide the advance of the output register.
+registered at the pin, except the scan ports, the scan feedthroughs and
+the chain inputs. ``chain_east_ready`` and ``chain_north_ready`` come
+straight from the next tile's ready register and decide the advance of the
+output register. ``chain_south_*`` and ``chain_west_*`` pass the chain's
+input select before the two-entry skid buffer registers them.
 
 .. list-table:: Tile ports
    :header-rows: 1

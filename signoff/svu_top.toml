@@ -26,7 +26,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "svu_tile"
 lef = "build/flow-tile/svu_tile.lef"
 gds = "build/flow-tile/final.gds"
-lib = { slow = "build/flow-tile/svu_tile_slow.lib", fast = "build/flow-tile/svu_tile_fast.lib" }
+lib = { slow = "build/flow-tile/svu_tile_slow.lib", typical = "build/flow-tile/svu_tile_typical.lib", fast = "build/flow-tile/svu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

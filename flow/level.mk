@@ -1,0 +1,164 @@
+# Stages of one level
+
+include flow/$(LEVEL)/config.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+BUILD = build/flow-$(patsubst svu_%,%,$(LEVEL))
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+export NUM_CORES = 8
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Call the stock flow for synthesis
+# DONT_USE_CELLS goes on the command line because the platform overwrites
+# it. DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD)/orfs \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# Run one stage in OpenROAD
+# Arguments: the previous stage's database, the script, the file that the
+# stage must write and any further settings.
+define openroad
+	@echo "== $(LEVEL) $(basename $(notdir $(3)))"
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$(3) BUILD=$(BUILD) NETLIST=$(BUILD)/1_synth.v $(4) \
+	/usr/bin/time -f "$(basename $(notdir $(3))): %e s, %M kB" -o $(BUILD)/logs/$(basename $(notdir $(3))).time \
+	openroad -no_init -no_splash -exit $(2) 2>&1 | tee $(BUILD)/logs/$(basename $(notdir $(3))).log
+	@cat $(BUILD)/logs/$(basename $(notdir $(3))).time
+	@test -s $(3) || { echo "$(3) was not written"; exit 1; }
+endef
+
+# Stamp a stage's inputs
+# A stamp holds the hash of every input file and the values of the
+# settings that the stage reads. It is rewritten only when one of them
+# changed, so a stage reruns only then, whatever the files' times say.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(1),$(name)=$($(name)))'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Settings read by each stage
+SYNTH_VARIABLES = DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT \
+	ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL \
+	SYNTH_MINIMUM_KEEP_SIZE ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS
+STAGE_VARIABLES = DESIGN_NAME SDC_FILE MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST DONT_USE_CELLS
+FLOORPLAN_VARIABLES = $(STAGE_VARIABLES) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+	PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TILE_CHANNEL STRIP_HEIGHT
+POWER_VARIABLES = $(STAGE_VARIABLES) SUPPLY_PIN_LAYER MACRO_HALO
+PLACE_VARIABLES = $(STAGE_VARIABLES) PLACE_DENSITY SCAN_CHAINS
+ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+
+.PHONY: FORCE synth floorplan power scan global_place place route timing abstract check ci
+
+# Build the tile's views for the top
+# The tile's flow starts from a clean environment, so that none of the
+# top's exported settings reach it.
+ifeq ($(LEVEL),svu_top)
+$(TILE).lef $(TILE)_slow.lib $(TILE)_fast.lib $(TILE)_typical.lib: FORCE
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=svu_tile abstract
+endif
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/stamps/1_synth: $(VERILOG_FILES) $(SYNTH_SETTINGS) FORCE
+	$(call stamp,$(SYNTH_VARIABLES))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth
+	@echo "== $(LEVEL) synthesis"
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+
+# Floorplan
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/stamps/2_floorplan: $(BUILD)/1_synth.v flow/scripts/load.tcl flow/$(LEVEL)/floorplan.tcl $(SETTINGS) FORCE
+	$(call stamp,$(FLOORPLAN_VARIABLES))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan
+	$(call openroad,,flow/$(LEVEL)/floorplan.tcl,$@)
+
+# Taps and power grid
+power: $(BUILD)/3_power.odb
+
+$(BUILD)/stamps/3_power: $(BUILD)/2_floorplan.odb flow/scripts/load.tcl flow/$(LEVEL)/power.tcl $(SETTINGS) FORCE
+	$(call stamp,$(POWER_VARIABLES))
+
+$(BUILD)/3_power.odb: $(BUILD)/stamps/3_power
+	$(call openroad,$(BUILD)/2_floorplan.odb,flow/$(LEVEL)/power.tcl,$@)
+
+# Scan flop swap
+scan: $(BUILD)/4_scan.odb
+
+$(BUILD)/stamps/4_scan: $(BUILD)/3_power.odb flow/scripts/load.tcl flow/scripts/scan.tcl $(SETTINGS) FORCE
+	$(call stamp,$(STAGE_VARIABLES))
+
+$(BUILD)/4_scan.odb: $(BUILD)/stamps/4_scan
+	$(call openroad,$(BUILD)/3_power.odb,flow/scripts/scan.tcl,$@)
+
+# Global placement and scan chains
+global_place: $(BUILD)/5_global_place.odb
+
+$(BUILD)/stamps/5_global_place: $(BUILD)/4_scan.odb flow/scripts/load.tcl flow/scripts/global_place.tcl flow/scripts/stitch.tcl $(SETTINGS) FORCE
+	$(call stamp,$(PLACE_VARIABLES))
+
+$(BUILD)/5_global_place.odb: $(BUILD)/stamps/5_global_place
+	$(call openroad,$(BUILD)/4_scan.odb,flow/scripts/global_place.tcl,$@)
+
+# Repair and detailed placement
+place: $(BUILD)/6_place.odb
+
+$(BUILD)/stamps/6_place: $(BUILD)/5_global_place.odb flow/scripts/load.tcl flow/scripts/place.tcl $(SETTINGS) FORCE
+	$(call stamp,$(PLACE_VARIABLES))
+
+$(BUILD)/6_place.odb: $(BUILD)/stamps/6_place
+	$(call openroad,$(BUILD)/5_global_place.odb,flow/scripts/place.tcl,$@)
+
+# Global route
+route: $(BUILD)/7_global_route.odb
+
+$(BUILD)/stamps/7_global_route: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/global_route.tcl $(SETTINGS) FORCE
+	$(call stamp,$(ROUTE_VARIABLES))
+
+$(BUILD)/7_global_route.odb: $(BUILD)/stamps/7_global_route
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/global_route.tcl,$@)
+
+# Report timing again
+# The placement and global-route stages write this report as they end.
+# This target rewrites it from their database after a change to the
+# report alone.
+timing: $(BUILD)/6_place.odb
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/timing.tcl,$(BUILD)/reports/6_place_timing.txt,REPORT_STAGE=6_place)
+
+# Block views from the placed database
+abstract: $(BUILD)/$(LEVEL).lef
+
+$(BUILD)/stamps/abstract: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/abstract.tcl $(SETTINGS) FORCE
+	$(call stamp,$(STAGE_VARIABLES))
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/stamps/abstract
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_fast.lib,CORNERS=fast ABSTRACT_VIEW=1)
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_typical.lib,CORNERS=typical ABSTRACT_VIEW=1)
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$@,CORNERS=slow ABSTRACT_VIEW=1)
+
+# Check the placed design
+# The checks run on every call, and the first that fails stops make.
+check: $(BUILD)/6_place.odb
+	rm -f $(BUILD)/reports/check_setup.txt $(BUILD)/reports/check_floorplan.txt
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_setup.tcl,$(BUILD)/reports/check_setup.txt,LEGAL_PLACEMENT=1)
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
+
+# Check the flow through global placement
+# Cells are not yet legal here, so the placement check covers macros only.
+ci: $(BUILD)/5_global_place.odb
+	rm -f $(BUILD)/reports/ci_setup.txt $(BUILD)/reports/ci_floorplan.txt
+	$(call openroad,$(BUILD)/5_global_place.odb,flow/scripts/check_setup.tcl,$(BUILD)/reports/ci_setup.txt,LEGAL_PLACEMENT=0)
+	$(call openroad,$(BUILD)/5_global_place.odb,flow/scripts/check_floorplan.tcl,$(BUILD)/reports/ci_floorplan.txt)

@@ -1,0 +1,46 @@
+# Vector unit flow settings
+
+export DESIGN_NAME = svu_top
+export PLATFORM = asap7
+KIT = $(FLOW_HOME)/platforms/asap7
+
+# Synthesis
+# The tile is a hardened block: synthesis sees it through the Liberty of
+# its placed abstract, so its RTL stays out.
+TILE = build/flow-tile/svu_tile
+export VERILOG_FILES = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+export SDC_FILE = constraints/svu_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef $(TILE).lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(TILE)_slow.lib
+
+# Macro views
+# The fakeram has a typical view only, which serves both corners. The tile
+# views come from the tile's placed database.
+export MACRO_LEFS = $(ADDITIONAL_LEFS)
+export MACRO_LIBS_SLOW = $(ADDITIONAL_LIBS)
+export MACRO_LIBS_FAST = $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(TILE)_fast.lib
+export MACRO_LIBS_TYPICAL = $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram_256x64.lib $(TILE)_typical.lib
+
+# Floorplan
+# A channel of 9.72 um, like the tile's width, is an odd multiple of
+# 0.216 um, so every tile pitch keeps the pins on the top's tracks.
+export TILE_CHANNEL = 9.72
+export STRIP_HEIGHT = 90
+export CORE_MARGIN = 1.08
+export PIN_LAYER_VERTICAL = M5
+export MACRO_HALO = 2
+
+# Scan chains by port index and clock
+export SCAN_CHAINS = 32:core_clk 33:core_clk 34:lite_clk
+
+# Placement and routing
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
