@@ -2,9 +2,9 @@ Integration
 ===========
 
 The vector unit is one hard block, ``svu_top``, which you place 64 times on
-the die. Each copy is 407.832 um by 266.952 um as derived in the
-Specification. The outline is fixed at RTL freeze and is not frozen yet. Every signal pin is
-on the south edge, where the unit abuts the fabric router. The unit has one
+the die. Each copy is 424.008 um by 288.522 um in the current floorplan
+(Specification, Floorplan). The outline is fixed at RTL freeze and is not
+frozen yet. Every signal pin is on the south edge, where the unit abuts the fabric router. The unit has one
 supply pair, fed from the bumps through its own M8 and M9 mesh.
 
 Instancing

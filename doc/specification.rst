@@ -538,10 +538,9 @@ nothing on the benchmark.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the trial synthesis. The figures
-below are derived from the planned tile of 25,000 cells, whose cell area is
-taken as 4,265 um\ :sup:`2` (86 um by 87 um at 57%, about 0.17 um\
-:sup:`2` a cell).
+The outline is fixed at RTL freeze. Until then the flow derives it from
+the tile's synthesized netlist, and the figures below are those of the
+placement run recorded in ``runs/r04_placement.rst``.
 
 Top strip
 ~~~~~~~~~
@@ -557,13 +556,13 @@ supply rails run east to west, so the top's vertical M5 straps cross them.
 Outline
 ~~~~~~~
 
-The die is the strip, two rows of four tiles, one channel between the rows
-and three between the columns, and a margin on the west, east and north
-edges. The margin holds the tie cells for the unused inputs of the outer
-tiles, whose pins face the die edge. With channels c, margin m and strip
-S, the die is ``4W + 3c + 2m`` wide and ``S + 2H + c + m`` tall. For a ratio
-of 3:2 with ``W*H`` near 7,450 um\ :sup:`2`, W comes out near 92 um and H
-near 81 um. The exact figures follow the routing grid:
+The tile's core holds its cells, with the scan flops swapped in, at 57%
+and a height near 0.95 of its width, inside a margin of 1.08 um. The die
+width is an odd multiple of 0.216 um, so both a pin at x and its mirror at
+``W - x`` lie on the 48 nm M5 tracks and the core is a whole number of
+54 nm sites. The top's die is the strip, two rows of four tiles, three
+channels between the columns and one between the rows, and a frame of half
+a channel on the west, east and north edges.
 
 .. list-table::
    :header-rows: 1
@@ -571,35 +570,21 @@ near 81 um. The exact figures follow the routing grid:
    * - Item
      - Value
      - Reason
-   * - tile width W
-     - 91.992 um
-     - ``0.024 + 1916 * 0.048``, so a mirrored M5 pin lands on a track
-   * - tile height H
-     - 81.000 um
-     - 300 rows of 0.27 um
-   * - tile area
-     - 7,451 um\ :sup:`2`
-     - 57.2% for 4,265 um\ :sup:`2` of cells
-   * - channels
-     - 9.960 um
-     - below 10 um, tile pitch 101.952 um = 2124 M5 tracks
-   * - edge margin (west, east, north)
-     - 4.992 um
-     - 104 tracks of 0.048 um
-   * - strip height S
-     - 90.000 um
-     - upright SRAMs
+   * - tile die W by H
+     - 96.120 um by 91.530 um
+     - 4,792 um\ :sup:`2` of cells with scan flops at 57%, ratio 1.05:1
+   * - channel between columns
+     - 9.72 um
+     - below 10 um, column pitch 105.84 um
+   * - channel between rows
+     - 9.99 um
+     - below 10 um, on the 54 nm grid
+   * - strip height
+     - 90.288 um
+     - upright SRAMs (84 um) and their supply and routing margin
    * - die
-     - 407.832 um by 266.952 um
-     - ratio 1.53:1
-   * - tile ratio
-     - 1.14:1
-     - near square
-
-Every tile origin lies on a multiple of 0.048 um in both directions, so the
-tile's M4 and M5 pins land on the top's tracks. If you change the tile
-width at RTL freeze, keep it at 0.024 um plus a whole number of 0.048 um
-tracks, or the mirrored pins of the north row fall between tracks.
+     - 424.008 um by 288.522 um
+     - ratio 1.47:1
 
 .. list-table:: Tile placement (origin is the lower left corner)
    :header-rows: 1
@@ -610,80 +595,88 @@ tracks, or the mirrored pins of the north row fall between tracks.
      - Orientation
    * - S0
      - t0
-     - 4.992, 90.000
+     - 5.184, 90.288
      - R0
    * - S1
      - t1
-     - 106.944, 90.000
+     - 111.024, 90.288
      - R0
    * - S2
      - t2
-     - 208.896, 90.000
+     - 216.864, 90.288
      - R0
    * - S3
      - t3
-     - 310.848, 90.000
+     - 322.704, 90.288
      - R0
    * - N3
      - t4
-     - 310.848, 180.960
+     - 322.704, 191.808
      - MY
    * - N2
      - t5
-     - 208.896, 180.960
+     - 216.864, 191.808
      - MY
    * - N1
      - t6
-     - 106.944, 180.960
+     - 111.024, 191.808
      - MY
    * - N0
      - t7
-     - 4.992, 180.960
+     - 5.184, 191.808
      - MY
+
+Every connection between neighbouring tiles, 1,542 nets in all, runs pin
+to pin at the same coordinate across its channel. The die is wider than the
+3:2 of the plan because the six-lane tile with scan flops needs 8,798 um\
+:sup:`2` at 57%, against the 7,482 um\ :sup:`2` of the planned tile.
 
 Top utilization
 ~~~~~~~~~~~~~~~
 
 The top's utilization is its own cells and SRAMs over its own area, the
-strip below the tile array, measured by the project's script. The
-command's own figure counts the tiles and would read about 66%.
+strip below the tile array, measured by ``flow/scripts/check_floorplan.tcl``.
+The command's own figure counts the tiles.
 
-The SRAMs take 9,831 um\ :sup:`2`, and the top's 14,000 cells take about
-2,400 to 2,700 um\ :sup:`2` (the upper figure allows for its many flops).
-The strip is 407.832 um by 90 um, or 36,705 um\ :sup:`2`, so the top's
-utilization is 33% to 34%. Reaching 52% would need a strip of 24,100 um\
-:sup:`2`, about 59 um tall at this width, which is less than the 84 um of
-the SRAM. Even a strip exactly as tall as the SRAM would give only 37%. The
-target is therefore missed by the height of the upright SRAM, and the miss
-is listed in signoff/pending with its figure and this cause.
+The SRAMs take 9,831 um\ :sup:`2` and the top's own cells about 2,400 um\
+:sup:`2`. The strip is 424.008 um by 90.288 um, and the placed top uses
+35.5% of it. Reaching 52% would need a strip about 56 um tall at this
+width, less than the 84 um of the upright SRAM, and even a strip exactly as
+tall as the SRAM would give only 37%. The target is therefore missed by
+the height of the upright SRAM, and the miss is listed in signoff/pending
+with its figure and this cause.
 
 SRAM placement
 ~~~~~~~~~~~~~~
 
-Each weight SRAM stands under the tiles that it feeds, and its pins (all on
-one edge, on M4) face the feeder logic:
+The SRAMs stand upright along the south edge, their pin edges (all on M4)
+facing the logic under each tile column:
 
 .. list-table::
    :header-rows: 1
 
    * - SRAMs
-     - Placed under
+     - Origin x (um)
+     - Orientation
    * - activation 0 and 1, stacked
-     - the west end of column 0, MY with their pins facing the activation
-       feeder, which drives S0's ``chain_south_`` pins
-   * - weight 0 and 5
-     - column 0 (they feed S0 and N0 in full)
-   * - weight 1 and 4
-     - the boundary of columns 1 and 2
+     - 5.184
+     - MY
+   * - weight 0 and 1
+     - 84.240 and 111.024
+     - R0 and MY
    * - weight 2 and 3
-     - the west half of column 3 (they feed S3 and N3 in full)
+     - 190.080 and 216.864
+     - R0 and MY
+   * - weight 4 and 5
+     - 295.920 and 322.704
+     - R0 and MY
 
-The two SRAMs of a pair face each other, the west one MY and the east one
-R0, across a strip of feeder logic. Each origin lies on a multiple of
-0.048 um, so the M4 pins land on tracks. The feeder registers sit under the
-south-edge pins of the tile that they drive. The top's clock tree reaches
-the north row on M7 over the south row, and the channels hold no cells
-other than tie cells.
+Each origin lies on the 48 nm grid (y is 3.456 um), so the M4 pins land on
+tracks. A global route of the placed top reached every SRAM pin with no
+overflow. The feeder registers should sit under the south-edge pins of the
+tile that they drive; the first placement shares some of them between
+tiles, which the routed timing shows (``runs/r04_placement.rst``). The top's
+clock tree reaches the north row on M7 over the south row.
 
 Tile pins
 ~~~~~~~~~
