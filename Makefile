@@ -5,7 +5,7 @@ SHELL = /bin/bash
 SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: help test model model-report cases bench bench-tile mutants coverage \
+.PHONY: help test model model-report cases bench bench-tile mutants coverage reset-x \
 	tile-synth tile-place tile-ci top-synth top-place early check-floorplan clean
 
 help:
@@ -18,6 +18,7 @@ help:
 	@echo "make tile-place    tile through placement"
 	@echo "make top-place     top level through placement, with the tile's views"
 	@echo "make early         signoff --early at both levels"
+	@echo "make reset-x       four-state reset simulation in Icarus"
 
 # Continuous integration
 test:
@@ -43,6 +44,9 @@ mutants:
 
 coverage:
 	signoff run signoff/svu_top.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/svu_top.coverage
+
+reset-x:
+	python3 tests/reset_x/run.py
 
 # Physical flow
 tile-synth tile-place tile-ci top-synth top-place:

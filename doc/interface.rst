@@ -70,7 +70,8 @@ reset, forgets a cut packet, so the fill source and the result sink must be
 reset with the unit.
 
 **Lite reset alone.** An assertion of ``lite_rst_n`` returns every register
-to its reset value and clears ``irq``. A product in flight completes on the
+to its reset value and clears ``irq``. ``axil_bresp`` and ``axil_rresp`` are
+0 until the first response after the reset. A product in flight completes on the
 parameters that it copied at start, and its results are sent in full. An
 event that occurs while ``lite_rst_n`` is asserted (done, aborted) is not
 recorded in ``STATUS``, but ``PRODUCT_COUNT`` and ``LAST_CYCLES`` still

@@ -169,7 +169,9 @@ module svu_top_registers (
 
     // Answer with SLVERR for an unmapped address or a refused start
     always_ff @(posedge lite_clk) begin
-        if (write_execute) begin
+        if (!lite_rst_n) begin
+            write_error <= 1'b0;
+        end else if (write_execute) begin
             write_error <= !write_mapped || (start_request && !start_accept);
         end
     end
@@ -301,6 +303,13 @@ module svu_top_registers (
     always_ff @(posedge lite_clk) begin
         if (read_execute) begin
             axil_rdata <= read_value;
+        end
+    end
+
+    always_ff @(posedge lite_clk) begin
+        if (!lite_rst_n) begin
+            read_error <= 1'b0;
+        end else if (read_execute) begin
             read_error <= read_index > PRODUCT_COUNT;
         end
     end
