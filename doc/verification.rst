@@ -110,11 +110,24 @@ leaves its pin at least 14 cycles after the pop. Every counter is
 therefore full before the last beat can be sent, and a done that ignores
 one tile's credits ends every product in the same cycle.
 
+Four-state reset simulation
+---------------------------
+
+``tests/reset_x/run.py`` (``make reset-x``) simulates ``svu_top`` in Icarus
+Verilog, where every flop starts unknown, with the kit's own model of the
+clock-gate cell. It applies the power-up reset, then a core reset alone and
+a lite reset alone in idle time, and fails when any control output
+(``fill_tready``, ``result_tvalid``, ``result_tlast``, the AXI4-Lite
+readies, valids and responses, ``irq``, ``scan_out``) is unknown after a
+release, or a data output is unknown while its valid is high. Its first
+run found ``axil_bresp`` and ``axil_rresp`` unknown after reset, which the
+RTL now clears. ``--fault skip_lite_reset`` and ``--fault x_arvalid`` show
+it failing on a bad input.
+
 Open
 ----
 
 * Coverage is not measured yet.
 * The gate-level runs of the bench (``gatesim``) wait for the final
   netlists.
-* The project's own scan shift simulation and four-state reset
-  simulation are not written yet.
+* The project's own scan shift simulation is not written yet.

@@ -16,16 +16,21 @@ come next.
 
 ## Targets and results
 
-| Target | Limit | Result | Where from |
+Figures from runs at commits named in `runs/index.rst`; the bench figures
+hold for commit `914b8da`.
+
+| Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors | at most 380 cycles | 363 cycles (`bench_matvec_cycles`) | bench `workload`, commit `d8b02c2`, runs/r02_first_bench.rst |
-| Bench runs on the RTL | all pass | 11 of 11, both levels | `signoff --only lock,design,bench`, commit `d8b02c2` |
-| Mutants | 26 of 30, 14 of 20 caught | pass, one survivor that no port can see | runs/r03_mutants.rst |
-| Tile setup slack at SS, placed | about -50 ps or better | +54.5 ps (ideal clocks) | runs/r04_placement.rst |
-| Top setup slack at SS, placed | reported | +11.9 ps (ideal clocks) | runs/r04_placement.rst |
-| Tile cells | about 25,000 planned | 33,960 placed (six lanes) | runs/r01_trial_synthesis.rst |
-| SLVT share | at most 35% | tile 27.5%, top 4.4% | runs/r04_placement.rst |
-| Utilization | tile 57%, top strip 52% | tile 57% at floorplan, top strip about 35% (missed) | runs/r04_placement.rst |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 363 cycles (`bench_matvec_cycles`); the model gives 357, and 387 for one of 50 other seeds | bench `workload`; runs/r02_first_bench.rst |
+| Bench on the RTL, both levels | every run passes | 11 of 11 | `signoff --only lock,design,bench`; runs/r02_first_bench.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | pass; one survivor that no port can see | R03, runs/r03_mutants.rst |
+| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
+| Tile setup slack at SS, placed | -50 ps or better | +54.5 ps, ideal clocks | R04, runs/r04_placement.rst |
+| Top setup slack at SS | reported | +11.9 ps placed, -1461 ps at global route | R04, runs/r04_placement.rst |
+| Tile size | about 25,000 cells planned, 6 to 8 lanes | 6 lanes, 33,789 cells synthesized, 33,960 placed | R01, R04 |
+| SLVT share | at most 35% | tile 27.5%, top 4.4% | R04 |
+| Utilization | tile 57%, top strip 52% | tile 57.7%; top strip 35.5%, **missed** (upright SRAMs) | R04; signoff/pending |
+| Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), channels 9.72 and 9.99 um | R04 |
 | Setup and hold at SS and FF, signed off | no violation | not run | |
 | Clock skew across the array | at most 100 ps | not run (no clock tree yet) | |
 | Static IR drop | 1% tile, 2% top | not run | |
@@ -33,11 +38,16 @@ come next.
 
 ## What is open
 
-- Clock trees, routing, GDS and the whole sign-off run at both levels.
+- Clock trees, routing, GDS and the whole sign-off run at both levels. No
+  level has a sign-off verdict yet.
+- The top's routed timing: the weight feeder drives several tiles from one
+  register through die-long nets, and no repair runs after global route.
 - The top strip's utilization misses 52%, because the SRAMs must stand
   upright in a FinFET process (Specification, Floorplan).
-- Coverage, gate-level runs, the scan shift simulation, the four-state
-  reset simulation, flat timing of the array and the pin line-up script.
+- One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
+  the model with the decoder as built (Design review, RV-7).
+- Coverage, gate-level runs, the scan shift simulation, flat timing of the
+  array and the pin line-up script.
 - The south-edge pin order and the die outline are written down at RTL
   freeze, which has not been declared.
 
@@ -69,7 +79,8 @@ counts as signed off.
 make test
 ```
 
-It runs the model's tests, the bench and the mutant draw through
-`signoff`, the tile's flow through global placement with its checks, and
-`signoff --early` at both levels, and ends with a line of passed and failed
-steps. `.ci/run` calls it.
+It runs the model's tests, the four-state reset simulation, the bench at
+both levels and the mutant draw through `signoff`, the tile's flow through
+global placement with its constraint and floorplan checks, the top's
+synthesis against the tile's views, and `signoff --early` at both levels,
+and ends with a line of passed and failed steps. `.ci/run` calls it.
