@@ -18,7 +18,7 @@ and 20 in control logic, each run against all eleven bench runs.
        weight feeder, S3's chain output
      - 700 s
    * - ``d8b02c2``
-     - PASS
+     - PASS: 29 of 30 (96.7%) and 20 of 20 in control logic (100%)
      - 1: tile 7's credit-full flag
      - 519 s
 

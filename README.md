@@ -23,7 +23,7 @@ hold for commit `914b8da`.
 | --- | --- | --- | --- |
 | Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 363 cycles (`bench_matvec_cycles`); the model gives 357, and 387 for one of 50 other seeds | bench `workload`; runs/r02_first_bench.rst |
 | Bench on the RTL, both levels | every run passes | 11 of 11 | `signoff --only lock,design,bench`; runs/r02_first_bench.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | pass; one survivor that no port can see | R03, runs/r03_mutants.rst |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor changes nothing at the ports | R03, runs/r03_mutants.rst |
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
 | Tile setup slack at SS, placed | -50 ps or better | +54.5 ps, ideal clocks | R04, runs/r04_placement.rst |
 | Top setup slack at SS | reported | +11.9 ps placed, -1461 ps at global route | R04, runs/r04_placement.rst |
