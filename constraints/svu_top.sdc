@@ -32,6 +32,11 @@ set_clock_uncertainty -hold 8 [get_clocks lite_clk]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # Shift with scan_en high, run with it low
     set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports scan_en]
+
+    # Hold the north tiles' scan enable alike
+    # It reaches them through the south tiles' feedthrough, whose timing
+    # model has no function, so the constant does not pass that macro.
+    set_case_analysis [expr {$mode eq "scan_shift"}] [get_pins -hierarchical {*u_north/scan_en}]
 }
 
 # Derate cells and nets for variation
