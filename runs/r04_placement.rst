@@ -55,13 +55,17 @@ falls to -1461 ps (TNS -80,222 ps)::
     -1418.9  u_weight_feeder.g_word[2].word[91]$_DFF_P_/QN  ->  g_column[2].u_south/weight_data[91]
     -1351.8  scan_in[13]  ->  g_column[3].u_south/scan_in[1]
 
-The failing nets are long ones driven from one register for several tiles:
-the weight feeder's valid drives every tile across the die through one
-1.7 ns net, and a scan input crosses the die to S3. The plan puts one
-feeder register under each tile's pins, which the RTL does not yet do for
-the valid and for the shared word registers. No repair runs after global
-route yet. The stage then stopped on an error in its own report code, after
+The failing nets are long ones. The RTL gives each tile a weight-valid
+register of its own, but synthesis merged the eight equal registers into
+one (``u_weight_feeder.weight_valid[0]`` is the only one left in
+``1_synth.v``), which then drives every tile across the die through a
+1.7 ns net. A scan input crosses the die to S3, and each tile's word
+registers sit near the SRAM outputs rather than under the tile's pins. No
+repair runs after global route yet, and the figures at placement, which
+saw none of this, show that the placement estimate of these long nets is
+far too low. The stage then stopped on an error in its own report code, after
 routing, so make has no record of it; the figures come from its log.
 
-What follows: one feeder register per tile under its pins, repair after
-global route, and the clock trees.
+What follows: keep the per-tile feeder registers apart through synthesis
+and place them under the tiles' pins, repair after global route, and the
+clock trees.

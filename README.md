@@ -40,8 +40,9 @@ hold for commit `914b8da`.
 
 - Clock trees, routing, GDS and the whole sign-off run at both levels. No
   level has a sign-off verdict yet.
-- The top's routed timing: the weight feeder drives several tiles from one
-  register through die-long nets, and no repair runs after global route.
+- The top's routed timing: synthesis merged the per-tile weight-valid
+  registers into one that drives every tile through a die-long net, and no
+  repair runs after global route.
 - The top strip's utilization misses 52%, because the SRAMs must stand
   upright in a FinFET process (Specification, Floorplan).
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
