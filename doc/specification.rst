@@ -627,9 +627,10 @@ a channel on the west, east and north edges.
      - MY
 
 Every connection between neighbouring tiles, 1,542 nets in all, runs pin
-to pin at the same coordinate across its channel. The die is wider than the
-3:2 of the plan because the six-lane tile with scan flops needs 8,798 um\
-:sup:`2` at 57%, against the 7,482 um\ :sup:`2` of the planned tile.
+to pin at the same coordinate across its channel. The die keeps near 3:2
+but is larger than first planned, because the six-lane tile with scan
+flops needs 8,798 um\ :sup:`2` at 57%, against 7,482 um\ :sup:`2` for the
+planned tile of 25,000 cells.
 
 Top utilization
 ~~~~~~~~~~~~~~~
