@@ -5,7 +5,7 @@ SHELL = /bin/bash
 SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: help test model model-report cases bench bench-tile mutants coverage reset-x \
+.PHONY: help test model model-report cases bench mutants coverage reset-x \
 	tile-synth tile-place tile-ci top-synth top-place early check-floorplan clean
 
 help:

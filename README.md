@@ -84,4 +84,6 @@ It runs the model's tests, the four-state reset simulation, the bench at
 both levels and the mutant draw through `signoff`, the tile's flow through
 global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
-and ends with a line of passed and failed steps. `.ci/run` calls it.
+and ends with a line of passed and failed steps. `.ci/run` calls it. From
+a clean checkout it takes about 22 minutes on 12 threads, the flow running
+beside the sign-off steps.
