@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: help test model model-report cases bench mutants coverage reset-x \
-	tile-synth tile-place tile-ci top-synth top-place early check-floorplan clean
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup clean
 
 help:
 	@echo "make test          CI: model tests, bench, mutants, tile flow through global placement, early checks"
@@ -19,6 +19,7 @@ help:
 	@echo "make top-place     top level through placement, with the tile's views"
 	@echo "make early         signoff --early at both levels"
 	@echo "make reset-x       four-state reset simulation in Icarus"
+	@echo "make lineup        pin line-up of neighbouring tiles on the placed top"
 
 # Continuous integration
 test:
@@ -59,6 +60,9 @@ early: tile-place top-synth
 
 check-floorplan:
 	$(FLOW) tile-check top-check
+
+lineup:
+	$(FLOW) top-lineup
 
 clean:
 	rm -rf build/flow-tile build/flow-top build/signoff build/ci

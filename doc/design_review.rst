@@ -96,8 +96,9 @@ that covers the finding. The runs table records whether it has passed.
      - medium
      - The output register advances when both readies are high, and the
        top ties the ready of every unused chain output high.
-     - every bench product (chunk 0 must reach t7). The tie-offs in the
-       pin line-up report are not run yet.
+     - every bench product (chunk 0 must reach t7), and the pin line-up
+       check (``make lineup``), which reads the 17 tie-offs from the placed
+       top
    * - DR-8
      - A core reset of 16 cycles mid-product left busy set and done never
        came. A start written during the reset got OKAY, and a start in the

@@ -124,6 +124,21 @@ run found ``axil_bresp`` and ``axil_rresp`` unknown after reset, which the
 RTL now clears. ``--fault skip_lite_reset`` and ``--fault x_arvalid`` show
 it failing on a bad input.
 
+Pin line-up
+-----------
+
+``flow/scripts/check_lineup.tcl`` (``make lineup``) reads the placed top.
+It finds the tiles by their master, puts them in chain order from their
+places, and checks every chain hop and every feedthrough net between a
+south tile and the north tile above it: the net joins exactly the two
+pins, each pin lies on the tile edge that faces the other, the channel is
+at most 10 um, and the pins line up along the channel within one grid
+step. It also checks that every unused chain output has its ready tied
+high and every unused chain input its valid tied low. On the top placed in
+run R04 it passed 1,538 nets and 17 tie-offs. A copy of that database with
+N1 moved 0.5 um east failed on 287 nets, and one with S1's north ready
+moved onto a tie-low net failed on that tie.
+
 Open
 ----
 

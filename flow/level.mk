@@ -156,6 +156,15 @@ check: $(BUILD)/6_place.odb
 	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_setup.tcl,$(BUILD)/reports/check_setup.txt,LEGAL_PLACEMENT=1)
 	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
 
+# Check the line-up of the tiles' neighbor pins
+# The check runs on every call, from the placed database.
+ifeq ($(LEVEL),svu_top)
+.PHONY: lineup
+lineup: $(BUILD)/6_place.odb
+	rm -f $(BUILD)/reports/lineup.txt
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_lineup.tcl,$(BUILD)/reports/lineup.txt)
+endif
+
 # Check the flow through global placement
 # Cells are not yet legal here, so the placement check covers macros only.
 ci: $(BUILD)/5_global_place.odb

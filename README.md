@@ -31,6 +31,7 @@ hold for commit `914b8da`.
 | SLVT share | at most 35% | tile 27.5%, top 4.4% | R04 |
 | Utilization | tile 57%, top strip 52% | tile 57.7%; top strip 35.5%, **missed** (upright SRAMs) | R04; signoff/pending |
 | Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), channels 9.72 and 9.99 um | R04 |
+| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R04 placed top |
 | Setup and hold at SS and FF, signed off | no violation | not run | |
 | Clock skew across the array | at most 100 ps | not run (no clock tree yet) | |
 | Static IR drop | 1% tile, 2% top | not run | |
@@ -47,8 +48,8 @@ hold for commit `914b8da`.
   upright in a FinFET process (Specification, Floorplan).
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
   the model with the decoder as built (Design review, RV-7).
-- Coverage, gate-level runs, the scan shift simulation, flat timing of the
-  array and the pin line-up script.
+- Coverage, gate-level runs, the scan shift simulation and flat timing of
+  the array.
 - The south-edge pin order and the die outline are written down at RTL
   freeze, which has not been declared.
 
