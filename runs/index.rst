@@ -71,6 +71,29 @@ Runs
      - 20,211 cells, 35.5% of the strip
      - r04_placement.rst
 
+   * - R05
+     - tile
+     - ``5e34829``
+     - placement (clean rebuild, CI)
+     - +54.5
+     - 0
+     - -70.2 (ideal clocks)
+     -
+     -
+     - 33,960 cells, 57.7%
+     - r05_clean_rebuild.rst
+   * - R05
+     - top
+     - ``5e34829``
+     - placement; global route stopped
+     - +43.6 placed
+     - 0 placed
+     - -88.6 (ideal clocks)
+     - not known at the stop
+     -
+     - 20,228 cells
+     - r05_clean_rebuild.rst
+
 No run has reached detailed routing, so no DRC count exists yet.
-``top_placed.png`` is the top after placement in run R04, drawn by
+``top_placed.png`` is the top after placement in run R05, drawn by
 ``scripts/layout_picture.py`` from the placed DEF.

@@ -8,7 +8,7 @@ top level (`svu_top`) that holds the feeders, six 256x128 weight SRAMs, two
 256x64 activation SRAMs, a 256-bit AXI4-Stream fill port, a 256-bit
 AXI4-Stream result port and the AXI4-Lite registers.
 
-![Top level after placement: eight tiles in two rows above the SRAM strip](runs/top_placed.png)
+![Top level after placement in run R05: eight tiles in two rows above the SRAM strip](runs/top_placed.png)
 
 The design is **not signed off**. This is the state after the first
 placement of both levels; routing, the clock trees and the sign-off runs
@@ -25,10 +25,10 @@ hold for commit `914b8da`.
 | Bench on the RTL, both levels | every run passes | 11 of 11 | `signoff --only lock,design,bench`; runs/r02_first_bench.rst |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor changes nothing at the ports | R03, runs/r03_mutants.rst |
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
-| Tile setup slack at SS, placed | -50 ps or better | +54.5 ps, ideal clocks | R04, runs/r04_placement.rst |
-| Top setup slack at SS | reported | +11.9 ps placed, -1461 ps at global route | R04, runs/r04_placement.rst |
+| Tile setup slack at SS, placed | -50 ps or better | +54.5 ps, ideal clocks | R04 and R05 (clean rebuild) |
+| Top setup slack at SS | reported | +43.6 ps placed (R05); -1461 ps at global route (R04) | R05, R04 |
 | Tile size | about 25,000 cells planned, 6 to 8 lanes | 6 lanes, 33,789 cells synthesized, 33,960 placed | R01, R04 |
-| SLVT share | at most 35% | tile 27.5%, top 4.4% | R04 |
+| SLVT share | at most 35% | tile 27.5%, top 3.3% | R05 |
 | Utilization | tile 57%, top strip 52% | tile 57.7%; top strip 35.5%, **missed** (upright SRAMs) | R04; signoff/pending |
 | Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), channels 9.72 and 9.99 um | R04 |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R04 placed top |
