@@ -43,7 +43,8 @@ hold for commit `914b8da`.
   level has a sign-off verdict yet.
 - The top's routed timing: synthesis merged the per-tile weight-valid
   registers into one that drives every tile through a die-long net, and no
-  repair runs after global route.
+  repair runs after global route. The second global route (R05) was
+  stopped before it converged.
 - The top strip's utilization misses 52%, because the SRAMs must stand
   upright in a FinFET process (Specification, Floorplan).
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
