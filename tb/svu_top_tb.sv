@@ -1488,6 +1488,25 @@ module svu_top_tb;
         note($sformatf("fill_tready rose %0d core edges after each of %0d releases", READY_EDGES, releases_timed));
     endtask
 
+    // Send a fill packet and assert a lite reset after some of its beats
+    task automatic fill_across_lite_reset(input int target, input int address, input logic [255:0] beats[$],
+                                          input int beats_before, input int lite_cycles);
+        write_register(FILL_TARGET, target);
+        write_register(FILL_ADDR, address);
+        u_fill.accepted_count = 0;
+        fork
+            send_beats(target, address, beats, 0, beats.size(), 0, 1'b1, 1'b1);
+            begin
+                while (u_fill.accepted_count < beats_before)
+                    core_step();
+                lite_step();
+                lite_rst_n = 1'b0;
+                lite_wait(lite_cycles);
+                lite_rst_n = 1'b1;
+            end
+        join
+    endtask
+
     // Lite reset alone, in a product and in a fill packet
     task automatic test_lite_reset();
         longint cycles;
@@ -1532,20 +1551,7 @@ module svu_top_tb;
         // Continue a fill packet at its latched target after a lite reset
         note("lite reset in an activation fill packet");
         case_vector_beats(2, 0, beats);
-        write_register(FILL_TARGET, BUFFER0);
-        write_register(FILL_ADDR, 0);
-        u_fill.accepted_count = 0;
-        fork
-            send_beats(BUFFER0, 0, beats, 0, beats.size(), 0, 1'b1, 1'b1);
-            begin
-                while (u_fill.accepted_count < 10)
-                    core_step();
-                lite_step();
-                lite_rst_n = 1'b0;
-                lite_wait(6);
-                lite_rst_n = 1'b1;
-            end
-        join
+        fill_across_lite_reset(BUFFER0, 0, beats, 10, 6);
         expect_register(FILL_TARGET, 32'h0, 32'hFFFF_FFFF);
         run_product(case_columns, case_rows, 0, 2, cycles);
 
@@ -1554,20 +1560,7 @@ module svu_top_tb;
         beats.delete();
         for (int k = 3 * 128; k < 3 * case_rows; k++)
             beats.push_back(case_weights[k]);
-        write_register(FILL_TARGET, WEIGHTS);
-        write_register(FILL_ADDR, 128);
-        u_fill.accepted_count = 0;
-        fork
-            send_beats(WEIGHTS, 128, beats, 0, beats.size(), 0, 1'b1, 1'b1);
-            begin
-                while (u_fill.accepted_count < 30)
-                    core_step();
-                lite_step();
-                lite_rst_n = 1'b0;
-                lite_wait(3);
-                lite_rst_n = 1'b1;
-            end
-        join
+        fill_across_lite_reset(WEIGHTS, 128, beats, 30, 3);
         expect_register(FILL_ADDR, 32'h0, 32'hFFFF_FFFF);
         run_product(case_columns, case_rows, 0, 2, cycles);
 
