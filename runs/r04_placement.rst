@@ -66,6 +66,11 @@ saw none of this, show that the placement estimate of these long nets is
 far too low. The stage then stopped on an error in its own report code, after
 routing, so make has no record of it; the figures come from its log.
 
+The pin line-up check (``flow/scripts/check_lineup.tcl``, added after this
+run) was later run on a copy of this run's placed top and passed::
+
+    PASS 1538 nets in 7 chain hops and 4 feedthrough columns, 0 pin pairs on different layers, 17 tie-offs
+
 What follows: keep the per-tile feeder registers apart through synthesis
 and place them under the tiles' pins, repair after global route, and the
 clock trees.
