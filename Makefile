@@ -5,8 +5,8 @@ SHELL = /bin/bash
 SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: help test model model-report cases bench mutants coverage reset-x \
-	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup clean
+.PHONY: help test model model-report cases bench mutants coverage reset-x scan-shift \
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline clean
 
 help:
 	@echo "make test          CI: model tests, bench, mutants, tile flow through global placement, early checks"
@@ -45,6 +45,7 @@ mutants:
 
 coverage:
 	signoff run signoff/svu_top.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/svu_top.coverage
+	signoff run signoff/svu_tile.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/svu_tile.coverage
 
 reset-x:
 	python3 tests/reset_x/run.py
@@ -63,6 +64,20 @@ check-floorplan:
 
 lineup:
 	$(FLOW) top-lineup
+
+# Outline and south-edge pin order
+# Both targets read the final database of each level when there is one,
+# the placed database otherwise. The check tries both levels before it fails.
+outline check-outline:
+	status=0; \
+	for level in tile top; do \
+		database=build/flow-$$level/final.odb; \
+		test -f $$database || database=build/flow-$$level/6_place.odb; \
+		STAGE_INPUT=$$database OUTLINE_FILE=doc/outline_svu_$$level.rst \
+		OUTLINE_CHECK=$(if $(filter check-outline,$@),1,0) \
+		openroad -no_init -no_splash -exit flow/scripts/write_outline.tcl || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/flow-tile build/flow-top build/signoff build/ci

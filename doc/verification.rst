@@ -110,6 +110,48 @@ leaves its pin at least 14 cycles after the pop. Every counter is
 therefore full before the last beat can be sent, and a done that ignores
 one tile's credits ends every product in the same cycle.
 
+A repeat of the draw at commit ``28b4de1`` caught 29 of 30 mutants over
+all modules and 20 of 20 in control logic, and left this mutant as the
+only survivor (``signoff run signoff/svu_top.toml --only mutants``).
+
+Coverage
+--------
+
+The sign-off command also measures line and branch coverage of the RTL
+over all runs of the bench. Each arm of an ``if`` or ``?:`` and each case
+item is a branch. All instances of a module count as one, so a line is
+covered when any tile or lane reaches it. Each level must reach 90% of its
+lines and of its branches. You run both levels with ``make coverage``, and
+CI runs them as the steps ``coverage_top`` and ``coverage_tile``:
+
+.. code-block:: sh
+
+   signoff run signoff/svu_top.toml --only coverage
+   signoff run signoff/svu_tile.toml --only coverage
+
+The tile's figure counts only the tile's modules, reached through the same
+eleven runs. At commit ``28b4de1`` these runs covered everything, with no
+exclusion and no run added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``svu_top``
+     - 755 of 755 (100%)
+     - 314 of 314 (100%)
+   * - ``svu_tile``
+     - 376 of 376 (100%)
+     - 126 of 126 (100%)
+
+Lines and branches that a run does not reach are listed in
+``coverage/uncovered.txt`` in the run's output folder, which was empty at
+both levels. Full line and branch coverage shows that every statement ran,
+not that every combination of conditions did, and the mutant draw remains
+the measure of how well the bench checks what it reaches.
+
 Four-state reset simulation
 ---------------------------
 
@@ -142,7 +184,7 @@ moved onto a tie-low net failed on that tie.
 Open
 ----
 
-* Coverage is not measured yet.
+* Expression (condition) and toggle coverage of the RTL are not measured.
 * The gate-level runs of the bench (``gatesim``) wait for the final
   netlists.
 * The project's own scan shift simulation is not written yet.

@@ -49,6 +49,8 @@ step model python3 -m model.tests
 step reset_x python3 tests/reset_x/run.py
 step bench_top signoff run signoff/svu_top.toml -j 4 --only lock,design,bench --out build/ci/signoff_top_bench
 step bench_tile signoff run signoff/svu_tile.toml -j 4 --only lock,design,bench --out build/ci/signoff_tile_bench
+step coverage_top signoff run signoff/svu_top.toml -j 4 --only coverage --out build/ci/signoff_top_coverage
+step coverage_tile signoff run signoff/svu_tile.toml -j 4 --only coverage --out build/ci/signoff_tile_coverage
 step mutants_top signoff run signoff/svu_top.toml -j 4 --only mutants --out build/ci/signoff_top_mutants
 
 # Wait for the flow, then check constraints and taps
