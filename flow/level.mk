@@ -1,6 +1,7 @@
 # Stages of one level
 
 include flow/$(LEVEL)/config.mk
+KIT ?= $(FLOW_HOME)/platforms/asap7
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -48,12 +49,13 @@ FLOORPLAN_VARIABLES = $(STAGE_VARIABLES) CORE_UTILIZATION CORE_ASPECT_RATIO CORE
 	PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL TILE_CHANNEL STRIP_HEIGHT
 POWER_VARIABLES = $(STAGE_VARIABLES) SUPPLY_PIN_LAYER MACRO_HALO
 PLACE_VARIABLES = $(STAGE_VARIABLES) PLACE_DENSITY SCAN_CHAINS
-ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_VARIABLES = $(STAGE_VARIABLES) CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS HOLD_MARGIN
+ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS
 
 SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
-.PHONY: FORCE synth floorplan power scan global_place place route timing abstract check ci
+.PHONY: FORCE synth floorplan power scan global_place place cts global_route route final timing abstract check ci
 
 # Build the tile's views for the top
 # The tile's flow starts from a clean environment, so that none of the
@@ -122,14 +124,53 @@ $(BUILD)/stamps/6_place: $(BUILD)/5_global_place.odb flow/scripts/load.tcl flow/
 $(BUILD)/6_place.odb: $(BUILD)/stamps/6_place
 	$(call openroad,$(BUILD)/5_global_place.odb,flow/scripts/place.tcl,$@)
 
-# Global route
-route: $(BUILD)/7_global_route.odb
+# Clock tree and its repair
+cts: $(BUILD)/7_cts.odb
 
-$(BUILD)/stamps/7_global_route: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/global_route.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/7_cts: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+	$(call stamp,$(CTS_VARIABLES))
+
+$(BUILD)/7_cts.odb: $(BUILD)/stamps/7_cts
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/cts.tcl,$@)
+
+# Global route and its repair
+global_route: $(BUILD)/8_global_route.odb
+
+$(BUILD)/stamps/8_global_route: $(BUILD)/7_cts.odb flow/scripts/load.tcl flow/scripts/global_route.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
 	$(call stamp,$(ROUTE_VARIABLES))
 
-$(BUILD)/7_global_route.odb: $(BUILD)/stamps/7_global_route
-	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/global_route.tcl,$@)
+$(BUILD)/8_global_route.odb: $(BUILD)/stamps/8_global_route
+	$(call openroad,$(BUILD)/7_cts.odb,flow/scripts/global_route.tcl,$@)
+
+# Detailed route and fill
+route: $(BUILD)/9_route.odb
+
+$(BUILD)/stamps/9_route: $(BUILD)/8_global_route.odb flow/scripts/load.tcl flow/scripts/route.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+	$(call stamp,$(ROUTE_VARIABLES))
+
+$(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
+	$(call openroad,$(BUILD)/8_global_route.odb,flow/scripts/route.tcl,$@)
+
+# Final layout, netlist and GDS
+# The KLayout technology names its LEFs relative to the DEF's folder, so
+# it is written beside the DEF.
+final: $(BUILD)/final.gds
+
+$(BUILD)/stamps/final: $(BUILD)/9_route.odb flow/scripts/load.tcl flow/scripts/final.tcl $(MACRO_GDS) $(SETTINGS) FORCE
+	$(call stamp,$(STAGE_VARIABLES) MACRO_GDS)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/final
+	$(call openroad,$(BUILD)/9_route.odb,flow/scripts/final.tcl,$@)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(MACRO_GDS)" \
+		-rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/final_gds.log
+	mv $@.new $@
 
 # Report timing again
 # The placement and global-route stages write this report as they end.
@@ -138,16 +179,16 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/7_global_route
 timing: $(BUILD)/6_place.odb
 	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/timing.tcl,$(BUILD)/reports/6_place_timing.txt,REPORT_STAGE=6_place)
 
-# Block views from the placed database
+# Block views from the routed database
 abstract: $(BUILD)/$(LEVEL).lef
 
-$(BUILD)/stamps/abstract: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/abstract.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/abstract: $(BUILD)/final.gds flow/scripts/load.tcl flow/scripts/abstract.tcl flow/scripts/extract.tcl $(SETTINGS) FORCE
 	$(call stamp,$(STAGE_VARIABLES))
 
 $(BUILD)/$(LEVEL).lef: $(BUILD)/stamps/abstract
-	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_fast.lib,CORNERS=fast ABSTRACT_VIEW=1)
-	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_typical.lib,CORNERS=typical ABSTRACT_VIEW=1)
-	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$@,CORNERS=slow ABSTRACT_VIEW=1)
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_fast.lib,CORNERS=fast ABSTRACT_VIEW=1)
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_typical.lib,CORNERS=typical ABSTRACT_VIEW=1)
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/abstract.tcl,$@,CORNERS=slow ABSTRACT_VIEW=1)
 
 # Check the placed design
 # The checks run on every call, and the first that fails stops make.

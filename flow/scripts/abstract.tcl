@@ -1,5 +1,6 @@
 # Block views
 
+set ::clock_tree_built 1
 source flow/scripts/load.tcl
 
 # Write the timing view of the loaded corner
@@ -8,7 +9,7 @@ source flow/scripts/load.tcl
 # driving cell here, since the model would count it into every arc.
 set corner [lindex $corners 0]
 set view $::env(BUILD)/$::env(DESIGN_NAME)_$corner.lib
-estimate_parasitics -placement
+source flow/scripts/extract.tcl
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
 puts "wrote $view"
 

@@ -27,12 +27,15 @@ foreach inst [$block getInsts] {
 
 # Write the summary
 set channel [open $report w]
-set parasitics [expr {[string match *route* $stage] ? "global-route" : "placement"}]
-puts $channel "stage $stage, slow corner (SS, 0.63 V, 100 C) with 5% derates, $parasitics parasitics"
+if {![info exists parasitics]} {
+    set parasitics placement
+}
+set clocks [expr {[get_property [lindex [all_clocks] 0] is_propagated] ? "propagated" : "ideal"}]
+puts $channel "stage $stage, slow corner (SS, 0.63 V, 100 C) with 5% derates, $parasitics parasitics, $clocks clocks"
 puts $channel "scan flops $scan_flops, clock gates $clock_gates"
 puts $channel [format "cells %d without taps, SLVT %d (%.1f%%)" $cells $slvt_cells [expr {100.0 * $slvt_cells / $cells}]]
 puts $channel [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $channel [format "hold WNS %.1f ps with ideal clocks" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $channel [format "hold WNS %.1f ps at both corners, %s clocks" [sta::time_sta_ui [sta::worst_slack_cmd min]] $clocks]
 close $channel
 
 # List the worst endpoints with their start points
@@ -59,6 +62,15 @@ foreach path $paths {
 puts $channel "\nfailing endpoints among the worst 400, by start and end module"
 foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
     puts $channel [format "%6d  %s" $count $pair]
+}
+close $channel
+
+# List the worst hold endpoints at the fast corner
+set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+set channel [open $report a]
+puts $channel "\nworst hold paths at the fast corner (slack ps, start point, end point)"
+foreach path $paths {
+    puts $channel [format "%8.1f  %s  ->  %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $channel
 

@@ -35,3 +35,17 @@ export SCAN_CHAINS = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
 export PLACE_DENSITY = 0.66
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree
+# SLVT buffers keep the insertion delay short, which the top's tree must
+# match at every tile. Hold is repaired with 10 ps to spare, because
+# flat timing reads a block's hold a few ps worse than the block alone.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ARGS =
+export HOLD_MARGIN = 10
+
+# Routing and fill
+export ROUTING_ADJUSTMENT = 0.25
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R

@@ -1,0 +1,17 @@
+# Final views
+
+set read_constraints 0
+source flow/scripts/load.tcl
+
+# Write the layout and the netlist
+# The netlist leaves out fillers and taps, which have no logic.
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        lappend physical $master
+    }
+}
+write_def $::env(BUILD)/final.def
+write_verilog -remove_cells [lsort -unique $physical] $::env(BUILD)/final.v
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,26 @@
+# Detailed routing
+
+# Time the built tree
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+
+set reports $::env(BUILD)/reports
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+# Route the guides
+detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -or_seed 1 -verbose 1
+
+# Fill the rows
+# Fill goes in after routing, so that the router keeps every free site
+# for repair and access. The kit's fillers carry no signal pins.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report the routed design
+check_antennas -report_file $reports/${stage}_antennas.rpt
+set_propagated_clock [all_clocks]
+source flow/scripts/extract.tcl
+source flow/scripts/report.tcl
+write_db $::env(STAGE_OUTPUT)
