@@ -40,8 +40,11 @@ module svu_top_reset (
         core_reset <= !reset_in_n || release_count < RELEASE;
     end
 
+    // Keep one reset register per column
+    // Synthesis would merge the four equal registers into one that spans
+    // the die, so each carries keep to stay under its own tile's pins.
     for (genvar column = 0; column < 4; column++) begin : g_tile_reset
-        always_ff @(posedge core_clk) begin
+        (* keep *) always_ff @(posedge core_clk) begin
             tile_rst_n[column] <= reset_in_n && release_count >= RELEASE;
         end
     end

@@ -101,8 +101,9 @@ module svu_top_sequencer (
     assign buffers_in_use[1] = (core_busy && buffer) || (start && act_select);
 
     // Start the south tiles, each from its own registers
+    // Keep stops synthesis from merging the equal registers of the columns.
     for (genvar column = 0; column < 4; column++) begin : g_control
-        always_ff @(posedge core_clk) begin
+        (* keep *) always_ff @(posedge core_clk) begin
             if (core_reset) begin
                 control_start[column] <= 1'b0;
             end else begin
@@ -110,7 +111,7 @@ module svu_top_sequencer (
             end
         end
 
-        always_ff @(posedge core_clk) begin
+        (* keep *) always_ff @(posedge core_clk) begin
             if (start) begin
                 control_segments[column] <= column_segments;
                 control_rows[column] <= stream_rows;

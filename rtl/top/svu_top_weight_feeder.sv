@@ -95,7 +95,8 @@ module svu_top_weight_feeder (
         logic        word_clk;
         logic [95:0] word;
 
-        always_ff @(posedge core_clk) begin
+        // Keep stops synthesis from merging the eight equal valid registers.
+        (* keep *) always_ff @(posedge core_clk) begin
             if (core_reset) begin
                 weight_valid[tile] <= 1'b0;
             end else begin
