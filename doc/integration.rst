@@ -186,14 +186,17 @@ Power
    * - M1 to M6
      - the top's own grid in the strip, and the grid inside each tile
 
-The bump positions over the unit are not fixed yet. They will be stated
-here with the outline at RTL freeze, and the unit's drop analysis feeds the
-grid at those positions only. The unit's static drop is at most 3% of the
-supply from its bumps to any cell (2% in the top and 1% in a tile). Your
-chip grid above the bumps comes on top of that. The analysis counts 5 mW
-for each 256x128 SRAM and 3 mW for each 256x64 SRAM, 36 mW in all. The
-power of the whole unit comes from the workload run and is not measured
-yet.
+The unit takes its supply from bumps on a 50 um grid for each rail,
+measured from the die's lower-left corner. VDD bumps sit at x = 25 + 50i
+and y = 25 + 50j um (i from 0 to 7, j from 0 to 5, 48 bumps), and VSS
+bumps at x = 50 + 50i and y = 50 + 50j um (i from 0 to 7, j from 0 to 4,
+40 bumps). The M9 and M8 mesh lines of each rail, 1.6 um wide, run under
+its bumps, and the unit's drop analysis feeds the grid at the bump centers
+only. The unit's static drop is at most 3% of the supply from its bumps to
+any cell (2% in the top and 1% in a tile). Your chip grid above the bumps
+comes on top of that. The analysis counts 5 mW for each 256x128 SRAM and
+3 mW for each 256x64 SRAM, 36 mW in all. The power of the whole unit comes
+from the workload run.
 
 Hand-off views
 --------------

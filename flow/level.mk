@@ -60,7 +60,9 @@ SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 # Build the tile's views for the top
 # The tile's flow starts from a clean environment, so that none of the
 # top's exported settings reach it.
-ifeq ($(LEVEL),svu_top)
+# TILE_FROM_FLOW = 0 takes the views as they are, for a trial of the top.
+TILE_FROM_FLOW ?= 1
+ifeq ($(LEVEL)$(TILE_FROM_FLOW),svu_top1)
 $(TILE).lef $(TILE)_slow.lib $(TILE)_fast.lib $(TILE)_typical.lib: FORCE
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
 	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=svu_tile abstract
@@ -127,11 +129,14 @@ $(BUILD)/6_place.odb: $(BUILD)/stamps/6_place
 # Clock tree and its repair
 cts: $(BUILD)/7_cts.odb
 
-$(BUILD)/stamps/7_cts: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+# A level may add steps of its own in flow/LEVEL/cts.tcl.
+CTS_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/scripts/cts.tcl)
+
+$(BUILD)/stamps/7_cts: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/report.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(SETTINGS) FORCE
 	$(call stamp,$(CTS_VARIABLES))
 
 $(BUILD)/7_cts.odb: $(BUILD)/stamps/7_cts
-	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/cts.tcl,$@)
+	$(call openroad,$(BUILD)/6_place.odb,$(CTS_SCRIPT),$@)
 
 # Global route and its repair
 global_route: $(BUILD)/8_global_route.odb

@@ -14,6 +14,40 @@ sdc = ["constraints/svu_top.sdc"]
 name = "scan_shift"
 sdc = ["constraints/svu_top.sdc"]
 
+# Supply bumps and SRAM power
+# One feed point sits at each bump's center on the M9 mesh (Integration,
+# Power). The SRAMs' models carry no power, so the specification's figures
+# are added.
+[power]
+sources.VDD = [
+    ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0],
+    ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 75.0, 25.0], ["M9", 75.0, 75.0],
+    ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0],
+    ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0],
+    ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0],
+    ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0],
+    ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0],
+    ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0],
+    ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0],
+    ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0],
+    ["M9", 325.0, 225.0], ["M9", 325.0, 275.0], ["M9", 375.0, 25.0], ["M9", 375.0, 75.0],
+    ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0],
+    ["M9", 50.0, 250.0], ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0],
+    ["M9", 100.0, 200.0], ["M9", 100.0, 250.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
+    ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0], ["M9", 200.0, 50.0],
+    ["M9", 200.0, 100.0], ["M9", 200.0, 150.0], ["M9", 200.0, 200.0], ["M9", 200.0, 250.0],
+    ["M9", 250.0, 50.0], ["M9", 250.0, 100.0], ["M9", 250.0, 150.0], ["M9", 250.0, 200.0],
+    ["M9", 250.0, 250.0], ["M9", 300.0, 50.0], ["M9", 300.0, 100.0], ["M9", 300.0, 150.0],
+    ["M9", 300.0, 200.0], ["M9", 300.0, 250.0], ["M9", 350.0, 50.0], ["M9", 350.0, 100.0],
+    ["M9", 350.0, 150.0], ["M9", 350.0, 200.0], ["M9", 350.0, 250.0], ["M9", 400.0, 50.0],
+    ["M9", 400.0, 100.0], ["M9", 400.0, 150.0], ["M9", 400.0, 200.0], ["M9", 400.0, 250.0],
+]
+macro_mw.fakeram_256x128 = 5.0
+macro_mw.fakeram_256x64 = 3.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

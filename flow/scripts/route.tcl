@@ -8,8 +8,9 @@ set reports $::env(BUILD)/reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 # Route the guides
-detailed_route -output_drc $reports/${stage}_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 5 -or_seed 1 -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -or_seed 1 -verbose 1
 
 # Fill the rows
 # Fill goes in after routing, so that the router keeps every free site

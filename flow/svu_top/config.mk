@@ -44,3 +44,17 @@ export SCAN_CHAINS = 32:core_clk 33:core_clk 34:lite_clk
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The tiles' clock pins carry their insertion delay in the views, which the
+# tree builder balances against the top's own registers.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ARGS =
+export HOLD_MARGIN = 10
+
+# Routing, fill and GDS
+export ROUTING_ADJUSTMENT = 0.25
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+export MACRO_GDS = build/flow-tile/final.gds

@@ -18,13 +18,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the grid
 # Rails on M1 and M2 follow the strip's rows, M5 and M6 straps cross the
-# strip and the SRAMs, and M7 straps run over the whole array.
-define_pdn_grid -name top -voltage_domains CORE -pins M7
+# strip and the SRAMs, M7 straps run over the whole array, and the M8 and
+# M9 mesh carries the bumps. Each rail's mesh lines pass under its bumps
+# (VDD at 25 + 50i um, VSS at 50 + 50i um from the die's corner).
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2
+set mesh_offset [expr {25.0 - 0.8 - [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -32,6 +37,8 @@ add_pdn_connect -grid top -layers {M5 M6}
 # Space the M6 to M7 cuts
 # pdngen's default array breaks the kit's V6 spacing rule.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the SRAMs' M4 rails to the M5 straps above them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
