@@ -55,7 +55,7 @@ ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING
 SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
-.PHONY: FORCE synth floorplan power scan global_place place cts global_route route final timing abstract check ci
+.PHONY: FORCE synth floorplan power scan global_place place cts global_route route final timing abstract check check_final ci
 
 # Build the tile's views for the top
 # The tile's flow starts from a clean environment, so that none of the
@@ -201,6 +201,11 @@ check: $(BUILD)/6_place.odb
 	rm -f $(BUILD)/reports/check_setup.txt $(BUILD)/reports/check_floorplan.txt
 	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_setup.tcl,$(BUILD)/reports/check_setup.txt,LEGAL_PLACEMENT=1)
 	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_floorplan.tcl,$(BUILD)/reports/check_floorplan.txt)
+
+# Check the final layout against the same targets
+check_final: $(BUILD)/final.odb
+	rm -f $(BUILD)/reports/check_final.txt
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/check_floorplan.tcl,$(BUILD)/reports/check_final.txt)
 
 # Check the line-up of the tiles' neighbor pins
 # The check runs on every call, from the placed database.

@@ -86,6 +86,27 @@ if {$utilization < [dict get $target utilization] - 1} {
     fail [format "utilization %.1f%% is under the target of %s%%" $utilization [dict get $target utilization]]
 }
 
+# Measure the SLVT share
+# Fillers, decaps and taps carry no logic and are left out of the count.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_SL $name]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+set slvt_limit [setting SLVT_LIMIT 35]
+puts [format "SLVT %d of %d cells (%.1f%%)" $slvt_cells $logic_cells $slvt_share]
+if {$slvt_share > $slvt_limit} {
+    fail [format "SLVT share %.1f%% is over the limit of %s%%" $slvt_share $slvt_limit]
+}
+
 # Check the supply pins
 if {$::env(DESIGN_NAME) eq "svu_tile"} {
     foreach name {VDD VSS} {
@@ -335,6 +356,6 @@ if {[llength $failures]} {
     puts "[llength $failures] checks failed"
     exit 1
 }
-puts $channel [format "PASS settings, layers, utilization %.1f%%, pins, macros and %d scan flops on chains" $utilization $scan_flops]
+puts $channel [format "PASS settings, layers, utilization %.1f%%, SLVT %.1f%%, pins, macros and %d scan flops on chains" $utilization $slvt_share $scan_flops]
 close $channel
 puts "all checks passed"

@@ -11,7 +11,10 @@ set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 # Set the routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) [setting ROUTING_ADJUSTMENT 0.25]
+foreach adjustment $::env(ROUTING_ADJUSTMENT) {
+    lassign [split $adjustment :] layer value
+    set_global_routing_layer_adjustment $layer $value
+}
 
 # Find access points on every pin
 pin_access

@@ -46,6 +46,9 @@ export CTS_ARGS =
 export HOLD_MARGIN = 10
 
 # Routing and fill
-export ROUTING_ADJUSTMENT = 0.25
+# Capacity held back on each layer for the detailed router
+# A flat 0.25 left M6 unused and M2 full, and the detailed router's first
+# pass ended with 12,338 violations, 4,380 of them M2 end-of-line keep-outs.
+export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.15
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
 	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
