@@ -9,7 +9,13 @@ source flow/scripts/load.tcl
 # driving cell here, since the model would count it into every arc.
 set corner [lindex $corners 0]
 set view $::env(BUILD)/$::env(DESIGN_NAME)_$corner.lib
-source flow/scripts/extract.tcl
+# Take the parasitics from extraction, or from the global route for an
+# early start of the top
+if {[setting ABSTRACT_PARASITICS extracted] eq "global-route"} {
+    estimate_parasitics -global_routing
+} else {
+    source flow/scripts/extract.tcl
+}
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
 puts "wrote $view"
 
