@@ -50,7 +50,7 @@ FLOORPLAN_VARIABLES = $(STAGE_VARIABLES) CORE_UTILIZATION CORE_ASPECT_RATIO CORE
 POWER_VARIABLES = $(STAGE_VARIABLES) SUPPLY_PIN_LAYER MACRO_HALO
 PLACE_VARIABLES = $(STAGE_VARIABLES) PLACE_DENSITY SCAN_CHAINS
 CTS_VARIABLES = $(STAGE_VARIABLES) CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS HOLD_MARGIN
-ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN FILL_CELLS
+ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN
 
 SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
@@ -147,7 +147,7 @@ $(BUILD)/stamps/8_global_route: $(BUILD)/7_cts.odb flow/scripts/load.tcl flow/sc
 $(BUILD)/8_global_route.odb: $(BUILD)/stamps/8_global_route
 	$(call openroad,$(BUILD)/7_cts.odb,flow/scripts/global_route.tcl,$@)
 
-# Detailed route and fill
+# Detailed route
 route: $(BUILD)/9_route.odb
 
 $(BUILD)/stamps/9_route: $(BUILD)/8_global_route.odb flow/scripts/load.tcl flow/scripts/route.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
@@ -156,13 +156,13 @@ $(BUILD)/stamps/9_route: $(BUILD)/8_global_route.odb flow/scripts/load.tcl flow/
 $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 	$(call openroad,$(BUILD)/8_global_route.odb,flow/scripts/route.tcl,$@)
 
-# Final layout, netlist and GDS
+# Fill, final layout, netlist and GDS
 # The KLayout technology names its LEFs relative to the DEF's folder, so
 # it is written beside the DEF.
 final: $(BUILD)/final.gds
 
 $(BUILD)/stamps/final: $(BUILD)/9_route.odb flow/scripts/load.tcl flow/scripts/final.tcl $(MACRO_GDS) $(SETTINGS) FORCE
-	$(call stamp,$(STAGE_VARIABLES) MACRO_GDS)
+	$(call stamp,$(STAGE_VARIABLES) MACRO_GDS FILL_CELLS)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final
 	$(call openroad,$(BUILD)/9_route.odb,flow/scripts/final.tcl,$@)

@@ -8,7 +8,7 @@ gds = "build/flow-top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/svu_top.sdc"]
+sdc = ["constraints/svu_top.sdc", "constraints/svu_top_func.sdc"]
 
 [[mode]]
 name = "scan_shift"

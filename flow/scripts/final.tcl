@@ -3,6 +3,14 @@
 set read_constraints 0
 source flow/scripts/load.tcl
 
+# Fill the rows
+# Fill goes in after routing, so that the router keeps every free site
+# for access. Each threshold flavor has its own implant layer, so every
+# flavor's fillers are offered. The kit's fillers carry no signal pins.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 # Write the layout and the netlist
 # The netlist leaves out fillers and taps, which have no logic.
 set physical {}

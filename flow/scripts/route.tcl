@@ -12,13 +12,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -or_seed 1 -verbose 1
 
-# Fill the rows
-# Fill goes in after routing, so that the router keeps every free site
-# for repair and access. The kit's fillers carry no signal pins.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # Report the routed design
 check_antennas -report_file $reports/${stage}_antennas.rpt
 set_propagated_clock [all_clocks]
