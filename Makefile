@@ -50,6 +50,16 @@ coverage:
 reset-x:
 	python3 tests/reset_x/run.py
 
+# Scan shift through the final netlists
+# TILE_NETLIST and TOP_NETLIST select other netlists or placed databases.
+# The top runs even when the tile fails.
+scan-shift:
+	status=0; \
+	scripts/scan_shift.py tile --netlist $(or $(TILE_NETLIST),build/flow-tile/final.v) || status=1; \
+	scripts/scan_shift.py top --netlist $(or $(TOP_NETLIST),build/flow-top/final.v) \
+		--tile-netlist $(or $(TILE_NETLIST),build/flow-tile/final.v) || status=1; \
+	exit $$status
+
 # Physical flow
 tile-synth tile-place tile-ci top-synth top-place:
 	$(FLOW) $@

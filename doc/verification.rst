@@ -181,10 +181,77 @@ run R04 it passed 1,538 nets and 17 tie-offs. A copy of that database with
 N1 moved 0.5 um east failed on 287 nets, and one with S1's north ready
 moved onto a tie-low net failed on that tie.
 
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` (``make scan-shift``) shifts a random pattern
+through every scan chain of a gate-level netlist, either the tile alone or
+the top with its eight tiles. Yosys ``read_liberty`` writes functional
+models of the kit's standard cells into the work folder
+(``build/scan-work``) on every run. It leaves out the clock-gate cell, so
+the script adds its own model of that cell, a latch that is open while the
+clock is low and an AND gate. The SRAMs use the models in ``tb/models``,
+and physical-only cells such as taps, fillers and decaps become empty
+modules. Verilator builds the testbench with two jobs. At the top level it
+builds the tile once, as a hierarchical block, for all eight places.
+
+The testbench holds ``scan_en`` high, as the ``scan_shift`` mode of the
+constraints does, holds the resets inactive and runs both clocks together.
+Every cycle it drives an independent random bit into each ``scan_in``, for
+as many cycles as the netlist has scan flops plus 256, and samples each
+``scan_out`` before the rising edge. A chain's length is the delay at which
+its ``scan_out`` repeats its ``scan_in``, found by correlation, and every
+bit after that delay must match, inverted once for each flop because the
+scan flop has QN only. The run fails on any mismatch, on a chain of length
+zero, and when the lengths do not add up to the number of scan flops in the
+netlist. It also fails on a missing file or tool, a netlist statement that
+it cannot parse, a cell without a model, a sequential cell that is not a
+scan flop, a compile error and a time-out. At the tile level the scan
+feedthroughs must pass their inputs straight through, and
+``ft_north_scan_en`` must stay high.
+
+``make scan-shift`` reads the final netlists of both levels. Until they
+exist, you can give the placed databases instead, which the script writes
+out as netlists with OpenROAD:
+
+.. code-block:: sh
+
+   make scan-shift TILE_NETLIST=build/flow-tile/6_place.odb \
+       TOP_NETLIST=build/flow-top/6_place.odb
+
+.. list-table:: Scan shift on the placed netlists
+   :header-rows: 1
+
+   * - Level
+     - Chain lengths (flops)
+     - Scan flops on chains
+     - Run time
+   * - tile
+     - 1,340 on each of chains 0 to 3
+     - 5,360 of 5,360
+     - 3.5 min
+   * - top
+     - 1,340 on each of the 32 tile chains, 2,506 on chains 32 and 33
+       (``core_clk``), 110 on chain 34 (``lite_clk``)
+     - 48,002 of 48,002
+     - 9 min
+
+Icarus Verilog (``--simulator icarus``) gave the same four lengths for the
+tile in about 10 minutes. It is too slow for the top.
+
+``--cut INSTANCE`` ties one scan flop's SI low in a copy of the netlist,
+which must make the run fail. On the placed tile, ``--cut
+'u_chain/tail_q[90]$_DFF_P_'`` failed chain 1, at whose best delay 306 of
+672 bits were wrong, and found 4,020 of 5,360 scan flops on the chains.
+On the placed top, ``--cut 'u_registers.abort_seen$_DFF_P_'`` failed the
+``lite_clk`` chain 34 and found 47,892 of 48,002 scan flops on the chains,
+while the other 34 chains passed.
+
 Open
 ----
 
 * Expression (condition) and toggle coverage of the RTL are not measured.
 * The gate-level runs of the bench (``gatesim``) wait for the final
   netlists.
-* The project's own scan shift simulation is not written yet.
+* The scan shift simulation has run on the placed netlists only. The
+  routed final netlists are not written yet.
