@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: help test model model-report cases bench mutants coverage reset-x scan-shift \
-	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline clean
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline flat-timing skew clean
 
 help:
 	@echo "make test          CI: model tests, bench, mutants, tile flow through global placement, early checks"
@@ -74,6 +74,14 @@ check-floorplan:
 
 lineup:
 	$(FLOW) top-lineup
+
+# Flat array
+# FLAT_ARGS takes other inputs, for example --top DIR --tile DIR.
+flat-timing:
+	scripts/flat_timing.py timing $(FLAT_ARGS)
+
+skew:
+	scripts/flat_timing.py skew $(FLAT_ARGS)
 
 # Outline and south-edge pin order
 # Both targets read the final database of each level when there is one,

@@ -247,6 +247,223 @@ On the placed top, ``--cut 'u_registers.abort_seen$_DFF_P_'`` failed the
 ``lite_clk`` chain 34 and found 47,892 of 48,002 scan flops on the chains,
 while the other 34 chains passed.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.py timing`` (``make flat-timing``) times the
+assembled array flat in OpenSTA. Each session loads one corner, because the
+propagated clock latencies of several corners loaded together mix. It
+reads the kit's SS or FF Liberty of the three threshold flavors and the
+typical SRAM views, links the top's final netlist with the tile's netlist
+as a module, and reads the top's SPEF and the tile's SPEF once for each
+tile instance (``read_spef -path``). The tile's Liberty view is not read.
+The top's SDC follows, with ``SIGNOFF_MODE`` set to ``func`` or
+``scan_shift`` and ``clock_tree_built`` set, so that its port delays refer
+to the mean clock arrival, and every clock is propagated. The SRAMs keep
+the SDC's further 10% derate. The sessions run ``flow/scripts/flat_load.tcl``
+and ``flow/scripts/flat_timing.tcl`` on two threads, and each of the four
+runs takes 10 to 13 minutes.
+
+By default you time what the sign-off command writes for each level,
+``layout/final.v`` and ``parasitics/CORNER.spef`` under
+``build/signoff/svu_top`` and ``build/signoff/svu_tile``. You give other
+folders of the same layout with ``--top`` and ``--tile``:
+
+.. code-block:: sh
+
+   make flat-timing
+   make flat-timing FLAT_ARGS="--top DIR --tile DIR --corners slow --modes func"
+
+A run writes ``report.txt``, ``paths.txt`` (the worst path of each class
+with both clock paths expanded) and ``session.log`` into
+``build/flat-work/timing/CORNER_MODE``. It reports the setup and hold WNS
+and TNS over all paths, and for each class below the worst slack and the
+number of endpoints, each counted with its worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - ``tile_to_tile``
+     - from a register in one tile, through that tile's output pins, to a
+       register or clock gate in another tile
+   * - ``feedthrough``
+     - through the ``ft_`` pins of the south tiles, between the top and the
+       north tiles, the scan wires included
+   * - ``core_to_lite``, ``lite_to_core``
+     - from a register of one clock to a register or clock gate of the
+       other (DR-10)
+
+A run fails on a negative setup or hold slack anywhere, a class without a
+path, a missing input, an OpenSTA error, a line of output that the script
+does not recognize, and a session longer than 90 minutes. It also stops
+after the load when a driver with a load has no parasitics, because
+OpenSTA then times the net as if it had no wire and gives no warning.
+Drivers without a load, such as the dummy loads of a clock tree and unused
+input ports, have no net in a SPEF and are not counted. A path that leaves
+a tile and comes back into it stops the run too, because it could hide a
+tile-to-tile path at its endpoint.
+
+Until the sign-off runs exist, ``scripts/flat_timing.py stand-ins`` writes
+both levels from their placed databases into ``build/flat-work/stand-in``,
+with OpenROAD's placement estimate as the SPEF. The kit has one set of
+layer RC, so both corners get the same SPEF. The placed databases have no
+clock trees. Propagated, each ``core_clk`` is then one unbuffered net with
+thousands of sinks and latencies of 30 to 70 ns, so these runs show that
+the load and the checks work, not how the array times. With
+``--trial-tree --out build/flat-work/trial-tree`` the script first builds a
+clock tree at both levels with OpenROAD's default settings, the top's
+balanced against a timing view of the tile with its trial tree. Neither
+tree is the project's, and no hold repair follows them.
+
+.. list-table:: Flat timing of the stand-ins, worst slack in ps (setup / hold)
+   :header-rows: 1
+
+   * - Input, corner, mode
+     - All paths
+     - ``tile_to_tile``
+     - ``feedthrough``
+     - ``core_to_lite``
+     - ``lite_to_core``
+   * - placed, SS, func
+     - -64,450 / -57,609
+     - -57,442 / -29,439
+     - -57,005 / -32,733
+     - -61,551 / 35,370
+     - 29,035 / -57,609
+   * - placed, SS, scan_shift
+     - -52,551 / -56,040
+     - -48,442 / -22,132
+     - -48,005 / -34,770
+     - -52,551 / 35,370
+     - 38,035 / -56,040
+   * - placed, FF, func
+     - -50,134 / -47,852
+     - -40,938 / -23,299
+     - -39,989 / -28,329
+     - -46,683 / 26,683
+     - 23,245 / -47,852
+   * - placed, FF, scan_shift
+     - -43,336 / -46,627
+     - -31,938 / -21,718
+     - -30,989 / -21,347
+     - -37,683 / 26,683
+     - 32,258 / -46,627
+   * - trial trees, SS, func
+     - -343.5 / -502.1
+     - 149.6 / -24.9
+     - -63.2 / -69.0
+     - -343.5 / 612.5
+     - 1,017.6 / -502.1
+   * - trial trees, SS, scan_shift
+     - 5,997.3 / -502.1
+     - 9,149.6 / -24.9
+     - 6,236.4 / -32.2
+     - 8,656.5 / 612.5
+     - 10,017.6 / -502.1
+   * - trial trees, FF, func
+     - 6.9 / -326.7
+     - 495.7 / -54.1
+     - 212.6 / -54.1
+     - 239.3 / 314.5
+     - 960.2 / -326.7
+   * - trial trees, FF, scan_shift
+     - 6,301.0 / -326.7
+     - 9,495.7 / -54.1
+     - 6,518.5 / -54.1
+     - 9,239.3 / 314.5
+     - 9,960.2 / -326.7
+
+Every run found 2,599 tile-to-tile and 2,632 feedthrough endpoints in
+``func`` and 807 and 704 in ``scan_shift``, where the scan enable holds the
+flops' D inputs off, and 40 core-to-lite and 29 lite-to-core endpoints. On
+the trial trees the worst tile-to-tile hold path is the weight feedthrough
+hop from S0 to N0 (-54.1 ps at FF). Its data reaches N0 61 ps after S0's
+clock, and N0's clock arrives 133 ps after S0's. That hop has no delay
+cells yet, which the tile's hold repair must add (Specification, Timing
+budgets at the tile ports). The crossing hold paths fail because the trial
+tree does not balance ``lite_clk`` against ``core_clk``.
+
+Every run above fails, and so do these inputs:
+
+* ``make flat-timing`` before the sign-off runs fails all four runs on the
+  four missing inputs.
+* A copy of the top's SPEF cut after its first 300,000 lines, at the end of
+  a net, loads without a message from OpenSTA. Before the parasitics check
+  was added, the run went on and reported a setup WNS of -64,249 ps
+  against -64,450 ps with the whole file (placed, SS, ``func``). With the
+  check it stops after the load, with 3,781 loaded drivers that have no
+  parasitics and 3,177 that have part of them.
+
+No input passes yet, so a passing flat run has not been seen.
+
+Clock skew across the array
+---------------------------
+
+``scripts/flat_timing.py skew`` (``make skew``) loads the array as flat
+timing does, in the ``func`` mode at each corner, and runs
+``flow/scripts/array_skew.tcl``. It takes the ``core_clk`` latency at the
+clock pin of every register of the top and of the eight tiles, clock-gated
+registers included. The latency is the mean of the early and late arrival
+at the pin, less the time of the source edge, so that the SDC's derates
+cancel. You get the minimum, maximum, mean and skew (maximum less minimum)
+for the top, for each tile copy and for the whole array, and beside them
+the latency at each SRAM clock pin, which the skew leaves out. The run
+fails when the array-wide register skew exceeds 100 ps (Specification,
+Timing budgets at the tile ports). ``--limit`` sets another limit in ps. It
+takes the same ``--top`` and ``--tile`` options, writes ``report.txt`` and
+``session.log`` into ``build/flat-work/skew/CORNER``, and takes about 7
+minutes a corner.
+
+A skew from ideal or unbuilt clocks is not a measurement. The run counts
+the buffers and inverters that carry ``core_clk`` in the top and in each
+tile copy, and when any of them has none it reports that the clocks are
+ideal and fails. It also fails when ``core_clk`` is not propagated, when
+the earliest latency is not above zero, when it finds other than eight
+SRAM clock pins, and on the faults of the load that stop flat timing.
+
+.. list-table:: Clock skew of the stand-ins in ps
+   :header-rows: 1
+
+   * - Input, corner
+     - Top
+     - Each tile copy
+     - Tile copies' means
+     - Array
+     - Result
+   * - placed, SS
+     - 34,372
+     - 12,033 to 14,110
+     - 49,311 to 64,834
+     - 41,687
+     - FAIL, clocks ideal
+   * - placed, FF
+     - 24,187
+     - 3,236 to 3,698
+     - 38,858 to 53,415
+     - 30,840
+     - FAIL, clocks ideal
+   * - trial trees, SS
+     - 157.8 (702.1 to 859.8)
+     - 48.6 to 50.2
+     - 660.6 to 752.6
+     - 224.3
+     - FAIL
+   * - trial trees, FF
+     - 139.9 (429.1 to 569.0)
+     - 43.8 to 45.0
+     - 459.4 to 510.7
+     - 139.9
+     - FAIL
+
+The placed databases fail with no clock buffer or inverter in any of the
+nine parts. On the trial trees the array's skew comes from the top's own
+registers and from the spread of the tile copies' mean latencies, while
+each tile's own tree holds about 50 ps. The SRAM clock pins lie between
+672.7 and 837.0 ps at SS. With ``--limit 300`` the trial trees pass at both
+corners, which shows the passing outcome of the check.
+
 Open
 ----
 
