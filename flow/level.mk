@@ -173,9 +173,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(MACRO_LEFS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
 		-rd in_files="$(foreach flavor,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(MACRO_GDS)" \
-		-rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-rd seal_file="" -rd out_file=$(BUILD)/final_new.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/final_gds.log
-	mv $@.new $@
+	mv $(BUILD)/final_new.gds $@
 
 # Report timing again
 # The placement and global-route stages write this report as they end.
