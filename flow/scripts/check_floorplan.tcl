@@ -43,14 +43,18 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                fail "net [$net getName] is routed above [dict get $target top_layer]"
-                break
-            }
+    if {$wire eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            fail "net [$net getName] is routed above [dict get $target top_layer]"
+            break
         }
     }
 }
