@@ -748,7 +748,10 @@ Power grid
 Tiles route signals on M1 to M6 and have their supply pins on M6 straps.
 The top routes signals on M1 to M7. It runs M7 straps over the tiles,
 joined to each tile's M6 straps, and a mesh on M8 and M9 above everything,
-fed at the bump positions that the Integration document states.
+fed at the bump positions that the Integration document states. Each rail's
+M9 lines (vertical) and M8 lines (horizontal) are 1.6 um wide on a 50 um
+pitch and pass under that rail's bumps, so a bump lands where its rail's
+lines cross.
 
 The static IR drop may be 3% of the supply on each rail, and the drops of
 the two levels add, so the limit is shared:
@@ -774,6 +777,20 @@ pins. Each copy counts with its own power measured in the workload run.
 Without it, the top grid would be analysed with no current for eight
 tiles. The SRAMs count 5 mW for each 256x128 and 3 mW for each 256x64.
 SLVT cells are at most 35% of each level.
+
+Clock trees
+-----------
+
+Each tile builds its own tree from ``core_clk`` on SLVT buffers, and its
+views carry the tree's insertion delay. The top's tree treats each tile's
+clock pin as a sink with that delay and balances the top's registers
+against it. The SRAMs' clock pins are taken off the tree while it is built
+and then join the leaf net of the register tree nearest to them, so that
+an SRAM is clocked with the registers that feed it. ``lite_clk`` gets its
+own tree, and buffers at its root then delay it to the core tree's mean
+insertion at the top's registers, because the SDC times the crossings
+from the clocks' common source. Skew of ``core_clk`` across the array, all
+tile and top registers together, may be 100 ps.
 
 Scan
 ----
@@ -807,6 +824,14 @@ unregistered scan feedthroughs. No chain mixes the two clocks, so no chain
 needs a lockup latch. When you flush a pattern through a chain, as the
 scan shift simulation does for every chain, expect the inversion rule
 above.
+
+The top's chain ports are false paths in the ``func`` mode, in a file of
+their own (``constraints/svu_top_func.sdc``) that only sign-off reads. With
+``scan_en`` at 0 every scan flop takes its D input, so no value on a chain
+reaches a register. The north tiles' chains pass the south tiles' scan
+feedthroughs, whose delay the tile's timing view carries whatever the
+mode, and at 1 GHz the ports' budgets leave those paths about 320 ps
+short. The ``scan_shift`` mode times every chain path at 10 ns.
 
 Timing budgets at the tile ports
 --------------------------------

@@ -304,7 +304,7 @@ module svu_axil_master (
     // Check the slave side of the handshakes, from the third lite cycle of power-up
     always @(negedge lite_clk) begin
         if (in_reset) begin
-            if (edges > 2 && axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid)
+            if (edges > 2 && (axil_awready || axil_wready || axil_bvalid || axil_arready || axil_rvalid))
                 fail("a ready or valid output is high during the lite reset");
             address_count = 0;
             data_count = 0;

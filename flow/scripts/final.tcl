@@ -6,7 +6,8 @@ source flow/scripts/load.tcl
 # Fill the rows
 # Fill goes in after routing, so that the router keeps every free site
 # for access. Each threshold flavor has its own implant layer, so every
-# flavor's fillers are offered. The kit's fillers carry no signal pins.
+# flavor's fillers are offered. Decaps stay out, because their M1 shapes
+# can break spacing to wires that the router laid without them.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -12,9 +12,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -or_seed 1 -verbose 1
 
+# Write the database before extraction
+# Extraction drops the router's minimum-area patches from the database.
+write_db $::env(STAGE_OUTPUT)
+
 # Report the routed design
 check_antennas -report_file $reports/${stage}_antennas.rpt
 set_propagated_clock [all_clocks]
 source flow/scripts/extract.tcl
 source flow/scripts/report.tcl
-write_db $::env(STAGE_OUTPUT)

@@ -50,6 +50,4 @@ export HOLD_MARGIN = 10
 # A flat 0.25 left M6 unused and M2 full, and the detailed router's first
 # pass ended with 12,338 violations, 4,380 of them M2 end-of-line keep-outs.
 export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.15
-export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \
-	DECAPx1_ASAP7_75t_$(flavor) DECAPx2_ASAP7_75t_$(flavor) DECAPx4_ASAP7_75t_$(flavor) \
-	DECAPx6_ASAP7_75t_$(flavor) DECAPx10_ASAP7_75t_$(flavor))
+export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))

@@ -55,7 +55,5 @@ export HOLD_MARGIN = 10
 
 # Routing, fill and GDS
 export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.15 M7:0.15
-export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor) \
-	DECAPx1_ASAP7_75t_$(flavor) DECAPx2_ASAP7_75t_$(flavor) DECAPx4_ASAP7_75t_$(flavor) \
-	DECAPx6_ASAP7_75t_$(flavor) DECAPx10_ASAP7_75t_$(flavor))
+export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 export MACRO_GDS = build/flow-tile/final.gds
