@@ -56,8 +56,8 @@ def inputs(args, corner):
     found = {
         "top_netlist": top / "layout" / "final.v",
         "tile_netlist": tile / "layout" / "final.v",
-        "top_spef": top / "parasitics" / f"{corner}.spef",
-        "tile_spef": tile / "parasitics" / f"{corner}.spef",
+        "top_spef": top / "parasitics" / f"{CORNER_TAGS[corner]}.spef",
+        "tile_spef": tile / "parasitics" / f"{CORNER_TAGS[corner]}.spef",
         "sdc": ROOT / "constraints" / "svu_top.sdc",
     }
     return {name: path if path.is_absolute() else ROOT / path for name, path in found.items()}
@@ -394,9 +394,9 @@ def stand_ins(args):
 
         # The kit has one set of layer RC for every corner
         for corner in CORNER_TAGS:
-            shutil.copyfile(estimate, folder / "parasitics" / f"{corner}.spef")
+            shutil.copyfile(estimate, folder / "parasitics" / f"{CORNER_TAGS[corner]}.spef")
         estimate.unlink()
-        say(f"   wrote layout/final.v and parasitics/slow.spef and fast.spef in {folder} ({time.time() - started:.0f} s)")
+        say(f"   wrote layout/final.v and parasitics/SS.spef and FF.spef in {folder} ({time.time() - started:.0f} s)")
     return 0
 
 
