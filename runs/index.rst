@@ -94,6 +94,41 @@ Runs
      - 20,228 cells
      - r05_clean_rebuild.rst
 
-No run has reached detailed routing, so no DRC count exists yet.
+   * - R06
+     - tile
+     - ``574b96e``
+     - detailed route, fill, GDS
+     - -20.4
+     - -28.0
+     - -33.8
+     - 0
+     - 0 (router), see R08
+     - 37,522 cells, 63.4%
+     - r06_tile_route.rst
+   * - R07
+     - top
+     - ``5bf8309``
+     - global route (detailed route running)
+     - -449.8 (chain ports), -122.6 otherwise
+     - -6,817
+     - +8.7
+     - 0
+     -
+     - 26,962 cells
+     - r07_top_route.rst
+   * - R08
+     - tile
+     - ``574b96e``
+     - whole sign-off run, SIGNOFF FAIL
+     - -14.8
+     - -14.8
+     - -33.7 (FF)
+     - 0
+     - 12,023 markers (patches dropped)
+     - 37,522 cells, 63.4%
+     - r08_tile_signoff.rst
+
+WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
+both corners); R08 is the sign-off command's.
 ``top_placed.png`` is the top after placement in run R05, drawn by
 ``scripts/layout_picture.py`` from the placed DEF.

@@ -10,49 +10,65 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 ![Top level after placement in run R05: eight tiles in two rows above the SRAM strip](runs/top_placed.png)
 
-The design is **not signed off**. This is the state after the first
-placement of both levels; routing, the clock trees and the sign-off runs
-come next.
+The design is **not signed off**. Both levels now run through clock tree
+synthesis and routing. The tile has been routed, filled and streamed to
+GDS and has had one whole sign-off run (R08, SIGNOFF FAIL); it is being
+routed again after the fixes that run called for. The top has been
+routed globally with no overflow (R07) and its detailed route is running.
+No top-level sign-off run, flat timing, array skew figure or scan shift on
+final netlists exists yet.
 
 ## Targets and results
 
-Figures from runs at commits named in `runs/index.rst`; the bench figures
-hold for commit `914b8da`.
+Figures from the runs named in `runs/index.rst`, each with its commit.
+The bench and coverage figures hold for commit `eb8cdc2`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 363 cycles (`bench_matvec_cycles`); the model gives 357, and 387 for one of 50 other seeds | bench `workload`; runs/r02_first_bench.rst |
-| Bench on the RTL, both levels | every run passes | 11 of 11 | `signoff --only lock,design,bench`; runs/r02_first_bench.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor changes nothing at the ports | R03, runs/r03_mutants.rst |
+| Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | `signoff --only lock,design,bench` |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, R08 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor changes nothing at the ports | R03, R08 |
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
-| Tile setup slack at SS, placed | -50 ps or better | +54.5 ps, ideal clocks | R04 and R05 (clean rebuild) |
-| Top setup slack at SS | reported | +43.6 ps placed (R05); -1461 ps at global route (R04) | R05, R04 |
-| Tile size | about 25,000 cells planned, 6 to 8 lanes | 6 lanes, 33,789 cells synthesized, 33,960 placed | R01, R04 |
-| SLVT share | at most 35% | tile 27.5%, top 3.3% | R05 |
-| Utilization | tile 57%, top strip 52% | tile 57.7%; top strip 35.5%, **missed** (upright SRAMs) | R04; signoff/pending |
-| Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), channels 9.72 and 9.99 um | R04 |
+| Gate-level bench | every run passes | **failed** at cycle 0 on a bench monitor's precedence bug, fixed in the bench, not repeated yet | R08 |
+| Tile setup and hold at SS and FF, both modes | no violation | setup -14.8 ps (SS, one weight input), hold -33.7 ps (FF, 481 chain-input and feedthrough endpoints), **missed** | R08 |
+| Tile clock skew, latency | reported | 27.8 ps, 209.5 ps at SS | R08 |
+| Top setup at SS | no violation | -122.6 ps at `core_rst_n` at global route; chain ports are false paths in `func` | R07 (flow's report) |
+| Clock skew across the array | at most 100 ps | not measured yet (`make skew` needs both sign-off runs) | |
+| Flat timing of the array | no violation | not run yet (`make flat-timing`) | |
+| Scan shift through every chain | every chain | passes on netlists from the placed databases (4 x 1,340 in the tile, 35 chains and 48,002 flops at the top); not run on final netlists | `make scan-shift` |
+| Tile size | about 25,000 cells planned, 6 to 8 lanes | 6 lanes, 33,789 cells synthesized, 37,522 routed | R01, R06 |
+| SLVT share | at most 35% | tile 27.0% routed, top 7.9% at global route | R06, R07 |
+| Utilization | tile 57%, top strip 52% | tile 57.7% placed, 63.4% routed; top strip 35.5%, **missed** (upright SRAMs) | R04, R06; signoff/pending |
+| Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), channels 9.72 and 9.99 um | R04, `doc/outline.rst` |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R04 placed top |
-| Setup and hold at SS and FF, signed off | no violation | not run | |
-| Clock skew across the array | at most 100 ps | not run (no clock tree yet) | |
-| Static IR drop | 1% tile, 2% top | not run | |
-| DRC and LVS | clean | not run | |
+| Static IR drop | 1% tile, 2% top | tile 0.26% (1.8 mV) at 10.1 mW; top not run | R08 |
+| DRC and LVS | no class beyond a stock block's | tile: 12,023 markers from dropped router patches and six M2 stubs missing from the GDS, **failed** | R08 |
 
 ## What is open
 
-- Clock trees, routing, GDS and the whole sign-off run at both levels. No
-  level has a sign-off verdict yet.
-- The top's routed timing: synthesis merged the per-tile weight-valid
-  registers into one that drives every tile through a die-long net, and no
-  repair runs after global route. The second global route (R05) was
-  stopped before it converged.
+- The top's detailed route, GDS and its whole sign-off run; flat timing,
+  array skew and the scan shift on the final netlists, which need them.
+- The tile's second route (the route stage now writes its database before
+  extraction, which had dropped the router's patches) and its second
+  sign-off run.
+- Tile hold at the chain inputs and the scan feedthrough (-33.7 ps at FF):
+  the receiving registers are clocked about 50 ps after the mean arrival
+  that the ports' -70 ps budget counts from, and the same inputs feed
+  setup-critical logic, so delay cells cannot go in (runs/r06_tile_route.rst).
+- Six 3 nm M2 stubs that the KLayout DEF reader leaves out of the GDS.
+- `core_rst_n` reaches the top's start logic without a register and misses
+  setup by 122.6 ps at global route. Registering it would add a cycle to
+  the reset timing that the interface states, so it is a change for the
+  RTL before freeze.
+- RTL freeze has not been declared: the two items above may still call
+  for RTL changes. The outline and the south-edge pin order are written
+  down in `doc/outline.rst` from the placed databases, with the freeze
+  commit left open.
 - The top strip's utilization misses 52%, because the SRAMs must stand
   upright in a FinFET process (Specification, Floorplan).
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
   the model with the decoder as built (Design review, RV-7).
-- Coverage, gate-level runs, the scan shift simulation and flat timing of
-  the array.
-- The south-edge pin order and the die outline are written down at RTL
-  freeze, which has not been declared.
 
 ## Layout of the repository
 
@@ -82,10 +98,20 @@ counts as signed off.
 make test
 ```
 
-It runs the model's tests, the four-state reset simulation, the bench at
-both levels and the mutant draw through `signoff`, the tile's flow through
+It runs the model's tests, the four-state reset simulation, the bench and
+coverage at both levels and the mutant draw through `signoff`, the tile's flow through
 global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 22 minutes on 12 threads, the flow running
-beside the sign-off steps.
+beside the sign-off steps; the coverage steps add about four minutes.
+
+## Physical flow
+
+`make -f flow/Makefile tile-final` builds the tile to GDS (synthesis,
+floorplan, power grid, scan swap, global placement with stitching,
+placement, clock tree, global route, detailed route, fill and GDS), and
+`tile-abstract` writes its LEF and its Liberty at SS, TT and FF, one corner
+a session. `top-final` builds the top against those views.
+`make scan-shift`, `make flat-timing` and `make skew` run the project's
+own checks on the final netlists and the sign-off runs' parasitics.
