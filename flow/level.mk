@@ -55,7 +55,7 @@ ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING
 SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
-.PHONY: FORCE synth floorplan power scan global_place place cts global_route route final timing abstract check check_final ci
+.PHONY: FORCE synth floorplan power scan global_place place cts global_route route final timing abstract ci_views check check_final ci
 
 # Build the tile's views for the top
 # The tile's flow starts from a clean environment, so that none of the
@@ -194,6 +194,15 @@ $(BUILD)/$(LEVEL).lef: $(BUILD)/stamps/abstract
 	$(call openroad,$(BUILD)/final.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_fast.lib,CORNERS=fast ABSTRACT_VIEW=1)
 	$(call openroad,$(BUILD)/final.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_typical.lib,CORNERS=typical ABSTRACT_VIEW=1)
 	$(call openroad,$(BUILD)/final.odb,flow/scripts/abstract.tcl,$@,CORNERS=slow ABSTRACT_VIEW=1)
+
+# Block views from the placed database, for the top's synthesis in CI
+# These views have no clock tree, so they serve synthesis and its early
+# checks only. The abstract target writes the same files from the routed
+# database.
+ci_views: $(BUILD)/6_place.odb
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_fast.lib,CORNERS=fast ABSTRACT_VIEW=1 ABSTRACT_PARASITICS=placement)
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL)_typical.lib,CORNERS=typical ABSTRACT_VIEW=1 ABSTRACT_PARASITICS=placement)
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/abstract.tcl,$(BUILD)/$(LEVEL).lef,CORNERS=slow ABSTRACT_VIEW=1 ABSTRACT_PARASITICS=placement)
 
 # Check the placed design
 # The checks run on every call, and the first that fails stops make.

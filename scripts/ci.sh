@@ -35,12 +35,14 @@ step() {
 
 # Run the flow in the background
 # The tile goes through global placement with its checks, then through
-# placement, so that the top can be synthesized against the tile's views.
+# placement, and the top is synthesized against views of the placed tile,
+# since the routed tile's views take the whole tile flow.
 echo "ci: flow started in the background"
 flow_start=$SECONDS
 (
     make --no-print-directory -f flow/Makefile tile-ci &&
-        make --no-print-directory -f flow/Makefile top-synth
+        make --no-print-directory -f flow/Makefile tile-ci_views &&
+        make --no-print-directory -f flow/Makefile top-synth TILE_FROM_FLOW=0
 ) >build/ci/flow.log 2>&1 &
 flow_pid=$!
 

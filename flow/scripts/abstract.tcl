@@ -9,12 +9,18 @@ source flow/scripts/load.tcl
 # driving cell here, since the model would count it into every arc.
 set corner [lindex $corners 0]
 set view $::env(BUILD)/$::env(DESIGN_NAME)_$corner.lib
-# Take the parasitics from extraction, or from the global route for an
+# Take the parasitics from extraction, or from an earlier stage for an
 # early start of the top
-if {[setting ABSTRACT_PARASITICS extracted] eq "global-route"} {
-    estimate_parasitics -global_routing
-} else {
-    source flow/scripts/extract.tcl
+switch [setting ABSTRACT_PARASITICS extracted] {
+    global-route {
+        estimate_parasitics -global_routing
+    }
+    placement {
+        estimate_parasitics -placement
+    }
+    default {
+        source flow/scripts/extract.tcl
+    }
 }
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
 puts "wrote $view"
