@@ -181,6 +181,17 @@ run R04 it passed 1,538 nets and 17 tie-offs. A copy of that database with
 N1 moved 0.5 um east failed on 287 nets, and one with S1's north ready
 moved onto a tie-low net failed on that tie.
 
+Utilization and SLVT share
+--------------------------
+
+``flow/scripts/check_floorplan.tcl`` measures each level's utilization
+(the top's over its own strip) and the share of SLVT cells among the
+cells that carry logic (fillers, decaps and taps left out), and fails
+above 35%. ``make -f flow/Makefile tile-check_final`` runs it on the final
+database. The routed tile of run R06 passed with a utilization of 63.4% and
+27.0% SLVT, and the same run with ``SLVT_LIMIT=20`` failed with "SLVT share
+27.0% is over the limit of 20%".
+
 Scan shift simulation
 ---------------------
 
@@ -468,7 +479,9 @@ Open
 ----
 
 * Expression (condition) and toggle coverage of the RTL are not measured.
-* The gate-level runs of the bench (``gatesim``) wait for the final
-  netlists.
+* The gate-level runs of the bench (``gatesim``) failed in the tile's
+  first sign-off run (R08) on a bench monitor whose reset check lost its
+  cycle condition to operator precedence. The monitor is fixed and the
+  bench passes on the RTL; the gate-level runs are not repeated yet.
 * The scan shift simulation has run on the placed netlists only. The
   routed final netlists are not written yet.
