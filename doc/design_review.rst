@@ -293,3 +293,54 @@ stretch and the rates of the credits and the activation feeder.
      - low
      - The Interface document states it beside the padding rule.
      - the Interface document (Weight image)
+
+Findings of the first layout runs
+---------------------------------
+
+The clock tree, routing and first sign-off runs of both levels (runs R06
+to R08) raised the cases below. LR-1 and LR-2 may call for RTL changes
+before freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by
+   * - LR-1
+     - The tile's chain inputs feed the tail registers directly and the
+       chunk registers through the input select. The receiving registers
+       are clocked about 50 ps after the tile's mean arrival, so the
+       -70 ps input budget asks 120 ps of delay at FF, which the chunk
+       path's setup slack cannot give. Hold misses by 33.7 ps at FF.
+     - high
+     - Open. Candidates: register the chain inputs at the pin (a cycle
+       more on each hop), or place the tile's port registers on an earlier
+       branch of its tree.
+     - tile sign-off (slack), flat timing
+   * - LR-2
+     - ``core_rst_n`` enters the sequencer's start logic without a
+       register, with the 500 ps input budget of the port. At global route
+       it missed setup by 122.6 ps.
+     - medium
+     - Open. Registering it adds a cycle to the reset timing that the
+       Interface document states (ready at edge 26), so the stretch count
+       would drop by one to keep that edge.
+     - top sign-off (slack)
+   * - LR-3
+     - The north tiles' chains pass the south tiles' scan feedthroughs,
+       whose delay the tile's view carries in every mode. At 1 GHz the
+       chain ports' budgets leave those paths about 320 ps short.
+     - low
+     - The chain ports are false paths in the ``func`` mode, where
+       ``scan_en`` is 0 (Specification, Scan). ``scan_shift`` times them.
+     - top sign-off (exceptions, slack)
+   * - LR-4
+     - Extraction dropped the router's patches from the routed tile's
+       database: 12,023 DRC markers where the router had none.
+     - high
+     - The route stage writes its database before extraction.
+     - tile sign-off (routing, drc)
