@@ -82,7 +82,9 @@ stage.
      - -33.8 ps
      - 37,522
 
-The routed tile has 37,522 cells without taps, 27.0% of them SLVT, and a
+``tile_routed.png`` shows the routed tile, drawn by
+``scripts/layout_picture.py`` from its final DEF. The routed tile has
+37,522 cells without taps, 27.0% of them SLVT, and a
 utilization of 63.4% (``make -f flow/Makefile tile-check_final``, which
 fails with ``SLVT_LIMIT=20``). Routing left no violation and 387,000 vias.
 
