@@ -104,8 +104,8 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 22 minutes on 12 threads, the flow running
-beside the sign-off steps. A fresh clone of commit `856bb27` with an empty
-home folder passed all ten steps in about 37 minutes, on a machine busy
+beside the sign-off steps. A fresh clone of commit `ec50cc5` with an empty
+home folder passed all ten steps in about 24 minutes, on a machine busy
 with two detailed routes.
 
 ## Physical flow
