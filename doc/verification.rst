@@ -483,5 +483,8 @@ Open
   first sign-off run (R08) on a bench monitor whose reset check lost its
   cycle condition to operator precedence. The monitor is fixed and the
   bench passes on the RTL; the gate-level runs are not repeated yet.
-* The scan shift simulation has run on the placed netlists only. The
-  routed final netlists are not written yet.
+* The scan shift simulation has run on the routed tile's final netlist
+  (``build/flow-tile/final.v`` of run R06: four chains of 1,340 flops,
+  5,360 of 5,360 scan flops, the feedthroughs straight and
+  ``ft_north_scan_en`` held at 1, PASS in 208 s). The top's final netlist
+  is not written yet.
