@@ -108,7 +108,7 @@ Runs
    * - R07
      - top
      - ``5bf8309``
-     - global route (detailed route running)
+     - global route; detailed route stopped at one violation, not written
      - -449.8 (chain ports), -122.6 otherwise
      - -6,817
      - +8.7

@@ -64,8 +64,11 @@ mode, still times them at 1 GHz. The one real miss left at global route is
 register and arrives 122.6 ps late at ``u_sequencer.control_rows``; a
 hold cell of 140 ps sits on the shared part of that path.
 
-The detailed route was still running when this record was written; its
-first pass ended with 7,257 violations after 33 minutes, and the second
-stood at 1,754 after 44 minutes. This route writes its database after
-extraction, as the tile's first route did, so it lacks the router's
-patches (run R08).
+The detailed route ran for 2 h 15 min at 6 threads beside the tile's
+routes. Its passes ended with 7,257, 640, 321 and then one violation (an
+M4 spacing marker) that the router kept through more than 30 further
+passes. A process-kill command meant for the tile's second route matched
+this route's command line too and stopped it in its 38th pass, before it
+wrote its database, so this run has no routed top, no GDS and no top
+sign-off run. This route would also have lacked the router's patches,
+since its stage then wrote the database after extraction (run R08).

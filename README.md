@@ -14,9 +14,10 @@ The design is **not signed off**. Both levels now run through clock tree
 synthesis and routing. The tile has been routed, filled and streamed to
 GDS and has had one whole sign-off run (R08, SIGNOFF FAIL); it is being
 routed again after the fixes that run called for. The top has been
-routed globally with no overflow (R07) and its detailed route is running.
-No top-level sign-off run, flat timing, array skew figure or scan shift on
-final netlists exists yet.
+routed globally with no overflow (R07). Its detailed route reached one
+violation and was then stopped by mistake before it wrote its database, so
+no routed top, top GDS, top-level sign-off run, flat timing or array skew
+figure exists yet.
 
 ## Targets and results
 
@@ -47,8 +48,9 @@ The bench and coverage figures hold for commit `eb8cdc2`.
 
 ## What is open
 
-- The top's detailed route, GDS and its whole sign-off run; flat timing,
-  array skew and the scan shift on the final netlists, which need them.
+- The top's detailed route (about two hours at 6 threads here), GDS and
+  its whole sign-off run; flat timing, array skew and the top's scan shift
+  on its final netlist, which need them.
 - The tile's second route (the route stage now writes its database before
   extraction, which had dropped the router's patches) and its second
   sign-off run.
