@@ -128,6 +128,18 @@ Runs
      - 37,522 cells, 63.4%
      - r08_tile_signoff.rst
 
+   * - R09
+     - tile
+     - ``eb8cdc2`` flow, ``ac88dec``
+     - second route and whole sign-off runs, slack open
+     - -14.8
+     - -14.8
+     - -33.7 (FF)
+     - 0
+     - 0
+     - 37,522 cells, 63.4%
+     - r09_tile_signoff.rst
+
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
 ``top_placed.png`` is the top after placement in run R05, drawn by

@@ -12,8 +12,9 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 The design is **not signed off**. Both levels now run through clock tree
 synthesis and routing. The tile has been routed, filled and streamed to
-GDS and has had one whole sign-off run (R08, SIGNOFF FAIL); it is being
-routed again after the fixes that run called for. The top has been
+GDS, and after the fixes that its first sign-off run (R08) called for, its
+second run (R09) passed every check but slack, which stays open at the
+tile's input ports (Design review, LR-1). The top has been
 routed globally with no overflow (R07). Its detailed route reached one
 violation and was then stopped by mistake before it wrote its database, so
 no routed top, top GDS, top-level sign-off run, flat timing or array skew
@@ -31,9 +32,9 @@ The bench and coverage figures hold for commit `eb8cdc2`.
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, R08 |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor changes nothing at the ports | R03, R08 |
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
-| Gate-level bench | every run passes | **failed** at cycle 0 on a bench monitor's precedence bug, fixed in the bench, not repeated yet | R08 |
-| Tile setup and hold at SS and FF, both modes | no violation | setup -14.8 ps (SS, one weight input), hold -33.7 ps (FF, 481 chain-input and feedthrough endpoints), **missed** | R08 |
-| Tile clock skew, latency | reported | 27.8 ps, 209.5 ps at SS | R08 |
+| Gate-level bench | every run passes | tile: 22 of 22 from every initial state, after a fix of the bench's reset monitor (R08 failed them all) | R09 |
+| Tile setup and hold at SS and FF, both modes | no violation | setup -14.8 ps (SS, one weight input), hold -33.7 ps (FF, 481 chain-input and feedthrough endpoints), **missed**, in signoff/pending | R08, R09 |
+| Tile clock skew, latency | reported | 27.8 ps, 209.5 ps at SS | R09 |
 | Top setup at SS | no violation | -122.6 ps at `core_rst_n` at global route; chain ports are false paths in `func` | R07 (flow's report) |
 | Clock skew across the array | at most 100 ps | not measured yet (`make skew` needs both sign-off runs) | |
 | Flat timing of the array | no violation | not run yet (`make flat-timing`) | |
@@ -43,22 +44,18 @@ The bench and coverage figures hold for commit `eb8cdc2`.
 | Utilization | tile 57%, top strip 52% | tile 57.7% placed, 63.4% routed; top strip 35.5%, **missed** (upright SRAMs) | R04, R06; signoff/pending |
 | Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), channels 9.72 and 9.99 um | R04, `doc/outline.rst` |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R04 placed top |
-| Static IR drop | 1% tile, 2% top | tile 0.26% (1.8 mV) at 10.1 mW; top not run | R08 |
-| DRC and LVS | no class beyond a stock block's | tile: 12,023 markers from dropped router patches and six M2 stubs missing from the GDS, **failed** | R08 |
+| Static IR drop | 1% tile, 2% top | tile 0.26% (1.8 mV) at 10.1 mW; top not run | R09 |
+| DRC and LVS | no class beyond a stock block's | tile: no marker beyond the stock classes, LVS clean (R08 had 12,023 markers from dropped router patches); top not run | R09 |
 
 ## What is open
 
 - The top's detailed route (about two hours at 6 threads here), GDS and
   its whole sign-off run; flat timing, array skew and the top's scan shift
   on its final netlist, which need them.
-- The tile's second route (the route stage now writes its database before
-  extraction, which had dropped the router's patches) and its second
-  sign-off run.
 - Tile hold at the chain inputs and the scan feedthrough (-33.7 ps at FF):
   the receiving registers are clocked about 50 ps after the mean arrival
   that the ports' -70 ps budget counts from, and the same inputs feed
   setup-critical logic, so delay cells cannot go in (runs/r06_tile_route.rst).
-- Six 3 nm M2 stubs that the KLayout DEF reader leaves out of the GDS.
 - `core_rst_n` reaches the top's start logic without a register and misses
   setup by 122.6 ps at global route. Registering it would add a cycle to
   the reset timing that the interface states, so it is a change for the
