@@ -481,8 +481,8 @@ Open
 * Expression (condition) and toggle coverage of the RTL are not measured.
 * The gate-level runs of the bench (``gatesim``) failed in the tile's
   first sign-off run (R08) on a bench monitor whose reset check lost its
-  cycle condition to operator precedence. The monitor is fixed and the
-  bench passes on the RTL; the gate-level runs are not repeated yet.
+  cycle condition to operator precedence. With the monitor fixed, all 22
+  passed in run R09. The top's gate-level runs wait for its final netlist.
 * The scan shift simulation has run on the routed tile's final netlist
   (``build/flow-tile/final.v`` of run R06: four chains of 1,340 flops,
   5,360 of 5,360 scan flops, the feedthroughs straight and

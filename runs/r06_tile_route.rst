@@ -98,5 +98,6 @@ scan feedthrough, by up to 33.8 ps at FF: the ports' minimum budget of
 are clocked about 50 ps after that mean. Their setup slack cannot pay for
 delay cells that give 45 ps at FF, because the same inputs also feed the
 chunk registers through the input select. Setup misses by 20.4 ps on one
-weight input. The GDS lacks six M2 end stubs of 3 nm that the KLayout DEF
-reader drops; KLayout's joined-paths option left the same six out.
+weight input. This route's GDS lacked six M2 end stubs of 3 nm that the KLayout
+DEF reader drops, and KLayout's joined-paths option left the same six out;
+the second route of run R09 has none.

@@ -49,8 +49,8 @@ parentheses are fixed; the RTL is unchanged.
 ``lvs`` and ``drc`` both report six M2 end stubs of 3 nm that are in the
 database and not in the GDS. The KLayout DEF reader joins them away with
 a warning ("Joining path ... because of short-edged begin or end
-segments"), and its joined-paths option left the same six out. This stays
-open.
+segments"), and its joined-paths option left the same six out. The
+second route (run R09) has no such stub.
 
 ``slack`` fails on hold at TT and FF at the chain inputs and the scan
 feedthrough (481 endpoints at FF, -33.7 ps worst) and on setup at SS at one
