@@ -131,7 +131,7 @@ Runs
    * - R09
      - tile
      - ``eb8cdc2`` flow, ``ac88dec``
-     - second route and whole sign-off runs, slack open
+     - second route; whole sign-off runs, SIGNOFF OPEN (slack)
      - -14.8
      - -14.8
      - -33.7 (FF)

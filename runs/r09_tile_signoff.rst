@@ -14,7 +14,10 @@ route) and gatesim (22 runs from every initial state, after the bench's
 fix). The run's verdict was still SIGNOFF FAIL, because signoff/pending
 held rows for those checks, and a row under which nothing fails is itself
 a failure. The rows were removed, ``runs/signoff.csv`` took the figures,
-and a third whole run was started on the same layout.
+and a third whole run on the same layout (``signoff run
+signoff/svu_tile.toml -j 14``, commit ``0478ad7``, 967 s) ended SIGNOFF
+OPEN: 26 checks passed, record included, and only slack failed, as listed
+in signoff/pending.
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,9 @@ AXI4-Stream result port and the AXI4-Lite registers.
 The design is **not signed off**. Both levels now run through clock tree
 synthesis and routing. The tile has been routed, filled and streamed to
 GDS, and after the fixes that its first sign-off run (R08) called for, its
-second run (R09) passed every check but slack, which stays open at the
-tile's input ports (Design review, LR-1). The top has been
+third whole run (R09, commit `0478ad7`) ended SIGNOFF OPEN: every check
+passed but slack, which stays open at the tile's input ports (Design
+review, LR-1). The top has been
 routed globally with no overflow (R07). Its detailed route reached one
 violation and was then stopped by mistake before it wrote its database, so
 no routed top, top GDS, top-level sign-off run, flat timing or array skew
