@@ -3,16 +3,6 @@
 set clock_name core_clk
 set clock [get_clocks $clock_name]
 
-set tiles $tile_names
-
-proc owner {name} {
-    foreach tile $::tiles {
-        if {[string first "$tile/" $name] == 0} {
-            return $tile
-        }
-    }
-    return top
-}
 
 puts "RESULT clock $clock_name propagated [get_property $clock is_propagated]"
 sta::worst_slack_cmd max
@@ -22,7 +12,7 @@ sta::worst_slack_cmd max
 # propagated arrivals are those of one unbuffered net, not of a tree.
 puts "== counting clock buffers and inverters"
 set tree [dict create top 0]
-foreach tile $tiles {
+foreach tile $tile_names {
     dict set tree $tile 0
 }
 foreach cell [get_cells -hierarchical * -filter "is_buffer == 1 || is_inverter == 1"] {
@@ -117,7 +107,7 @@ proc summary {label members} {
 }
 
 set everything {}
-foreach group [concat top $tiles] {
+foreach group [concat top $tile_names] {
     if {![dict exists $groups $group]} {
         error "no $clock_name register found in $group"
     }

@@ -68,6 +68,16 @@ if {$missing || $partial} {
     error "$missing loaded drivers have no parasitics and $partial have part of them"
 }
 
+# Name the tile copy that holds an instance or pin
+proc owner {name} {
+    foreach tile $::tile_names {
+        if {[string first "$tile/" $name] == 0} {
+            return $tile
+        }
+    }
+    return top
+}
+
 # Read the constraints
 # The SDC measures the mean clock arrival only once clock_tree_built is set.
 puts "== reading the constraints"

@@ -3,17 +3,7 @@
 set search_limit 200000
 
 # Find the tile copies
-set tiles $tile_names
 set tile_cells [get_cells -filter "ref_name == svu_tile" *]
-
-proc owner {name} {
-    foreach tile $::tiles {
-        if {[string first "$tile/" $name] == 0} {
-            return $tile
-        }
-    }
-    return top
-}
 
 # Collect the tiles' registers and output pins
 puts "== sorting registers by tile"
@@ -22,7 +12,7 @@ foreach cell [all_registers -cells] {
     dict lappend registers [owner [get_full_name $cell]] $cell
 }
 set tile_registers {}
-foreach tile $tiles {
+foreach tile $tile_names {
     if {![dict exists $registers $tile]} {
         error "$tile holds no register"
     }
