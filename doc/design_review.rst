@@ -326,9 +326,14 @@ before freeze.
        register, with the 500 ps input budget of the port. At global route
        it missed setup by 122.6 ps.
      - medium
-     - Open. Registering it adds a cycle to the reset timing that the
-       Interface document states (ready at edge 26), so the stretch count
-       would drop by one to keep that edge.
+     - Changed in the RTL without registering the input, which would move
+       the edges that the Interface document states: the raw reset now
+       gates only the start of the run (``start``), and the parameter
+       registers of the sequencer and the columns load on ``start_load``,
+       the same start without the reset. Their values count only once a
+       product runs, and the next start loads them again, so no output
+       changes; the benches, the reset-X run and the mutant draw were run
+       again on the change.
      - top sign-off (slack)
    * - LR-3
      - The north tiles' chains pass the south tiles' scan feedthroughs,

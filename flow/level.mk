@@ -7,7 +7,12 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 BUILD = build/flow-$(patsubst svu_%,%,$(LEVEL))
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(LEVEL)/base
-export NUM_CORES = 8
+# Threads of every stage
+# The levels run one after the other, since the top waits for the routed
+# tile's views, so each stage takes all but one of the machine's 15 cores.
+# The count is pinned because the placer and router give other results at
+# another count.
+export NUM_CORES = 14
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Call the stock flow for synthesis
@@ -50,7 +55,7 @@ FLOORPLAN_VARIABLES = $(STAGE_VARIABLES) CORE_UTILIZATION CORE_ASPECT_RATIO CORE
 POWER_VARIABLES = $(STAGE_VARIABLES) SUPPLY_PIN_LAYER MACRO_HALO
 PLACE_VARIABLES = $(STAGE_VARIABLES) PLACE_DENSITY SCAN_CHAINS
 CTS_VARIABLES = $(STAGE_VARIABLES) CTS_ROOT_BUFFER CTS_BUFFERS CTS_ARGS HOLD_MARGIN
-ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN
+ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT HOLD_MARGIN ROUTE_END_ITERATION
 
 SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)

@@ -38,6 +38,7 @@ module svu_top_sequencer (
     logic        start_sample;
     logic        start_previous;
     logic        active;
+    logic        start_load;
     logic        results_complete;
     logic [1:0]  end_hold;
     logic [31:0] cycle_count;
@@ -53,7 +54,15 @@ module svu_top_sequencer (
         end
     end
 
-    assign start = start_sample && !start_previous && core_ready && core_rst_n && !core_busy;
+    // Load the parameters without the raw reset
+    // The raw reset input only has to stop a start, so it gates the start
+    // of the run, while the registers that only copy the product's
+    // parameters load on the start without it. Their values count only once
+    // a product runs, and the next start loads them again. This keeps the
+    // input off the long enable nets to the columns' registers (Design
+    // review, LR-2).
+    assign start_load = start_sample && !start_previous && core_ready && !core_busy;
+    assign start = start_load && core_rst_n;
 
     // End the product once every unit is done
     assign product_end = active && results_complete && weights_done && activations_done;
@@ -88,7 +97,7 @@ module svu_top_sequencer (
 
     // Copy the parameters at start
     always_ff @(posedge core_clk) begin
-        if (start) begin
+        if (start_load) begin
             segments <= column_segments;
             rows <= stream_rows;
             buffer <= act_select;
@@ -112,7 +121,7 @@ module svu_top_sequencer (
         end
 
         (* keep *) always_ff @(posedge core_clk) begin
-            if (start) begin
+            if (start_load) begin
                 control_segments[column] <= column_segments;
                 control_rows[column] <= stream_rows;
             end
@@ -121,7 +130,7 @@ module svu_top_sequencer (
 
     // Count the cycles of the product
     always_ff @(posedge core_clk) begin
-        if (start) begin
+        if (start_load) begin
             cycle_count <= 32'd1;
         end else if (active) begin
             cycle_count <= cycle_count + 32'd1;
