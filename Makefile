@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: help test model model-report cases bench mutants coverage reset-x scan-shift \
-	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline flat-timing skew clean
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline flat-timing skew signoff clean
 
 help:
 	@echo "make test          CI: model tests, bench, mutants, tile flow through global placement, early checks"
@@ -20,6 +20,7 @@ help:
 	@echo "make early         signoff --early at both levels"
 	@echo "make reset-x       four-state reset simulation in Icarus"
 	@echo "make lineup        pin line-up of neighbouring tiles on the placed top"
+	@echo "make signoff       both levels to GDS, signoff at both levels and the project's own checks"
 
 # Continuous integration
 test:
@@ -95,6 +96,23 @@ outline check-outline:
 		OUTLINE_CHECK=$(if $(filter check-outline,$@),1,0) \
 		openroad -no_init -no_splash -exit flow/scripts/write_outline.tcl || status=1; \
 	done; \
+	exit $$status
+
+# Sign-off of the whole design
+# Both levels are built to GDS, the tile's sign-off runs before the top's,
+# and every check runs even after one fails. SIGNOFF_JOBS sets the
+# command's threads.
+SIGNOFF_JOBS ?= 14
+signoff:
+	$(FLOW) tile-abstract top-final
+	status=0; \
+	signoff run signoff/svu_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/svu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(FLOW) tile-check_final top-check_final top-lineup || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory skew || status=1; \
+	$(MAKE) --no-print-directory check-outline || status=1; \
 	exit $$status
 
 clean:

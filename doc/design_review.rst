@@ -317,9 +317,18 @@ before freeze.
        -70 ps input budget asks 120 ps of delay at FF, which the chunk
        path's setup slack cannot give. Hold misses by 33.7 ps at FF.
      - high
-     - Open. Candidates: register the chain inputs at the pin (a cycle
-       more on each hop), or place the tile's port registers on an earlier
-       branch of its tree.
+     - Open, and left to the layout and the budgets at RTL freeze. Run
+       R10 shows the cause in numbers. The kit's hold cell (HB4xp67) gives
+       37 to 45 ps at FF and about 117 ps at SS on the same load, 2.6 to 3
+       times, where the specification's hold budget assumed 1.5. An input
+       register clocked 21 ps after the mean arrival needs about 104 ps at
+       FF, which costs about 270 ps at SS, and ``weight_data[15]`` misses
+       setup by 20.4 ps behind two such cells. The flow's hold repair adds
+       delay only where setup allows it, so the chain inputs and the scan
+       feedthroughs keep their misses.
+       Candidates that keep the RTL: hold the port registers' clock
+       branch early, or split the hop's hold budget by the tile-to-tile
+       skew that flat timing measures.
      - tile sign-off (slack), flat timing
    * - LR-2
      - ``core_rst_n`` enters the sequencer's start logic without a

@@ -110,9 +110,15 @@ leaves its pin at least 14 cycles after the pop. Every counter is
 therefore full before the last beat can be sent, and a done that ignores
 one tile's credits ends every product in the same cycle.
 
-A repeat of the draw at commit ``28b4de1`` caught 29 of 30 mutants over
-all modules and 20 of 20 in control logic, and left this mutant as the
-only survivor (``signoff run signoff/svu_top.toml --only mutants``).
+A repeat of the draw at commit ``2694247`` caught 28 of 30 mutants over
+all modules and 20 of 20 in control logic (``signoff run
+signoff/svu_top.toml -j 2 --only mutants``). Beside this mutant it left one
+that holds the chip enable of activation SRAM 1 at 1. That SRAM then reads
+its held address again in every idle cycle. No output uses these reads, so
+nothing changes at the ports, and only the SRAM power that the Integration
+document budgets (Power) grows. The sign-off command's design check lets no
+bench reach inside the design (``bench/inside``), so no run can see the
+SRAM pins, and the mutant stays a survivor within the bar of 26.
 
 Coverage
 --------
