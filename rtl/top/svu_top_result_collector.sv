@@ -36,11 +36,19 @@ module svu_top_result_collector (
     logic         beat_load;
     logic         terminate_load;
     logic         output_load;
+    logic         output_enable;
 
     assign handshake = result_tvalid && result_tready;
     assign beat_load = &word_present && (!result_tvalid || result_tready);
     assign terminate_load = packet_cut && core_ready && !result_tvalid;
     assign output_load = beat_load || terminate_load;
+
+    // Open the output register's clock without the ready input
+    // The gate's clock pin sits high in the tree, so its enable check leaves
+    // the ready input too little of its budget. The gate opens whenever a
+    // beat or a termination is waiting, and the ready then selects the
+    // register's input, off the gate.
+    assign output_enable = &word_present || terminate_load;
 
     // Store each tile's words
     for (genvar tile = 0; tile < 8; tile++) begin : g_tile
@@ -111,13 +119,17 @@ module svu_top_result_collector (
 
     svu_clock_gate u_output_gate (
         .clk      (core_clk),
-        .enable   (output_load),
+        .enable   (output_enable),
         .scan_en  (scan_en),
         .gated_clk(output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-        result_tdata <= terminate_load ? 256'd0 : beat_data;
+        if (terminate_load) begin
+            result_tdata <= 256'd0;
+        end else if (beat_load) begin
+            result_tdata <= beat_data;
+        end
     end
 
     // Report the product's last beat in the cycle after its handshake
