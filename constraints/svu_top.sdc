@@ -85,13 +85,27 @@ set_output_delay {*}$lite_edge -max 1000 $lite_outputs
 set_output_delay {*}$lite_edge -min 0 $lite_outputs
 
 # Scan ports
-# Chain 34 runs on lite_clk, which is as fast as core_clk in shift, so
-# core_clk serves as the reference of every chain port.
+# Chain 34 runs on lite_clk, so its ports count from that clock. Against
+# core_clk they made a crossing into the lite chain that nothing bounds
+# (run R11).
+set core_scan_names {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    lappend core_scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports [lsearch -all -inline $core_scan_names scan_in*]]
+set core_scan_outputs [get_ports [lsearch -all -inline $core_scan_names scan_out*]]
+set lite_scan_inputs [get_ports {scan_in[34]}]
+set lite_scan_outputs [get_ports {scan_out[34]}]
 set scan_max [expr {0.3 * $core_period}]
-set_input_delay {*}$core_edge -max $scan_max [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_max [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max $scan_max $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max $scan_max $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set lite_scan_max [expr {0.3 * $lite_period}]
+set_input_delay {*}$lite_edge -max $lite_scan_max $lite_scan_inputs
+set_input_delay {*}$lite_edge -min 0 $lite_scan_inputs
+set_output_delay {*}$lite_edge -max $lite_scan_max $lite_scan_outputs
+set_output_delay {*}$lite_edge -min 0 $lite_scan_outputs
 
 # Scan enable
 # scan_en changes only while the clocks run at the shift period, so the

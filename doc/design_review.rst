@@ -298,8 +298,8 @@ Findings of the first layout runs
 ---------------------------------
 
 The clock tree, routing and first sign-off runs of both levels (runs R06
-to R08) raised the cases below. LR-1 and LR-2 may call for RTL changes
-before freeze.
+to R11) raised the cases below. LR-2 and LR-6 changed the RTL before the
+freeze. The others are left to the layout and the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,8 @@ before freeze.
        the same start without the reset. Their values count only once a
        product runs, and the next start loads them again, so no output
        changes; the benches, the reset-X run and the mutant draw were run
-       again on the change.
+       again on the change. In run R11 the input no longer appears among
+       the misses.
      - top sign-off (slack)
    * - LR-3
      - The north tiles' chains pass the south tiles' scan feedthroughs,
@@ -358,3 +359,34 @@ before freeze.
      - high
      - The route stage writes its database before extraction.
      - tile sign-off (routing, drc)
+   * - LR-5
+     - The clock tree stage hangs each SRAM's clock pin on the nearest
+       leaf net of the register tree. In run R11 four of those nets lay
+       below clock gates, so four SRAMs were clocked only while a feeder's
+       or the collector's gate was open, and the gate-level runs failed.
+     - high
+     - The stage takes only leaf nets that reach the SRAM's own clock port
+       through buffers, and stops when none is found.
+     - top sign-off (equiv, gatesim)
+   * - LR-6
+     - ``result_tready`` reached the enable of the result register's
+       clock gate through six gates. The gate's clock pin is 220 ps ahead
+       of the mean arrival, and its enable check takes 72 ps, so the
+       port's 450 ps budget left setup 42.7 ps short.
+     - medium
+     - Changed in the RTL: the gate opens whenever a beat or a termination
+       waits, and the ready selects the register's input.
+     - top sign-off (slack)
+   * - LR-7
+     - Chain 34 runs on ``lite_clk``, but the SDC timed its ports against
+       ``core_clk``, which made an unbounded crossing into the lite chain.
+     - low
+     - The SDC times chain 34's ports against ``lite_clk``.
+     - top sign-off (constrained)
+   * - LR-8
+     - The array's core-clock skew is 185.7 ps at SS. The top's own
+       registers spread over 184.1 ps, most of it between gated and free
+       branches of its tree, and the tiles' mean arrivals over 73 ps.
+     - high
+     - Open.
+     - ``make skew``

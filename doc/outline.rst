@@ -1,7 +1,7 @@
 Outline and pin order
 =====================
 
-Frozen at commit: (filled in at freeze)
+Frozen at commit: ``c60cf16``
 
 The tables below are the RTL freeze record of the layout. They give the die
 and core boxes of both levels, the tile's signal pins on each edge, the
@@ -11,7 +11,8 @@ south-edge pins from west to east. The fabric router that abuts the south
 edge must follow the same order, so it is handed over with the other views
 (Integration, South-edge pin order). Origins are the lower left corner of
 the placed outline, and every figure is in um, to 1 nm. Until the freeze
-is declared, the tables show the latest placement of each level.
+was declared, the tables showed the latest placement of each level. They
+now come from the routed layouts of runs R10 and R11.
 
 Writing the tables
 ------------------

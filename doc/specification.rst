@@ -538,9 +538,12 @@ nothing on the benchmark.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze. Until then the flow derives it from
-the tile's synthesized netlist, and the figures below are those of the
-placement run recorded in ``runs/r04_placement.rst``.
+The RTL is frozen at commit ``c60cf16``, and the outline with it. The
+Outline document holds the die and core boxes of both levels, the tiles'
+and SRAMs' placement and the south-edge pin order, read from the routed
+layouts of runs R10 and R11, and they equal those of the placement run
+recorded in ``runs/r04_placement.rst``. An RTL change after the freeze
+needs a reason from a report, a review or a failing test.
 
 Top strip
 ~~~~~~~~~

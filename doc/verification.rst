@@ -118,7 +118,12 @@ its held address again in every idle cycle. No output uses these reads, so
 nothing changes at the ports, and only the SRAM power that the Integration
 document budgets (Power) grows. The sign-off command's design check lets no
 bench reach inside the design (``bench/inside``), so no run can see the
-SRAM pins, and the mutant stays a survivor within the bar of 26.
+SRAM pins.
+
+The draw on the frozen RTL (commit ``c60cf16``, ``signoff run
+signoff/svu_top.toml -j 1 --only mutants``) caught 29 of 30 over all
+modules, with one more mutant proved equivalent and one set aside, and 20
+of 20 in control logic. The credit-full mutant above is its only survivor.
 
 Coverage
 --------

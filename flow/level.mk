@@ -60,7 +60,7 @@ ROUTE_VARIABLES = $(STAGE_VARIABLES) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING
 SYNTH_SETTINGS = $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
-.PHONY: FORCE synth floorplan power scan global_place place cts global_route route final timing abstract ci_views check check_final ci
+.PHONY: FORCE synth floorplan power scan global_place place cts global_route route route_eco final timing abstract ci_views check check_final ci
 
 # Build the tile's views for the top
 # The tile's flow starts from a clean environment, so that none of the
@@ -161,16 +161,29 @@ $(BUILD)/stamps/9_route: $(BUILD)/8_global_route.odb flow/scripts/load.tcl flow/
 $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 	$(call openroad,$(BUILD)/8_global_route.odb,flow/scripts/route.tcl,$@)
 
+# Route ECO
+# A level with ROUTE_ECO = 1 routes the nets of the router's last markers
+# again on the routed database, and fill starts from that database.
+route_eco: $(BUILD)/9_route_eco.odb
+
+$(BUILD)/stamps/9_route_eco: $(BUILD)/9_route.odb flow/scripts/load.tcl flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+	$(call stamp,$(ROUTE_VARIABLES))
+
+$(BUILD)/9_route_eco.odb: $(BUILD)/stamps/9_route_eco
+	$(call openroad,$(BUILD)/9_route.odb,flow/scripts/route_eco.tcl,$@)
+
+ROUTED = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_eco.odb,$(BUILD)/9_route.odb)
+
 # Fill, final layout, netlist and GDS
 # The KLayout technology names its LEFs relative to the DEF's folder, so
 # it is written beside the DEF.
 final: $(BUILD)/final.gds
 
-$(BUILD)/stamps/final: $(BUILD)/9_route.odb flow/scripts/load.tcl flow/scripts/final.tcl $(MACRO_GDS) $(SETTINGS) FORCE
+$(BUILD)/stamps/final: $(ROUTED) flow/scripts/load.tcl flow/scripts/final.tcl $(MACRO_GDS) $(SETTINGS) FORCE
 	$(call stamp,$(STAGE_VARIABLES) MACRO_GDS FILL_CELLS)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final
-	$(call openroad,$(BUILD)/9_route.odb,flow/scripts/final.tcl,$@)
+	$(call openroad,$(ROUTED),flow/scripts/final.tcl,$@)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \

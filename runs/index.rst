@@ -139,6 +139,17 @@ Runs
      - 0
      - 37,522 cells, 63.4%
      - r09_tile_signoff.rst
+   * - R10
+     - tile
+     - ``2694247``
+     - clean rebuild to GDS and views; whole sign-off run, SIGNOFF OPEN (slack)
+     - -14.8
+     - -14.8
+     - -33.7 (FF)
+     - 0
+     - 0
+     - 37,522 cells, 63.4%
+     - r10_tile_rebuild.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

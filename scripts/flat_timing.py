@@ -180,6 +180,10 @@ def judge_timing(results, ideal):
             check = words[0]
             wns, tns, failing = fields(words[1:], "wns", "tns", "failing")
             totals[check] = (float(wns), float(tns), int(failing))
+        elif kind == "failing":
+            check = words[0]
+            slack, start, end = fields(words[1:], "slack", "from", "to")
+            figures.append(f"failing {check:5}  {float(slack):8.1f} ps  from {start} to {end}")
         elif kind == "class":
             name, check = words[0], words[1]
             count, worst = fields(words[2:], "paths", "worst")

@@ -1,6 +1,10 @@
 include = "signoff/svu_top.limits.toml"
 design = "designs/svu_top.json"
 
+# lite_clk is divided from core_clk outside the unit, so the two keep a
+# fixed phase, and every path between them is timed (Specification, Clocks)
+related_clocks = [["core_clk", "lite_clk"]]
+
 [files]
 synth = "build/flow-top/1_synth.v"
 odb = "build/flow-top/final.odb"
@@ -135,3 +139,55 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# AXI4-Lite bits that the register map does not use
+# Responses are OKAY or SLVERR only, addresses are word aligned, and no
+# register is wider than 11 bits or takes more than two byte strobes
+# (Interface, AXI4-Lite port).
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "responses are OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "axil_awaddr[0]",
+    "axil_awaddr[1]",
+    "axil_araddr[0]",
+    "axil_araddr[1]",
+    "axil_wstrb[2]",
+    "axil_wstrb[3]",
+    "axil_wdata[11]",
+    "axil_wdata[12]",
+    "axil_wdata[13]",
+    "axil_wdata[14]",
+    "axil_wdata[15]",
+    "axil_wdata[16]",
+    "axil_wdata[17]",
+    "axil_wdata[18]",
+    "axil_wdata[19]",
+    "axil_wdata[20]",
+    "axil_wdata[21]",
+    "axil_wdata[22]",
+    "axil_wdata[23]",
+    "axil_wdata[24]",
+    "axil_wdata[25]",
+    "axil_wdata[26]",
+    "axil_wdata[27]",
+    "axil_wdata[28]",
+    "axil_wdata[29]",
+    "axil_wdata[30]",
+    "axil_wdata[31]",
+]
+reason = "address bits 1 and 0, data bits above the widest register and the strobes of bytes 2 and 3 are not used"
+
+# Scan inputs in the functional mode
+# The func mode makes the chain ports false paths, since scan_en holds
+# every scan mux on its functional input (Specification, Scan).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_column[*].u_north.scan_in", "g_column[*].u_south.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in func, so the chains' inputs reach no functional register"

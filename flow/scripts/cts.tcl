@@ -30,10 +30,36 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -balance_levels -dont_use_dummy_load {*}[setting CTS_ARGS]
 
+# Find the clock port above a net through buffers alone
+# A net below a clock gate or an inverter gives an empty name.
+proc free_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Hang the SRAM clock pins on the nearest leaf net
 # Each SRAM takes the leaf net of the register tree whose driver is
-# nearest its clock pin, so it is clocked with the feeder registers.
+# nearest its clock pin, so it is clocked with the feeder registers. Only
+# leaf nets that reach the SRAM's own clock port through buffers alone
+# qualify: a leaf below a clock gate would stop the SRAM's clock (run R11).
 foreach {iterm net} $sram_clocks {
+    set root [free_root $net]
+    if {$root eq ""} {
+        error "[[$iterm getInst] getName]/clk is not on a clock port's net"
+    }
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e12
@@ -51,7 +77,7 @@ foreach {iterm net} $sram_clocks {
                 incr sinks
             }
         }
-        if {$sinks == 0} {
+        if {$sinks == 0 || [free_root $candidate] ne $root} {
             continue
         }
         lassign [$driver getAvgXY] found dx dy

@@ -33,6 +33,15 @@ foreach check {max min} name {setup hold} {
     puts [format "RESULT all %s wns %.1f tns %.1f failing %d" $name $wns $tns $failing]
 }
 
+# Name the failing endpoints, worst first
+foreach check {max min} name {setup hold} {
+    set paths [find_timing_paths -path_delay $check -group_path_count 20 -endpoint_path_count 1 -slack_max 0]
+    foreach path $paths {
+        puts [format "RESULT failing %s slack %.1f from %s to %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # Find the worst path to every endpoint
 # Each path is read at once, because the next search frees it. A search
 # that fills its limit may have left endpoints out, so it stops the run
