@@ -150,8 +150,20 @@ Runs
      - 0
      - 37,522 cells, 63.4%
      - r10_tile_rebuild.rst
+   * - R11
+     - top
+     - ``2694247``
+     - routed, filled, GDS; whole sign-off run, SIGNOFF FAIL
+     - -42.7
+     - -42.7
+     - -6.9 (FF)
+     - 0
+     - 1 (router)
+     - 26,689 cells, strip 37.7%
+     - r11_top_signoff.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
-``top_placed.png`` is the top after placement in run R05, drawn by
-``scripts/layout_picture.py`` from the placed DEF.
+``top_placed.png`` is the top after placement in run R05 and
+``top_routed.png`` the routed top of run R11, both drawn by
+``scripts/layout_picture.py`` from the DEF.

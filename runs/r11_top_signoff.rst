@@ -87,3 +87,54 @@ The entries are now in ``signoff/svu_top.toml``, and ``signoff run
 signoff/svu_top.toml --only structure,crossings`` passes on the same
 layout. ``lvs``, ``macros``, ``grid``, ``placement``, ``sdc``,
 ``exceptions``, ``corners``, ``bench``, ``coverage`` and ``mutants`` passed.
+
+Flat timing and array skew
+--------------------------
+
+``scripts/flat_timing.py timing`` and ``skew`` read both levels' final
+netlists and each copy's parasitics from the two sign-off runs (R10, R11),
+with the top's SDC of commit ``7662d1b``. The first flat run read the SDC
+while it was being edited, so its FF ``func`` session stopped on an SDC
+error; the figures below come from the runs that followed, one per corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS
+     - Hold WNS
+     - Tile-to-tile hold, worst
+     - Failing hold endpoints
+   * - SS, func
+     - +6.1 ps
+     - -23.0 ps
+     - +177.0 ps
+     - ``core_rst_n`` to two reset registers
+   * - SS, scan_shift
+     - +5,952.8 ps
+     - -25.1 ps
+     - +193.3 ps
+     - the same two, and ``fill_tvalid``
+   * - FF, func
+     - +192.8 ps
+     - -6.9 ps
+     - +70.2 ps
+     - the top's scan input of its own run, ``fill_tvalid``, one scan
+       input inside each north tile (-1.1 to -1.4 ps)
+   * - FF, scan_shift
+     - +6,397.5 ps
+     - -0.2 ps
+     - +86.4 ps
+     - ``fill_tvalid``
+
+Every tile-to-tile, feedthrough and core/lite crossing path meets both
+checks in both modes at both corners. The tiles' own hold misses at their
+chain inputs (R10) therefore come from the budgets, not from the hops. The
+misses at ``core_rst_n`` and ``fill_tvalid`` are input budgets counted
+from the mean arrival over the whole array (453.7 ps at SS), 53 ps ahead of
+the mean over the top's own registers that the top's run uses.
+
+The core-clock skew over all 47,950 registers is 185.7 ps at SS and
+133.2 ps at FF, against 100 ps. Each tile spreads over 27.5 ps; the tiles'
+mean arrivals lie between 414.4 and 487.3 ps, and the top's own registers
+between 400.0 and 584.1 ps. The SRAMs' clock pins are at 416.0 to 554.8 ps.

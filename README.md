@@ -37,7 +37,7 @@ The bench, coverage and mutant figures hold for the frozen RTL.
 | Gate-level bench | every run passes | tile 22 of 22; top 11 of 22, **missed** (four SRAMs clocked through clock gates) | R10, R11 |
 | Tile setup and hold at SS and FF, both modes | no violation | setup -14.8 ps (SS, `weight_data[15]`), hold -33.7 ps (FF) and -15.9 ps (TT) on 481 chain-input and feedthrough endpoints, **missed**; scan_shift setup +3,643.7 ps | R10; signoff/pending |
 | Top setup and hold at SS and FF, both modes | no violation | setup -42.7 ps (SS, `result_tready` to the result gate, changed in the RTL since), hold -6.9 ps (FF, one scan input, both modes), **missed** | R11; signoff/pending |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | SS func: setup +6.1 ps, hold -23.0 ps on 2 endpoints; SS scan_shift: hold -25.1 ps on 3 endpoints; tile-to-tile hold at least +177.0 ps and setup at least +302.1 ps at SS; FF see runs/r11_top_signoff.rst; **missed** | `make flat-timing`, R11 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | every tile-to-tile, feedthrough and core/lite crossing path met (tile-to-tile hold at least +177.0 ps at SS and +70.2 ps at FF, setup at least +302.1 ps at SS); overall setup +6.1 ps (SS func); hold misses at a few top inputs and scan inputs, worst -25.1 ps (SS scan_shift, `core_rst_n`) and -6.9 ps (FF func), **missed** | `make flat-timing`, R11 |
 | Clock skew across the array | at most 100 ps | 185.7 ps at SS, 133.2 ps at FF, **missed** (the top's own registers spread 184.1 ps; each tile 27.5 ps) | `make skew`, R11 |
 | Scan shift through every chain | every chain | tile 4 x 1,340 flops, top 35 chains and 48,060 flops, on the final netlists | `make scan-shift`, R10, R11 |
 | Tile size | about 25,000 cells planned, 6 to 8 lanes | 6 lanes, 37,522 cells routed | R10 |
