@@ -420,6 +420,14 @@ Every run above fails, and so do these inputs:
 
 No input passes yet, so a passing flat run has not been seen.
 
+On the sign-off outputs of runs R10 and R11 every class passed both checks
+in both modes at both corners (tile-to-tile hold at least +177.0 ps at SS
+and +70.2 ps at FF, setup at least +302.1 ps at SS), and all four runs
+failed on hold elsewhere: -23.0 and -25.1 ps at SS from ``core_rst_n``,
+and at FF -6.9 ps on a scan input of the top, -4.9 ps from
+``fill_tvalid`` and -1.1 to -1.4 ps on one scan input inside each north
+tile (runs/r11_top_signoff.rst).
+
 Clock skew across the array
 ---------------------------
 
@@ -478,6 +486,18 @@ SRAM clock pins, and on the faults of the load that stop flat timing.
      - 459.4 to 510.7
      - 139.9
      - FAIL
+   * - runs R10 and R11, SS
+     - 184.1 (400.0 to 584.1)
+     - 27.5
+     - 414.4 to 487.3
+     - 185.7
+     - FAIL
+   * - runs R10 and R11, FF
+     - 133.2 (251.9 to 385.2)
+     - 28.0 to 28.4
+     - 278.8 to 325.0
+     - 133.2
+     - FAIL
 
 The placed databases fail with no clock buffer or inverter in any of the
 nine parts. On the trial trees the array's skew comes from the top's own
@@ -493,9 +513,10 @@ Open
 * The gate-level runs of the bench (``gatesim``) failed in the tile's
   first sign-off run (R08) on a bench monitor whose reset check lost its
   cycle condition to operator precedence. With the monitor fixed, all 22
-  passed in run R09. The top's gate-level runs wait for its final netlist.
-* The scan shift simulation has run on the routed tile's final netlist
-  (``build/flow-tile/final.v`` of run R06: four chains of 1,340 flops,
-  5,360 of 5,360 scan flops, the feedthroughs straight and
-  ``ft_north_scan_en`` held at 1, PASS in 208 s). The top's final netlist
-  is not written yet.
+  passed in runs R09 and R10. On the top's first final netlist (R11), 11
+  of 22 failed, because four SRAMs were clocked through clock gates
+  (Design review, LR-5).
+* The scan shift simulation passed on both final netlists: the tile's of
+  run R10 (four chains of 1,340 flops, the feedthroughs straight and
+  ``ft_north_scan_en`` held at 1, 165 s) and the top's of run R11 with its
+  eight tiles (35 chains, 48,060 of 48,060 scan flops, 537 s).
