@@ -35,8 +35,8 @@ The bench, coverage and mutant figures hold for the frozen RTL.
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 on the frozen RTL; the survivor changes nothing at the ports | `make mutants` |
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
 | Gate-level bench | every run passes | tile 22 of 22; top 11 of 22, **missed** (four SRAMs clocked through clock gates) | R10, R11 |
-| Tile setup and hold at SS and FF, both modes | no violation | setup -14.8 ps (SS, `weight_data[15]`), hold -33.7 ps (FF) and -15.9 ps (TT) on 481 chain-input and feedthrough endpoints, **missed**; scan_shift setup +3,643.7 ps | R10; signoff/pending |
-| Top setup and hold at SS and FF, both modes | no violation | setup -42.7 ps (SS, `result_tready` to the result gate, changed in the RTL since), hold -6.9 ps (FF, one scan input, both modes), **missed** | R11; signoff/pending |
+| Tile setup and hold at SS and FF, both modes | no violation | func: setup -14.8 ps at SS (`weight_data[15]`) and +158.8 ps at FF, hold +10.3 ps at SS, -15.9 ps at TT and -33.7 ps at FF (481 chain-input and feedthrough endpoints); scan_shift: setup +3,643.7 ps at SS, hold as in func; **missed** | R10; signoff/pending |
+| Top setup and hold at SS and FF, both modes | no violation | func: setup -42.7 ps at SS (`result_tready` to the result gate, changed in the RTL since) and +169.7 ps at FF, hold +23.6 ps at SS and -6.9 ps at FF (one scan input); scan_shift: setup +5,896.3 ps at SS, hold -6.9 ps at FF; **missed** | R11; signoff/pending |
 | Flat timing of the array, SS and FF, func and scan_shift | no violation | every tile-to-tile, feedthrough and core/lite crossing path met (tile-to-tile hold at least +177.0 ps at SS and +70.2 ps at FF, setup at least +302.1 ps at SS); overall setup +6.1 ps (SS func); hold misses at a few top inputs and scan inputs, worst -25.1 ps (SS scan_shift, `core_rst_n`) and -6.9 ps (FF func), **missed** | `make flat-timing`, R11 |
 | Clock skew across the array | at most 100 ps | 185.7 ps at SS, 133.2 ps at FF, **missed** (the top's own registers spread 184.1 ps; each tile 27.5 ps) | `make skew`, R11 |
 | Scan shift through every chain | every chain | tile 4 x 1,340 flops, top 35 chains and 48,060 flops, on the final netlists | `make scan-shift`, R10, R11 |
@@ -116,10 +116,10 @@ coverage at both levels and the mutant draw through `signoff`, the tile's flow t
 global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
-a clean checkout it takes about 22 minutes on 12 threads, the flow running
-beside the sign-off steps. A fresh clone of commit `ec50cc5` with an empty
-home folder passed all ten steps in about 24 minutes, on a machine busy
-with two detailed routes.
+a clean checkout it takes about 20 minutes, the flow running beside the
+sign-off steps. A fresh clone of commit `ec50cc5` with an empty home
+folder passed all ten steps in about 24 minutes, on a machine busy with
+two detailed routes.
 
 ## Physical flow
 
