@@ -385,8 +385,13 @@ freeze. The others are left to the layout and the constraints.
      - top sign-off (constrained)
    * - LR-8
      - The array's core-clock skew is 185.7 ps at SS. The top's own
-       registers spread over 184.1 ps, most of it between gated and free
-       branches of its tree, and the tiles' mean arrivals over 73 ps.
+       registers spread over 184.1 ps, and the tiles' mean arrivals over
+       73 ps. In the top's own timing at SS (late arrivals), 4,672 of its
+       5,070 registers sit behind clock gates and range from 430 ps (the
+       weight feeder's words) to 626 ps (the collector's words of tile 0),
+       while the 398 free registers lie between 471 and 597 ps.
      - high
-     - Open.
+     - Open. The tree builder balances the gated branches only coarsely.
+       Candidates: delay the early branches by buffers after the tree, one
+       leaf net at a time, and bring the tiles' clock pins to one arrival.
      - ``make skew``
