@@ -161,6 +161,17 @@ Runs
      - 1 (router)
      - 26,689 cells, strip 37.7%
      - r11_top_signoff.rst
+   * - R12
+     - top
+     - ``399642f``
+     - global route (stopped with the session)
+     - -128.5
+     -
+     - +8.4 (FF)
+     - 0
+     -
+     - 27,182 cells
+     - r12_top_trial.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
