@@ -34,4 +34,13 @@ Every SRAM clock pin now hangs on a leaf of the free register tree::
 
 The result port no longer misses. A new miss appears from the fill port's
 ``fill_tvalid`` to the address registers of both activation SRAMs, which
-R11 met; its cause has not been read yet.
+R11 met. The path runs through a hold cell that hold repair put on the
+shared part of the input's net, after its input buffer, and the address
+register is clocked 48 ps before the mean arrival::
+
+     1    5.4  184.6 1225.7 v hold16004/Y (HB4xp67_ASAP7_75t_R)
+     ...
+                     -128.5   slack (VIOLATED)
+
+It is the hold and setup conflict of LR-1 again, at a top input: the hold
+cell serves another load of ``fill_tvalid`` and costs this one its setup.

@@ -52,8 +52,10 @@ The bench, coverage and mutant figures hold for the frozen RTL.
 
 - The top's next build, which takes the frozen RTL, the clock tree fix
   for the SRAM clock pins, the SDC fix for chain 34 and the configuration
-  entries for crossings and unused AXI4-Lite bits. Every other top miss
-  below was measured on run R11.
+  entries for crossings and unused AXI4-Lite bits. Its trial (R12) reached
+  global route with every SRAM on a free leaf net and hold met, and a new
+  setup miss of 128.5 ps from `fill_tvalid` behind a shared hold cell.
+  Every other top miss below was measured on run R11.
 - Tile hold at the chain inputs and the scan feedthrough (-33.7 ps at FF)
   and setup at `weight_data[15]` (-14.8 ps): the kit's hold cells are 2.6
   to 3 times slower at SS than at FF, so the hold budget of the ports
