@@ -16,9 +16,9 @@ stage to GDS and through a whole sign-off run. The tile's run R10 (commit
 at the tile's input ports (Design review, LR-1). The top's first routed
 layout (run R11, same commit) ended SIGNOFF FAIL: four SRAMs were clocked
 from leaf nets below clock gates, which fails equivalence, the gate-level
-runs and, through the workload, power and IR, and slack, slews, clock
-slew and port skew, one router marker and the tile's open verdict fail
-too. The fixes that need no new layout are in the configuration, the SDC
+runs and, through the workload, power and IR. Slack, slews, clock slew
+and port skew and one router marker fail too, and the tile's open verdict
+leaves the top's levels check open. The fixes that need no new layout are in the configuration, the SDC
 and the clock tree stage, and the top awaits its next build. The RTL is
 frozen at commit `c60cf16` (see RTL freeze below).
 
