@@ -50,6 +50,32 @@ proc free_root {net} {
     return ""
 }
 
+# List the leaf nets of the register tree
+# Each entry holds a leaf net that clocks scan flops, its driver's place
+# and the clock port above it, found once for all SRAMs.
+set leaves {}
+foreach candidate [$block getNets] {
+    if {[$candidate getSigType] ne "CLOCK" || ![string match clknet_* [$candidate getName]]} {
+        continue
+    }
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set clocks_flops 0
+    foreach other [$candidate getITerms] {
+        if {[$other isInputSignal] && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
+            set clocks_flops 1
+            break
+        }
+    }
+    if {!$clocks_flops} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lappend leaves [list $candidate $dx $dy [free_root $candidate]]
+}
+
 # Hang the SRAM clock pins on the nearest leaf net
 # Each SRAM takes the leaf net of the register tree whose driver is
 # nearest its clock pin, so it is clocked with the feeder registers. Only
@@ -63,24 +89,11 @@ foreach {iterm net} $sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 1e12
-    foreach candidate [$block getNets] {
-        if {[$candidate getSigType] ne "CLOCK" || ![string match clknet_* [$candidate getName]]} {
+    foreach leaf $leaves {
+        lassign $leaf candidate dx dy leaf_root
+        if {$leaf_root ne $root} {
             continue
         }
-        set driver [$candidate getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set sinks 0
-        foreach other [$candidate getITerms] {
-            if {[$other isInputSignal] && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
-                incr sinks
-            }
-        }
-        if {$sinks == 0 || [free_root $candidate] ne $root} {
-            continue
-        }
-        lassign [$driver getAvgXY] found dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
             set best $candidate
