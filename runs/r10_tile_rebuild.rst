@@ -56,3 +56,6 @@ where the register is clocked 21 ps after the mean, so the hold that the
 -70 ps budget asks costs more setup than the 600 ps budget leaves (Design
 review, LR-1). ``make -f flow/Makefile tile-check_final`` passed (63.4%
 utilization, SLVT 27.0%, 4 chains of 1,340 flops).
+
+``tile_routed_r10.png`` shows this routed and filled tile, drawn by
+``scripts/layout_picture.py`` from its final DEF.
