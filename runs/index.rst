@@ -164,7 +164,7 @@ Runs
    * - R12
      - top
      - ``399642f``
-     - global route (stopped with the session)
+     - global route (stopped in detailed route)
      - -128.5
      -
      - +8.4 (FF)
