@@ -7,8 +7,7 @@ SDC that times chain 34 against ``lite_clk``. Its tile views were those of
 run R10 (``TILE_FROM_FLOW=0``), because the clock tree script that the
 tile shares changed only in the SRAM step, which the tile has no use for.
 The run reached global route and was stopped in its detailed route at the
-end of the session, so it has
-no routed database and no sign-off run.
+end of the session, so it has no routed database and no sign-off run.
 
 .. list-table::
    :header-rows: 1
