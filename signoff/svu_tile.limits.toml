@@ -21,3 +21,8 @@ name = "core_clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 96.120 x 91.530 um
+[[goal]]
+figure = "die_area_um2"
+max = 8800

@@ -58,3 +58,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_matvec_cycles"
 max = 380
+
+# Outline fixed at RTL freeze: 424.008 x 288.522 um
+[[goal]]
+figure = "die_area_um2"
+max = 122340
