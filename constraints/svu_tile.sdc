@@ -46,14 +46,16 @@ set_load 5 [all_outputs]
 # feeders and collector. The hop gets 1000 - 30 = 970 ps. Each side keeps
 # 1000 - 30 - 600 = 370 ps from its register to its pin, which leaves the
 # channel wire and the receiving tile's clock up to 230 ps.
-# Hold follows the receiving clock, which can be 100 ps late, plus 8 ps of
-# uncertainty and 20 ps of derate on two 200 ps clock branches (128 ps).
-# The sender covers 50 + 8 ps and the receiver 70 + 8 ps plus its own hold
-# time, by delay inside the tile.
+# Hold: the top's tree brings the eight tile clock pins within 30 ps of
+# each other, and 5% early and late derate on its branches, at most 200 ps
+# long, adds 20 ps. The sender holds its output 30 + 8 ps after its mean
+# arrival and the receiver takes 20 ps more than its own hold check asks,
+# 58 ps in all against those 50 (Specification, Timing budgets at the tile
+# ports).
 set core_edge [at_mean_arrival core_clk]
 set hop_max 600
-set hop_input_min -70
-set hop_output_min -50
+set hop_input_min -20
+set hop_output_min -30
 
 # Weight, control and result ports
 set south_inputs [get_ports {core_rst_n weight_valid weight_data[*] control_*}]
@@ -82,7 +84,7 @@ set_output_delay {*}$core_edge -min $hop_output_min $through_outputs
 # Scan ports
 # A chain crosses between tiles like any other hop, so it keeps the hop's
 # hold budget. Its scan feedthrough wires carry both ends' budgets and
-# get 128 ps of delay inside the tile.
+# get 20 + 30 + 8 = 58 ps of delay inside the tile.
 set scan_max [expr {0.3 * $core_period}]
 set scan_inputs [get_ports {scan_in[*] ft_south_scan_in[*] ft_north_scan_out[*]}]
 set scan_outputs [get_ports {scan_out[*] ft_south_scan_out[*] ft_north_scan_in[*] ft_north_scan_en}]

@@ -863,11 +863,12 @@ from the mean clock arrival at the tile's registers.
      - 600 ps
      - at most 370 ps from clock to pin
    * - ``set_input_delay -min``
-     - -70 ps
-     - at least 78 ps from pin to register, beyond the hold time
+     - -20 ps
+     - at least 28 ps from pin to register, beyond the hold time and
+       the register's clock offset from the mean
    * - ``set_output_delay -min``
-     - -50 ps
-     - at least 58 ps from clock to pin
+     - -30 ps
+     - at least 38 ps from the mean arrival to the pin
 
 Setup
 ~~~~~
@@ -898,38 +899,43 @@ expected near 200 ps at SS, so setup is not the hard side.
 Hold
 ~~~~
 
-A flop, an output buffer and a short wire give roughly 40 ps at FF, while
-the receiving tile's clock can be up to 100 ps later than the launching
-tile's. A hop must therefore take at least this long from the launching
-clock to the receiving register's D pin, at FF with the early derate:
+The hold budget rests on figures of the top's clock tree, which the
+array-skew script checks on the built array at SS and FF. A hop launches
+in one tile and captures in its neighbour, and every tile's own tree is
+the same, so the tiles' own insertion cancels. What is left is the spread
+of the top's tree at the tile clock pins and the derate on its branches
+below their common point:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - ps
-   * - core skew, capture later than launch
-     - 100
-   * - OCV on the clock paths below their last common point (5% early and
-       late on an estimated 200 ps each at FF)
+   * - window of the eight tile clock pins, capture later than launch
+     - 30
+   * - derate on the top's branches to the tile pins (5% early and late on
+       at most 200 ps each at SS)
      - 20
-   * - hold uncertainty
-     - 8
-   * - total, beyond the receiving flop's hold time
-     - 128
+   * - total, beyond each tile's own hold check
+     - 50
 
-The budget splits this between the two tiles. With 8 ps of hold
-uncertainty in each tile's own check, an output ``-min`` delay of -50 ps
-makes the launching tile hold its output for 50 + 8 = 58 ps after its
-clock, and an input ``-min`` delay of -70 ps makes the receiving tile take
-70 + 8 = 78 ps from its pin to its register beyond the hold time. Together
-that is 136 ps, 8 ps above the 128 ps needed, with no credit for the
-channel wire. The launching side gets the smaller share because its flop
-and output buffer already give most of it. Each tile meets its share with
-delay cells inside the tile, next to the port registers, because the
-channels carry wires only. The bare hop gives about 40 ps, so a hop gains
-about 90 ps of delay cells at FF. At SS the same cells give about 1.5
-times the delay, so the slow corner's hold is covered as well.
+Each tile's own check already holds the receiving register's hold time,
+its clock offset from the mean arrival, the 8 ps of hold uncertainty and
+the derate inside the tile. An output ``-min`` delay of -30 ps makes the
+launching tile hold its output for 30 + 8 = 38 ps after its mean arrival,
+and an input ``-min`` delay of -20 ps makes the receiving tile take 20 ps
+more than its own hold check asks. Together that is 58 ps against the 50
+ps above, with no credit for the channel wire. The array-skew script fails
+when the window exceeds 30 ps, or when the window and a tenth of the
+largest pin arrival exceed 58 ps, at either corner.
+
+The first budget (-70 and -50 ps, for 100 ps of skew between tiles) asked
+for about 120 ps of delay cells at FF on every chain input. The kit's
+delay cells are 2.6 to 3 times slower at SS than at FF, so those cells
+cost more setup at SS than the 370 ps inside the tile left, and the tile
+missed hold at FF and setup at SS at once (run R10). Flat timing of that
+array showed every tile-to-tile hop meeting hold by at least 70 ps at FF,
+so the hops never needed that much.
 
 The clock path lengths are estimates until the trees are built. The
 budgets are the tile's target. The project's flat-timing script checks

@@ -9,10 +9,12 @@ BUILD = build/flow-$(patsubst svu_%,%,$(LEVEL))
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 # Threads of every stage
 # The levels run one after the other, since the top waits for the routed
-# tile's views, so each stage takes all but one of the machine's 15 cores.
-# The count is pinned because the placer and router give other results at
-# another count.
-export NUM_CORES = 14
+# tile's views, so the top's stages take all but one of the machine's 15
+# cores. A level may pin a count of its own in its config.mk. The count is
+# pinned because the placer and router give other results at another
+# count.
+NUM_CORES := $(if $(filter file,$(origin NUM_CORES)),$(NUM_CORES),14)
+export NUM_CORES
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Call the stock flow for synthesis

@@ -3,6 +3,10 @@
 export DESIGN_NAME = svu_tile
 export PLATFORM = asap7
 
+# Threads of every stage
+# Ten, so that trials of the top at four threads run beside the tile.
+export NUM_CORES = 10
+
 # Synthesis
 export VERILOG_FILES = $(sort $(wildcard rtl/tile/*.sv)) rtl/common/svu_clock_gate.sv
 export SDC_FILE = constraints/svu_tile.sdc
