@@ -395,3 +395,33 @@ freeze. The others are left to the layout and the constraints.
        Candidates: delay the early branches by buffers after the tree, one
        leaf net at a time, and bring the tiles' clock pins to one arrival.
      - ``make skew``
+   * - LR-9
+     - The plan counted about 25,000 cells a tile and 214,000 in all.
+       Routed, the tile holds 37,522 cells (run R10) and the top 26,689 of
+       its own (run R11), about 327,000 in all. The synthesized six-lane
+       tile already holds 33,789, of which the lanes and their stream
+       buffers are 21,574. The flow then adds 2,732 hold cells, 1,882
+       repair buffers, 961 port buffers and 708 clock buffers.
+     - medium
+     - No design change, and the design is neither padded nor cut to the
+       estimate. The Specification (Sizes, Cell count) gives the counts by
+       unit and by kind in place of the estimate. The outline was sized
+       from the synthesized tile with its scan flops, so the floorplan
+       holds.
+     - synthesis statistics and the cell counts of the placed and final
+       databases (runs R10 to R12)
+   * - LR-10
+     - The tile is planned at 57% and reaches 57.7% placed and 63.4%
+       routed (run R10), because hold cells, clock buffers and repair add
+       5.7 points after placement. The strip is planned at 52% and reaches
+       37.7% routed (run R11). Neither the cells nor the region that the
+       figure counts were stated, so no figure could be held to its plan.
+     - medium
+     - The Specification (Floorplan, Utilization) states the cells, the
+       region and the stages at which the figure is read, and derives the
+       bound of 40.0% that the upright SRAMs set on the strip with the
+       top's routed cells. The quarter turn is ruled out (SR-3) and the
+       outline is frozen, so the strip's miss stays in signoff/pending at
+       37.7% with that bound.
+     - ``tile-check`` and ``top-check`` on the placed databases,
+       ``tile-check_final`` and ``top-check_final`` in ``make signoff``

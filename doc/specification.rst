@@ -31,11 +31,198 @@ Sizes
      - six ``fakeram_256x128``, one image row of 768 bits at one address
    * - activation SRAMs
      - two ``fakeram_256x64``, one buffer of two tokens by 1,024 columns each
-   * - planned cells
-     - about 25,000 a tile and 14,000 in the top, 214,000 in all
+   * - cells, routed
+     - 37,522 a tile and 26,689 in the top, about 327,000 in all (see Cell
+       count)
 
 Every sum is exact, because the largest magnitude is ``1024 * 128 * 128 =
 2**24``, well inside INT32.
+
+Cell count
+~~~~~~~~~~
+
+The plan counted about 25,000 cells a tile and 14,000 in the top, 214,000
+in all. The built design holds about 327,000: eight routed tiles of 37,522
+cells (run R10) and 26,689 cells of the top's own (run R11), 53% more than
+planned. Taps, end caps and fill are not counted.
+
+The tile is synthesized hierarchically, so each unit can be counted. The
+figures below are those of run R10's synthesis, before the scan flops are
+swapped in. The swap keeps the count and raises the area to 4,792 um\
+:sup:`2`.
+
+.. list-table:: Synthesized tile by unit (run R10)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um\ :sup:`2`)
+   * - six lanes, each with its two multipliers (``g_lane[*].u_lane``)
+     - 13,066
+     - 1,476
+     - 1,629
+   * - six stream buffers (``u_weight_input.g_lane[*].u_buffer``)
+     - 8,508
+     - 1,104
+     - 1,099
+   * - weight input, with the FIFO and credits (``u_weight_input``)
+     - 3,506
+     - 1,273
+     - 579
+   * - butterfly (``u_butterfly``)
+     - 3,400
+     - 96
+     - 348
+   * - chain (``u_chain``)
+     - 1,496
+     - 404
+     - 205
+   * - scheduler (``u_scheduler``)
+     - 1,350
+     - 142
+     - 168
+   * - window (``u_window``)
+     - 1,119
+     - 523
+     - 184
+   * - result drain (``u_result_drain``)
+     - 698
+     - 40
+     - 79
+   * - weight and result feedthroughs (``u_weight_feedthrough``,
+       ``u_result_feedthrough``)
+     - 524
+     - 260
+     - 92
+   * - control, credit and reset registers (``svu_tile`` itself)
+     - 122
+     - 42
+     - 18
+   * - total
+     - 33,789
+     - 5,360
+     - 4,401
+
+Placement and the clock tree stage change the count by kind. The counts
+below come from the tile's placed and final databases.
+
+.. list-table:: Tile cells by kind (run R10)
+   :header-rows: 1
+
+   * - Kind
+     - Synthesized
+     - Placed
+     - Routed
+   * - flops
+     - 5,360
+     - 5,360
+     - 5,360
+   * - clock gates
+     - 37
+     - 37
+     - 37
+   * - logic, with the buffers and inverters of synthesis
+     - 28,392
+     - 25,842
+     - 25,842
+   * - port buffers
+     - 0
+     - 964
+     - 961
+   * - repair buffers
+     - 0
+     - 1,757
+     - 1,882
+   * - hold cells (2,659 ``HB4xp67`` and 73 buffers)
+     - 0
+     - 0
+     - 2,732
+   * - clock tree buffers
+     - 0
+     - 0
+     - 708
+   * - total
+     - 33,789
+     - 33,960
+     - 37,522
+   * - taps and end caps, not in the total
+     - 0
+     - 1,161
+     - 1,161
+
+The top is synthesized flat, so only its flops can be told apart by unit.
+Of its 5,180 flops, the result collector holds 3,378, the weight feeder
+819, the activation feeder 346, the fill unit 295, the sequencer 169, the
+register block 110, the SRAM ports 50 and the reset stretch 13.
+
+.. list-table:: Top's own cells by kind (synthesized and placed in run R12,
+   routed in run R11)
+   :header-rows: 1
+
+   * - Kind
+     - Synthesized
+     - Placed
+     - Routed
+   * - flops
+     - 5,180
+     - 5,180
+     - 5,180
+   * - clock gates
+     - 109
+     - 109
+     - 109
+   * - logic, with the buffers and inverters of synthesis
+     - 11,444
+     - 10,140
+     - 9,875
+   * - tie cells
+     - 2
+     - 1,602
+     - 1,602
+   * - port buffers
+     - 0
+     - 631
+     - 630
+   * - repair buffers
+     - 0
+     - 3,354
+     - 3,205
+   * - hold cells (5,086 ``HB4xp67`` and 54 buffers)
+     - 0
+     - 0
+     - 5,140
+   * - clock tree buffers, with the delay buffers of ``lite_clk``
+     - 0
+     - 0
+     - 948
+   * - total
+     - 16,735
+     - 21,016
+     - 26,689
+   * - taps and end caps, not in the total
+     - 0
+     - 14,015
+     - 14,015
+
+The design departs from the estimate in these places:
+
+* The synthesized six-lane tile already holds 33,789 cells, 35% above the
+  plan for eight lanes. Lanes and stream buffers make up 64% of it. A
+  stream buffer (1,418 cells with its clock gate) is two thirds the size
+  of a lane (2,178), because it reads four bytes from any of its 16 byte
+  positions, a 16-to-1 selection for each of its 32 output bits.
+* The kit's flops have a QN output only, so 2,673 of the tile's 3,949
+  inverters sit directly on a flop output.
+* The flow removes 2,553 of the 2,706 buffers of synthesis before
+  placement, and then adds 6,283 cells to the tile: port buffers, repair buffers, hold
+  cells and clock buffers. Hold cells alone are 7% of the routed tile, and
+  777 of them sit directly behind its input pins, where the input budget
+  of run R10 asked for delay (Design review, LR-1).
+* The top holds 16,735 cells after synthesis, 20% above the plan. The
+  result collector's FIFOs of 12 words of 32 bits for each tile are 3,072
+  of its flops. Placement adds 1,602 tie cells, 1,597 of them one for each
+  tied tile input (see Tile pins), and hold repair adds 5,140 hold cells.
 
 Tile
 ----
@@ -635,20 +822,86 @@ but is larger than first planned, because the six-lane tile with scan
 flops needs 8,798 um\ :sup:`2` at 57%, against 7,482 um\ :sup:`2` for the
 planned tile of 25,000 cells.
 
-Top utilization
-~~~~~~~~~~~~~~~
+Utilization
+~~~~~~~~~~~
 
-The top's utilization is its own cells and SRAMs over its own area, the
-strip below the tile array, measured by ``flow/scripts/check_floorplan.tcl``.
-The command's own figure counts the tiles.
+Utilization is measured by ``flow/scripts/check_floorplan.tcl``. It is the
+area of every cell in the database, except fill and antenna diodes, over
+the area of the region below. Taps and end caps count. The SRAMs count as
+used area and are not taken out of the region. The tiles are left out of
+the top's figure, so the command's own figure, which counts them, differs.
 
-The SRAMs take 9,831 um\ :sup:`2` and the top's own cells about 2,400 um\
-:sup:`2`. The strip is 424.008 um by 90.288 um, and the placed top uses
-35.5% of it. Reaching 52% would need a strip about 56 um tall at this
-width, less than the 84 um of the upright SRAM, and even a strip exactly as
-tall as the SRAM would give only 37%. The target is therefore missed by
-the height of the upright SRAM, and the miss is listed in signoff/pending
-with its figure and this cause.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+   * - ``svu_tile``
+     - the core, 93.96 um by 89.37 um (8,397 um\ :sup:`2`)
+   * - ``svu_top``
+     - the strip, the core's width of 421.848 um by 89.208 um from the
+       core's lower edge to the south row of tiles (37,632 um\ :sup:`2`)
+
+Every cell of the top counts, including the taps in the channels and the
+tie cells at the north tiles' inputs, which lie outside the strip. In run
+R11 these came to 274 um\ :sup:`2`, or 0.7 points.
+
+The check reads the placed database in ``make check-floorplan``, the
+globally placed one in CI and the final one in ``make signoff``. It fails
+when a level's figure is more than one point under the planned figure.
+The planned figure sizes the tile's core from the synthesized cells with
+their scan flops (see Outline), so the placed figure starts near it, and
+the clock tree stage adds cells after that.
+
+.. list-table:: Utilization against the plan
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Placed
+     - Routed
+   * - tile (run R10)
+     - 57%
+     - 57.7%
+     - 63.4%
+   * - top strip (placed in run R12, routed in run R11)
+     - 52%
+     - 35.7%
+     - 37.7%
+
+The tile's figure after the new hop budget is given in run R13.
+
+.. list-table:: Growth after placement, in points
+   :header-rows: 1
+
+   * - Cells added
+     - Tile, placed to routed (run R10)
+     - Top strip, placed to global route (run R12)
+   * - hold cells
+     - 3.3 (2,732 cells, 279 um\ :sup:`2`)
+     - 1.4 (5,096 cells, 518 um\ :sup:`2`)
+   * - clock tree buffers
+     - 1.9 (708 cells, 162 um\ :sup:`2`)
+     - 0.6 (947 cells, 237 um\ :sup:`2`)
+   * - repair buffers, net
+     - 0.4 (125 cells, 34 um\ :sup:`2`)
+     - 0.1 (124 cells, 39 um\ :sup:`2`)
+   * - total
+     - 5.7
+     - 2.1
+
+The upright SRAMs bound the strip's figure. They are 84 um tall, so no
+strip can be lower than that, and the strip's width is that of the tile
+array, fixed with the outline. The eight SRAMs take 9,831 um\ :sup:`2`
+and the top's routed cells 4,358 um\ :sup:`2` with taps (run R11). A
+strip exactly as tall as the SRAMs, 421.848 um by 84 um, would be filled
+to (9,831 + 4,358) / 35,435 = 40.0%. The strip as built, with 89.208 um
+of core height for the SRAMs and their supply and routing margin, holds
+37.7%. Reaching 52% with these cells would take a strip 64.7 um tall,
+19 um less than the SRAM. The quarter turn that would lay the SRAMs flat
+is not allowed in a FinFET process (see Top strip), and the outline is
+frozen, so 37.7% is the best figure. The miss is listed in
+signoff/pending with that figure and this bound.
 
 SRAM placement
 ~~~~~~~~~~~~~~

@@ -18,6 +18,15 @@ THREADS = 2
 SESSION_TIMEOUT = 5400
 SKEW_LIMIT = 100.0
 
+# Window of the top's tree at the tile clock pins
+# A hop's hold budget covers 58 ps between two tiles' clocks. The window
+# uses it, and so does the 5% early and late derate on the top's branches,
+# counted as a tenth of the latest pin's arrival.
+TILE_CLOCK_PINS = [f"g_column[{column}].{row}/core_clk" for column in range(4) for row in ("u_north", "u_south")]
+PIN_WINDOW_LIMIT = 30.0
+HOP_HOLD_BUDGET = 58.0
+BRANCH_DERATE = 0.1
+
 # Kit Liberty by corner, as in flow/scripts/load.tcl
 LIBERTY_GROUPS = ["AO_211120", "INVBUF_220122", "OA_211120", "SEQ_220123", "SIMPLE_211120"]
 MEMORIES = ["fakeram_256x128", "fakeram_256x64"]
@@ -216,7 +225,7 @@ def judge_timing(results, ideal):
 
 def judge_skew(results, limit):
     figures, faults = [], []
-    groups, trees, memories = {}, {}, []
+    groups, trees, memories, pins = {}, {}, [], {}
     propagated = None
     for kind, words in results:
         if judge_annotation(kind, words, figures, faults):
@@ -230,6 +239,8 @@ def judge_skew(results, limit):
             groups[words[0]] = (int(count), float(low), float(high), float(mean), float(skew))
         elif kind == "memory":
             memories.append((words[0], float(words[2])))
+        elif kind == "tile_pin":
+            pins[words[0]] = (float(words[2]), words[4]) if words[1] == "latency" else " ".join(words[2:])
         else:
             faults.append(f"unknown result {kind}")
     if propagated is not True:
@@ -256,7 +267,34 @@ def judge_skew(results, limit):
             faults.append(f"array-wide register skew {skew:.1f} ps exceeds {limit:.1f} ps")
     if len(memories) != 8:
         faults.append(f"{len(memories)} SRAM clock pins found, the top has 8")
+    judge_pin_window(pins, figures, faults)
     return figures, faults
+
+
+def judge_pin_window(pins, figures, faults):
+    arrivals = {}
+    for pin in TILE_CLOCK_PINS:
+        found = pins.get(pin)
+        if isinstance(found, tuple):
+            arrivals[pin] = found[0]
+            figures.append(f"tile pin {pin:37} latency {found[0]:9.1f} ps  at {found[1]}")
+        else:
+            faults.append(f"tile clock pin {pin}: {found or 'no result'}")
+    for pin in sorted(set(pins) - set(TILE_CLOCK_PINS)):
+        faults.append(f"unexpected tile clock pin {pin}")
+    if len(arrivals) != len(TILE_CLOCK_PINS):
+        faults.append(f"{len(arrivals)} of {len(TILE_CLOCK_PINS)} tile clock pins have a latency, so no window is judged")
+        return
+    low, high = min(arrivals.values()), max(arrivals.values())
+    window = high - low
+    hold_share = window + BRANCH_DERATE * high
+    figures.append(f"tile clock pins {len(arrivals):6d} pins       min {low:9.1f}  max {high:9.1f}  window {window:7.1f} ps  "
+                   f"window + {BRANCH_DERATE:.1f} x max {hold_share:7.1f} ps")
+    if window > PIN_WINDOW_LIMIT:
+        faults.append(f"tile clock pin window {window:.1f} ps exceeds {PIN_WINDOW_LIMIT:.1f} ps")
+    if hold_share > HOP_HOLD_BUDGET:
+        faults.append(f"tile clock pin window and branch derate {hold_share:.1f} ps exceed the hop hold budget "
+                      f"of {HOP_HOLD_BUDGET:.1f} ps")
 
 
 def write_report(path, title, files, figures, faults):

@@ -45,9 +45,11 @@ proc active_edge {vertex} {
 # The latency is the arrival less the time of the source edge that caused
 # it, taken early and late. Their mean is returned, so that the early and
 # late derates of the SDC cancel.
-proc latency {pin} {
+proc latency {pin {edge ""}} {
     set vertex [lindex [$pin vertices] 0]
-    set edge [active_edge $vertex]
+    if {$edge eq ""} {
+        set edge [active_edge $vertex]
+    }
     if {$edge eq ""} {
         error "[get_full_name $pin] has no clock-to-output arc"
     }
@@ -77,6 +79,37 @@ proc latency {pin} {
         error "[get_full_name $pin] has no arrival of $::clock_name"
     }
     return [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}]
+}
+
+# Take the latency at each tile's clock pin
+# The pin is hierarchical and has no timing node of its own, so its
+# latency is taken at the earliest cell input behind it. That adds the
+# tile's short wire from its pin, which is the same in every copy. A pin
+# that the top leaves unconnected has no arrival and is reported missing.
+puts "== taking the $clock_name latency at the tiles' clock pins"
+set tile_clock_port core_clk
+foreach tile $tile_names {
+    set name $tile/$tile_clock_port
+    set hierarchical [get_pins -quiet $name]
+    set inside [get_nets -quiet $name]
+    if {![llength $hierarchical] || ![llength $inside]} {
+        puts "RESULT tile_pin $name missing no such pin"
+        continue
+    }
+    set earliest ""
+    foreach load [get_pins -quiet -of_objects $inside -filter "direction == input"] {
+        if {[sta::Pin_is_hierarchical $load] || [catch {latency $load rise} value]} {
+            continue
+        }
+        if {$earliest eq "" || $value < [lindex $earliest 0]} {
+            set earliest [list $value [get_full_name $load]]
+        }
+    }
+    if {$earliest eq ""} {
+        puts "RESULT tile_pin $name missing no $clock_name arrival behind the pin"
+        continue
+    }
+    puts [format "RESULT tile_pin %s latency %.1f at %s" $name {*}$earliest]
 }
 
 # Take the latency at every register clock pin
