@@ -40,6 +40,7 @@
       "rtl/top/svu_top_reset.sv",
       "rtl/top/svu_top_result_collector.sv",
       "rtl/top/svu_top_sequencer.sv",
+      "rtl/top/svu_top_stream_slice.sv",
       "rtl/top/svu_top_weight_feeder.sv",
       "tb/svu_axil_master.sv",
       "tb/svu_fill_driver.sv",

@@ -23,6 +23,7 @@
     "rtl/top/svu_top_reset.sv",
     "rtl/top/svu_top_result_collector.sv",
     "rtl/top/svu_top_sequencer.sv",
+    "rtl/top/svu_top_stream_slice.sv",
     "rtl/top/svu_top_weight_feeder.sv"
   ],
   "inc": [],

@@ -59,12 +59,18 @@ delays shows 1 and accepts, and the read and the start always agree. While
 the core is not ready,
 ``fill_tready`` and ``result_tvalid`` are low, and a start is refused. The registers keep their values.
 
-A core reset can cut a packet on either stream. If it cuts a fill packet,
-the fill unit discards every beat up to and including the next beat with
-``fill_tlast`` once it is ready again, and writes none of them. If it cuts
-a result packet, the collector sends one terminating beat once it is ready
-again, with ``result_tdata`` all zero and ``result_tlast`` high. The bits
-that record an open packet are cleared only when both resets are asserted
+A core reset can cut a packet on either stream. A packet is cut when its
+first beat has had its handshake at the port at or before the edge that
+first samples ``core_rst_n`` low, and its last beat has not. If it cuts a
+fill packet, the fill unit discards every beat up to and including the next
+beat with ``fill_tlast`` once it is ready again, and writes none of them.
+If it cuts a result packet, the collector sends one terminating beat once
+it is ready again, with ``result_tdata`` all zero and ``result_tlast``
+high. Beats that the port has accepted but that still wait in the fill
+port's register slice at that edge are dropped and never written, whether
+or not their packet is cut, so you must fill again every memory that a
+packet written just before a core reset was meant to change. The bits that
+record an open packet are cleared only when both resets are asserted
 together. Such a reset, at power-up or when a lite reset overlaps a core
 reset, forgets a cut packet, so the fill source and the result sink must be
 reset with the unit.
@@ -152,6 +158,21 @@ on its own conditions (see ``CONTROL``); a product that starts during a
 fill packet to its own buffer or to the weights therefore reads undefined
 data, and software must not start one then.
 
+The fill port is registered by a two-entry register slice, so the input
+pins reach only register inputs and ``fill_tready`` comes from a register.
+In run R12, ``fill_tvalid`` reached the activation SRAMs' address
+registers through logic, and a hold cell on its net cost that path 128.5 ps
+of setup at SS. The slice keeps one beat per cycle and can hold two beats
+that the fill unit has not yet taken. A weight beat is written into its
+SRAM pair at the second ``core_clk`` edge after its handshake, and the four
+words of an activation beat at the second to fifth edges, provided the fill
+unit has finished the beats before it. This is one cycle more than without
+the slice. Because the slice holds two beats beyond the one that the fill
+unit is writing, the first three beats of an activation packet can be
+accepted on consecutive cycles, and the rate of one beat per four cycles
+holds over the packet. A packet held off by a running product is still held
+at the port, so none of its beats is accepted until the product ends.
+
 Result port
 -----------
 
@@ -184,6 +205,16 @@ token ``b / LANES`` of rows ``8*(b mod LANES)`` to ``8*(b mod LANES)+7``,
 with row ``8*(b mod LANES)+t`` in bits ``32t`` to ``32t+31`` as a two's
 complement INT32. Beat 11 has ``result_tlast`` high. The sums are exact,
 since the largest magnitude is ``1024 * 128 * 128 = 2**24``.
+
+The result port is driven by the same two-entry register slice, so
+``result_tvalid``, ``result_tdata`` and ``result_tlast`` come from
+registers and ``result_tready`` reaches only register inputs. A beat with
+no beat waiting ahead of it sets ``result_tvalid`` two ``core_clk`` edges
+after the edge that stores the last of its eight tile words, one edge for
+the collector's output register and one for the slice, which is one cycle
+more than without the slice. The slice keeps one beat per cycle under
+back-pressure, and a product ends, and ``LAST_CYCLES`` counts, one cycle
+later than without it.
 
 AXI4-Lite port
 --------------

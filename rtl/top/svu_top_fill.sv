@@ -31,11 +31,32 @@ module svu_top_fill (
     localparam logic [1:0] WEIGHTS = 2'd0;
     localparam logic [1:0] NONE = 2'd3;
 
-    // Packet state
-    logic         packet_open;
-    logic         discarding;
+    // Beat fields added at the port
+    localparam int SIDE = 11;
+
+    // Port state
+    logic         port_open;
+    logic         port_discarding;
     logic [1:0]   first_target;
     logic [7:0]   first_address;
+
+    // Port decision for the next cycle
+    logic         port_handshake;
+    logic         port_open_next;
+    logic         held_next;
+    logic         port_admit;
+
+    // Register slice between the port and the unit
+    logic                  stream_valid;
+    logic                  stream_ready;
+    logic [SIDE+255:0]     stream_data;
+    logic                  stream_last;
+    logic                  stream_discard;
+    logic [1:0]            stream_target;
+    logic [7:0]            stream_address;
+
+    // Packet state
+    logic         packet_open;
     logic [1:0]   packet_target;
     logic [7:0]   packet_address;
     logic [1:0]   packet_phase;
@@ -50,15 +71,6 @@ module svu_top_fill (
     logic [255:0] beat_data;
     logic         beat_clk;
 
-    // Next cycle's beat
-    logic         open_next;
-    logic         discarding_next;
-    logic [1:0]   target_next;
-    logic [1:0]   words_left_next;
-    logic         held_next;
-    logic         stored_next;
-    logic         ready_next;
-
     // Take the beat's target
     logic         handshake;
     logic         first_beat;
@@ -68,41 +80,82 @@ module svu_top_fill (
     logic         beat_kept;
     logic         weight_beat;
     logic         activation_beat;
+    logic [1:0]   words_left_next;
 
-    assign handshake = fill_tvalid && fill_tready;
-    assign first_beat = !packet_open;
-    assign beat_target = first_beat ? first_target : packet_target;
-    assign beat_address = first_beat ? first_address : packet_address;
-    assign beat_phase = first_beat ? 2'd0 : packet_phase;
-    assign beat_kept = handshake && !discarding && beat_target != NONE;
-    assign weight_beat = beat_kept && beat_target == WEIGHTS;
-    assign activation_beat = beat_kept && beat_target != WEIGHTS;
+    // Track packets at the port
+    // The slice is emptied by a core reset, so a packet counts as cut when
+    // the reset falls between its beats at the port, not in the unit.
+    assign port_handshake = fill_tvalid && fill_tready;
+    assign port_open_next = port_handshake ? !fill_tlast : port_open;
 
-    // Track open packets across a core reset
     always_ff @(posedge core_clk) begin
         if (both_reset) begin
-            packet_open <= 1'b0;
-        end else if (handshake) begin
-            packet_open <= !fill_tlast;
+            port_open <= 1'b0;
+        end else begin
+            port_open <= port_open_next;
         end
     end
 
     // Discard the rest of a packet that a core reset cut
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            discarding <= packet_open;
-        end else if (handshake && fill_tlast) begin
-            discarding <= 1'b0;
+            port_discarding <= port_open;
+        end else if (port_handshake && fill_tlast) begin
+            port_discarding <= 1'b0;
         end
     end
 
-    // Latch the registers for the next packet's first beat
-    // They are latched in the cycle that decides the ready of that beat, so
-    // that a register write cannot steer the beat past the guard below.
+    // Latch the registers for a first beat
+    // The copy lags the registers by one cycle, like the ready that is
+    // decided from them, so a first beat always carries the target that
+    // admitted it. A later write changes only the next packet.
     always_ff @(posedge core_clk) begin
-        if (!open_next) begin
-            first_target <= fill_target;
-            first_address <= fill_address;
+        first_target <= fill_target;
+        first_address <= fill_address;
+    end
+
+    // Hold a new packet aimed at memory that the product reads
+    assign held_next = !port_open_next && ((fill_target == WEIGHTS && weights_in_use) || (fill_target == 2'd1 && buffers_in_use[0]) || (fill_target == 2'd2 && buffers_in_use[1]));
+    assign port_admit = core_ready && lite_active && !held_next;
+
+    // Register the port
+    // Every fill pin meets only the slice's registers. In run R12
+    // fill_tvalid reached the activation SRAMs' address registers through
+    // this unit's logic and lost 128.5 ps of setup behind a hold cell.
+    svu_top_stream_slice #(
+        .WIDTH(SIDE + 256)
+    ) u_slice (
+        .core_clk (core_clk),
+        .flush    (core_reset || !core_rst_n),
+        .open     (port_admit),
+        .in_valid (fill_tvalid),
+        .in_ready (fill_tready),
+        .in_data  ({port_discarding, first_target, first_address, fill_tdata}),
+        .in_last  (fill_tlast),
+        .out_valid(stream_valid),
+        .out_ready(stream_ready),
+        .out_data (stream_data),
+        .out_last (stream_last)
+    );
+
+    assign {stream_discard, stream_target, stream_address} = stream_data[SIDE+255:256];
+
+    assign handshake = stream_valid && stream_ready;
+    assign first_beat = !packet_open;
+    assign beat_target = first_beat ? stream_target : packet_target;
+    assign beat_address = first_beat ? stream_address : packet_address;
+    assign beat_phase = first_beat ? 2'd0 : packet_phase;
+    assign beat_kept = handshake && !stream_discard && beat_target != NONE;
+    assign weight_beat = beat_kept && beat_target == WEIGHTS;
+    assign activation_beat = beat_kept && beat_target != WEIGHTS;
+
+    // Track the packet behind the slice
+    // A core reset empties the slice, so the unit takes the port's state.
+    always_ff @(posedge core_clk) begin
+        if (core_reset) begin
+            packet_open <= port_open;
+        end else if (handshake) begin
+            packet_open <= !stream_last;
         end
     end
 
@@ -132,7 +185,7 @@ module svu_top_fill (
     );
 
     always_ff @(posedge beat_clk) begin
-        beat_data <= fill_tdata;
+        beat_data <= stream_data[255:0];
     end
 
     // Write one weight SRAM pair in the cycle after the beat
@@ -170,22 +223,16 @@ module svu_top_fill (
     assign activation_address = activation_beat ? beat_address : word_address;
     assign activation_data = beat_data[64 * word_index +: 64];
 
-    // Decide whether the next cycle takes a beat
-    // A new packet aimed at memory that the product reads waits for its end.
-    // A beat that needs the beat register waits for the last activation word.
-    assign open_next = handshake ? !fill_tlast : packet_open;
-    assign discarding_next = discarding && !(handshake && fill_tlast);
-    assign target_next = !open_next ? fill_target : handshake ? beat_target : packet_target;
+    // Take the next beat once the beat register is free
+    // A beat that needs no write waits as well, which costs at most three
+    // cycles where a packet follows an activation packet.
     assign words_left_next = activation_beat ? 2'd3 : words_left != 2'd0 ? words_left - 2'd1 : 2'd0;
-    assign held_next = !open_next && ((target_next == WEIGHTS && weights_in_use) || (target_next == 2'd1 && buffers_in_use[0]) || (target_next == 2'd2 && buffers_in_use[1]));
-    assign stored_next = target_next != NONE && !discarding_next;
-    assign ready_next = discarding_next || (!held_next && !(stored_next && words_left_next != 2'd0));
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            fill_tready <= 1'b0;
+            stream_ready <= 1'b0;
         end else begin
-            fill_tready <= core_rst_n && core_ready && lite_active && ready_next;
+            stream_ready <= words_left_next == 2'd0;
         end
     end
 

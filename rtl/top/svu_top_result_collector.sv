@@ -27,27 +27,36 @@ module svu_top_result_collector (
     logic [3:0]      beat_index;
     logic            packet_open;
     logic            packet_cut;
+
+    // Output register ahead of the slice
+    logic            output_valid;
+    logic            output_ready;
+    logic [255:0]    output_data;
+    logic            output_last;
     logic            terminating;
+
+    // Port side of the slice
+    logic            port_handshake;
+    logic [256:0]    port_data;
+    logic            port_terminating;
 
     // Load the next beat once every tile has delivered its word
     logic [7:0]   word_present;
     logic [255:0] beat_data;
-    logic         handshake;
     logic         beat_load;
     logic         terminate_load;
     logic         output_load;
     logic         output_enable;
 
-    assign handshake = result_tvalid && result_tready;
-    assign beat_load = &word_present && (!result_tvalid || result_tready);
-    assign terminate_load = packet_cut && core_ready && !result_tvalid;
+    assign beat_load = &word_present && (!output_valid || output_ready);
+    assign terminate_load = packet_cut && core_ready && !output_valid;
     assign output_load = beat_load || terminate_load;
 
-    // Open the output register's clock without the ready input
+    // Open the output register's clock without the ready
     // The gate's clock pin sits high in the tree, so its enable check leaves
-    // the ready input too little of its budget. The gate opens whenever a
-    // beat or a termination is waiting, and the ready then selects the
-    // register's input, off the gate.
+    // a late ready too little time. The gate opens whenever a beat or a
+    // termination is waiting, and the ready then selects the register's
+    // input, off the gate.
     assign output_enable = &word_present || terminate_load;
 
     // Store each tile's words
@@ -94,23 +103,21 @@ module svu_top_result_collector (
         end
     end
 
-    // Drive the result port from registers
-    // Ready and the raw reset close the port from the cycle after the reset
-    // is sampled, ahead of the stretched reset.
+    // Load the output register
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            result_tvalid <= 1'b0;
+            output_valid <= 1'b0;
         end else begin
-            result_tvalid <= core_rst_n && core_ready && (output_load || (result_tvalid && !result_tready));
+            output_valid <= output_load || (output_valid && !output_ready);
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
-            result_tlast <= 1'b0;
+            output_last <= 1'b0;
             terminating <= 1'b0;
         end else if (output_load) begin
-            result_tlast <= terminate_load || beat_index == 4'(WORDS - 1);
+            output_last <= terminate_load || beat_index == 4'(WORDS - 1);
             terminating <= terminate_load;
         end
     end
@@ -126,26 +133,51 @@ module svu_top_result_collector (
 
     always_ff @(posedge output_clk) begin
         if (terminate_load) begin
-            result_tdata <= 256'd0;
+            output_data <= 256'd0;
         end else if (beat_load) begin
-            result_tdata <= beat_data;
+            output_data <= beat_data;
         end
     end
+
+    // Drive the result port from the slice
+    // result_tready now reaches only the slice's registers, never logic or
+    // a clock gate (runs R11 and R12). The raw reset empties the slice in
+    // the cycle after it is sampled, so the port closes as early as before.
+    svu_top_stream_slice #(
+        .WIDTH(257)
+    ) u_slice (
+        .core_clk (core_clk),
+        .flush    (core_reset || !core_rst_n),
+        .open     (1'b1),
+        .in_valid (output_valid),
+        .in_ready (output_ready),
+        .in_data  ({terminating, output_data}),
+        .in_last  (output_last),
+        .out_valid(result_tvalid),
+        .out_ready(result_tready),
+        .out_data (port_data),
+        .out_last (result_tlast)
+    );
+
+    assign {port_terminating, result_tdata} = port_data;
+    assign port_handshake = result_tvalid && result_tready;
 
     // Report the product's last beat in the cycle after its handshake
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             results_sent <= 1'b0;
         end else begin
-            results_sent <= handshake && result_tlast && !terminating;
+            results_sent <= port_handshake && result_tlast && !port_terminating;
         end
     end
 
     // Track an open packet across a core reset
+    // Beats still in the slice are lost in a core reset, so the packet is
+    // tracked at the port.
     always_ff @(posedge core_clk) begin
         if (both_reset) begin
             packet_open <= 1'b0;
-        end else if (handshake) begin
+        end else if (port_handshake) begin
             packet_open <= !result_tlast;
         end
     end
