@@ -298,8 +298,9 @@ Findings of the first layout runs
 ---------------------------------
 
 The clock tree, routing and first sign-off runs of both levels (runs R06
-to R11) raised the cases below. LR-2 and LR-6 changed the RTL before the
-freeze. The others are left to the layout and the constraints.
+to R12) raised the cases below. LR-2 and LR-6 changed the RTL before the
+freeze, and LR-11 after it. The others are left to the layout and the
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +426,26 @@ freeze. The others are left to the layout and the constraints.
        37.7% with that bound.
      - ``tile-check`` and ``top-check`` on the placed databases,
        ``tile-check_final`` and ``top-check_final`` in ``make signoff``
+   * - LR-11
+     - The top's stream ports fed logic as well as registers. In the top's
+       trial build R12, ``fill_tvalid`` reached the address registers of
+       both activation SRAMs through logic. Hold repair put a hold cell on
+       the shared part of the input's net for another of its loads, and at
+       global route the SRAM address path missed setup by 128.5 ps at SS.
+       ``result_tready`` had missed setup in the same way in run R11,
+       through logic to the result register's clock gate (LR-6), and after
+       that fix it still reached the result register through its input
+       select.
+     - high
+     - Changed in the RTL after the freeze (commit ``0fd403f``). A
+       two-entry register slice sits at the fill port and at the result
+       port, so every stream pin reaches registers only and a hold cell
+       delays only its own branch from the pin to one register. The slices
+       add one cycle of latency at each port, and a product takes one cycle
+       more. The Interface document (Fill port, Result port) and the
+       Specification (Throughput budget) state the new figures. The top
+       gains 1,059 flops (6,239 in place of 5,180).
+     - bench (15 of 15 at the top, 14 of 14 for the tile, 364 cycles),
+       coverage (786 of 786 lines, 330 of 330 branches), the mutant draw
+       (28 of 30, 20 of 20 in control logic), the four-state reset run,
+       and the slack at the stream ports in the top's next build, R14

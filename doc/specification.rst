@@ -676,27 +676,27 @@ over 1,000 seeds), and the lane that owns it sets the length of the product.
        of the densest row
      - 28
    * - last issue to last beat (four pipeline stages, finish, 12 words,
-       feedthrough, top register, FIFO, beat register)
-     - 22
+       feedthrough, top register, FIFO, beat register, port slice)
+     - 23
    * - total
-     - 376
+     - 377
 
 The first entry and the chain fill overlap in part, and the queue hides a
-bitmap now and then, so the sum is an upper bound. It leaves 4 cycles of
+bitmap now and then, so the sum is an upper bound. It leaves 3 cycles of
 margin, so the budget holds for a workload whose densest row holds up to
-285 nonzeros. The benchmark's densest row holds 274, but the densest row
-exceeds 285 in 18% of 1,000 seeds.
+284 nonzeros. The benchmark's densest row holds 274, but the densest row
+exceeds 284 in 23% of 1,000 seeds.
 
 The performance model (``python3 -m model.report``) gives 357 cycles for
-the benchmark at seed 2024, whose densest row holds 274 nonzeros. The
-critical lane stalls for 40 cycles (12.7% of its issue span): 16 on
-conflicts, 9 on the window and 15 with an empty queue. The
-conflict and window stalls stay within the 10% of the budget. Over 50
-seeds the product takes 352 to 387 cycles with a median of 361.5. One seed
-exceeds 380 (seed 36, 387 cycles, whose densest row holds 291 nonzeros and
-whose critical lane stalls for 13.4% of its span). These figures are for
-the tile's decoder of one item a cycle. A 32-byte stream buffer gains
-nothing on the benchmark.
+the benchmark at seed 2024, whose densest row holds 274 nonzeros. It leaves
+out the cycle of the result port's register slice. The critical lane stalls
+for 40 cycles (12.7% of its issue span): 16 on conflicts, 9 on the window
+and 15 with an empty queue. The conflict and window stalls stay within the
+10% of the budget. Over 50 seeds the product takes 352 to 387 cycles with a
+median of 361.5. One seed exceeds 380 (seed 36, 387 cycles, whose densest
+row holds 291 nonzeros and whose critical lane stalls for 13.4% of its
+span). These figures are for the tile's decoder of one item a cycle. A
+32-byte stream buffer gains nothing on the benchmark.
 
 .. list-table:: Decoder rate against throughput (performance model)
    :header-rows: 1

@@ -85,6 +85,30 @@ the one lite edge where this matters (edge 23 after a release) the bench
 accepts either value of ``CORE_READY``, but requires the read and the
 start to agree.
 
+The bench was last run at commit ``0fd403f``, which puts a two-entry
+register slice at the fill and result ports (Design review, LR-11). To the
+eleven runs the sign-off command adds its own items for the design's
+instance in the bench, each clock period and the reset, so the top counts
+15 items and the tile, which has no ``lite_clk``, counts 14.
+
+.. list-table:: Bench at commit ``0fd403f``
+   :header-rows: 1
+
+   * - Configuration
+     - Items passed
+     - ``matvec_cycles``
+   * - ``svu_top``
+     - 15 of 15
+     - 364
+   * - ``svu_tile``
+     - 14 of 14
+     - 364
+
+The frozen RTL (commit ``c60cf16``) gave 363 cycles. The extra cycle is
+the result port's slice, which raises ``result_tvalid`` one edge later
+(Interface, Result port). The product stays within the 380 cycles of the
+Specification (Throughput budget).
+
 Mutants
 -------
 
@@ -125,6 +149,13 @@ signoff/svu_top.toml -j 1 --only mutants``) caught 29 of 30 over all
 modules, with one more mutant proved equivalent and one set aside, and 20
 of 20 in control logic. The credit-full mutant above is its only survivor.
 
+The draw at commit ``0fd403f`` caught 28 of 30 over all modules and 20 of
+20 in control logic, with one more in control logic proved equivalent. Its
+survivors are the two of the draw at commit ``2694247``, the credit-full
+flag and the chip enable of activation SRAM 1. Six of its mutants lie in
+the fill unit, the result collector and the new slice. The bench caught
+five of them, and the sixth was proved equivalent.
+
 Coverage
 --------
 
@@ -141,7 +172,7 @@ CI runs them as the steps ``coverage_top`` and ``coverage_tile``:
    signoff run signoff/svu_tile.toml --only coverage
 
 The tile's figure counts only the tile's modules, reached through the same
-eleven runs. At commit ``28b4de1`` these runs covered everything, with no
+eleven runs. At commit ``0fd403f`` these runs covered everything, with no
 exclusion and no run added:
 
 .. list-table::
@@ -151,8 +182,8 @@ exclusion and no run added:
      - Lines
      - Branches
    * - ``svu_top``
-     - 755 of 755 (100%)
-     - 314 of 314 (100%)
+     - 786 of 786 (100%)
+     - 330 of 330 (100%)
    * - ``svu_tile``
      - 376 of 376 (100%)
      - 126 of 126 (100%)
@@ -175,7 +206,9 @@ readies, valids and responses, ``irq``, ``scan_out``) is unknown after a
 release, or a data output is unknown while its valid is high. Its first
 run found ``axil_bresp`` and ``axil_rresp`` unknown after reset, which the
 RTL now clears. ``--fault skip_lite_reset`` and ``--fault x_arvalid`` show
-it failing on a bad input.
+it failing on a bad input. At commit ``0fd403f`` the run passed, with no
+output unknown in 1,242 samples, and ``--fault skip_lite_reset`` failed
+with ten outputs unknown, ``fill_tready`` among them.
 
 Pin line-up
 -----------
@@ -520,3 +553,9 @@ Open
   run R10 (four chains of 1,340 flops, the feedthroughs straight and
   ``ft_north_scan_en`` held at 1, 165 s) and the top's of run R11 with its
   eight tiles (35 chains, 48,060 of 48,060 scan flops, 537 s).
+* Commit ``0fd403f`` changes the top's RTL only. On it the bench, coverage,
+  the mutant draw and the four-state reset run were made, and the model
+  tests (``make model``) were not. The gate-level runs, the scan shift
+  simulation, flat timing and the skew run need a netlist of the changed
+  top, which the top's next build (R14) gives, so their figures for the top
+  above are those of the RTL before the slices.
