@@ -68,11 +68,15 @@ SETTINGS = $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 # The tile's flow starts from a clean environment, so that none of the
 # top's exported settings reach it.
 # TILE_FROM_FLOW = 0 takes the views as they are, for a trial of the top.
+# A dry run (make -n) of the top only prints the tile's command, because
+# make runs a line that names $(MAKE) even then, and the tile's build
+# would start for real.
 TILE_FROM_FLOW ?= 1
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 ifeq ($(LEVEL)$(TILE_FROM_FLOW),svu_top1)
 $(TILE).lef $(TILE)_slow.lib $(TILE)_fast.lib $(TILE)_typical.lib: FORCE
-	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
-	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=svu_tile abstract
+	$(if $(DRY_RUN),@echo ")env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
+	$(if $(DRY_RUN),make,$(MAKE)) --no-print-directory -f flow/level.mk LEVEL=svu_tile abstract$(if $(DRY_RUN),")
 endif
 
 # Synthesis
