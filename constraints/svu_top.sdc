@@ -96,12 +96,24 @@ set core_scan_inputs [get_ports [lsearch -all -inline $core_scan_names scan_in*]
 set core_scan_outputs [get_ports [lsearch -all -inline $core_scan_names scan_out*]]
 set lite_scan_inputs [get_ports {scan_in[34]}]
 set lite_scan_outputs [get_ports {scan_out[34]}]
+
+# Budget scan data at the shift period in the flow
+# Scan data moves only at the shift period, where sign-off times it. The
+# flow sets no mode, and at the functional period the wires to the far
+# tiles failed setup, so repair took their buffers out (run R11). Outside
+# sign-off the maximum budgets move back by the difference of the
+# periods, as for scan_en.
+set shift_period 10000
 set scan_max [expr {0.3 * $core_period}]
+set lite_scan_max [expr {0.3 * $lite_period}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set scan_max [expr {0.3 * $shift_period - ($shift_period - $core_period)}]
+    set lite_scan_max [expr {0.3 * $shift_period - ($shift_period - $lite_period)}]
+}
 set_input_delay {*}$core_edge -max $scan_max $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max $scan_max $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set lite_scan_max [expr {0.3 * $lite_period}]
 set_input_delay {*}$lite_edge -max $lite_scan_max $lite_scan_inputs
 set_input_delay {*}$lite_edge -min 0 $lite_scan_inputs
 set_output_delay {*}$lite_edge -max $lite_scan_max $lite_scan_outputs

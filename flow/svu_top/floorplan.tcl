@@ -85,7 +85,17 @@ for {set column 0} {$column < 4} {incr column} {
     lappend east_ends [expr {[on_grid [expr {$x + $tile_width - $sram_width}]] - 0.432}]
 }
 place_block g_activation_memory\[0\].u_sram.u_macro [lindex $west_ends 0] $sram_y MY
-place_block g_activation_memory\[1\].u_sram.u_macro [lindex $west_ends 0] [expr {$sram_y + $small_sram_height}] MY
+
+# Stack the second activation SRAM one M4 track above the first
+# Its first read-data pin lies 0.048 um above its lower edge, and the kit
+# keeps M4 wires 0.072 um from wide metal such as the lower SRAM's
+# obstruction. Abutted, the wire on that pin left one router marker in
+# runs R07 and R11. The gap of one track keeps the pins on M4 tracks and
+# takes no more than that track from the channel under tile 0.
+set upper_sram_y [expr {$sram_y + $small_sram_height + 0.048}]
+place_block g_activation_memory\[1\].u_sram.u_macro [lindex $west_ends 0] $upper_sram_y MY
+
+# Place the weight SRAMs
 set slots [list [list [lindex $east_ends 0] R0] \
     [list [lindex $west_ends 1] MY] [list [lindex $east_ends 1] R0] \
     [list [lindex $west_ends 2] MY] [list [lindex $east_ends 2] R0] \
