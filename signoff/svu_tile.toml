@@ -17,27 +17,28 @@ sdc = ["constraints/svu_tile.sdc"]
 # Port budgets of the tile
 # Every port but the scan ports is registered at the pin. A hop between
 # tiles gives each side 370 ps of its cycle, and the minimum delays cover
-# 100 ps of skew between tiles (Specification, Tile port budgets).
+# the top's 30 ps window at the tile clock pins and 20 ps of derate on its
+# branches (Specification, Timing budgets at the tile ports).
 [[timing.port]]
 name = "*scan*"
 modes = ["func"]
-input_ns = [-0.07, 0.3]
-output_ns = [-0.05, 0.3]
+input_ns = [-0.02, 0.3]
+output_ns = [-0.03, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*scan*"
 modes = ["scan_shift"]
-input_ns = [-0.07, 3.0]
-output_ns = [-0.05, 3.0]
+input_ns = [-0.02, 3.0]
+output_ns = [-0.03, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "*"
-input_ns = [-0.07, 0.6]
-output_ns = [-0.05, 0.6]
+input_ns = [-0.02, 0.6]
+output_ns = [-0.03, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
