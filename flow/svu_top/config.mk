@@ -46,8 +46,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# The tiles' clock pins carry their insertion delay in the views, which the
-# tree builder balances against the top's own registers.
+# The tree builder clocks the top's registers and gates only. The stage
+# gives the tile clock pins a branch of its own and balances it against
+# the registers with the tiles' insertion (flow/svu_top/cts.tcl).
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ARGS =
