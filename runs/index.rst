@@ -172,6 +172,17 @@ Runs
      -
      - 27,182 cells
      - r12_top_trial.rst
+   * - R13
+     - tile
+     - ``5e6dbf5`` flow, ``1f36a76``
+     - rebuild with the new hop budget to GDS and views; whole sign-off run, SIGNOFF PASS
+     - +11.9
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 37,223 cells, 63.0%
+     - r13_tile_budget.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
