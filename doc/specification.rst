@@ -1165,22 +1165,25 @@ below their common point:
    * - Part
      - ps
    * - window of the eight tile clock pins, capture later than launch
-     - 30
-   * - derate on the top's branches to the tile pins (5% early and late on
-       at most 200 ps each at SS)
-     - 20
+     - 30 at most
+   * - derate on the top's branches to the tile pins, 5% early and late,
+       taken on the whole arrival at the latest pin for want of the common
+       point
+     - a tenth of that arrival
    * - total, beyond each tile's own hold check
-     - 50
+     - 58 at most
 
 Each tile's own check already holds the receiving register's hold time,
 its clock offset from the mean arrival, the 8 ps of hold uncertainty and
 the derate inside the tile. An output ``-min`` delay of -30 ps makes the
 launching tile hold its output for 30 + 8 = 38 ps after its mean arrival,
 and an input ``-min`` delay of -20 ps makes the receiving tile take 20 ps
-more than its own hold check asks. Together that is 58 ps against the 50
-ps above, with no credit for the channel wire. The array-skew script fails
-when the window exceeds 30 ps, or when the window and a tenth of the
-largest pin arrival exceed 58 ps, at either corner.
+more than its own hold check asks. Together that is 58 ps, with no credit
+for the channel wire, so the top's tree must keep the window and the
+derate within 58 ps, which holds for a window of 30 ps up to a latest pin
+arrival of 280 ps. The array-skew script fails when the window exceeds
+30 ps, or when the window and a tenth of the latest pin arrival exceed
+58 ps, at either corner.
 
 The first budget (-70 and -50 ps, for 100 ps of skew between tiles) asked
 for about 120 ps of delay cells at FF on every chain input. The kit's
