@@ -168,11 +168,15 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 	$(call openroad,$(BUILD)/8_global_route.odb,flow/scripts/route.tcl,$@)
 
 # Route ECO
-# A level with ROUTE_ECO = 1 routes the nets of the router's last markers
-# again on the routed database, and fill starts from that database.
+# A level with ROUTE_ECO = 1 repairs hold and setup on the routed database
+# and routes again only the nets that the repair touched and the nets of
+# the router's last markers. Fill starts from that database.
 route_eco: $(BUILD)/9_route_eco.odb
 
-$(BUILD)/stamps/9_route_eco: $(BUILD)/9_route.odb flow/scripts/load.tcl flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+# The route stage writes its SPEF and marker report with its database
+$(BUILD)/9_route.spef $(BUILD)/reports/9_route_drc.rpt: $(BUILD)/9_route.odb ;
+
+$(BUILD)/stamps/9_route_eco: $(BUILD)/9_route.odb $(BUILD)/9_route.spef $(BUILD)/reports/9_route_drc.rpt flow/scripts/load.tcl flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
 	$(call stamp,$(ROUTE_VARIABLES))
 
 $(BUILD)/9_route_eco.odb: $(BUILD)/stamps/9_route_eco

@@ -1,4 +1,4 @@
-# Route ECO on the router's last markers
+# Route ECO on the routed database
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -7,12 +7,53 @@ source flow/scripts/load.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set started [clock seconds]
+set_propagated_clock [all_clocks]
+
+# Report the worst slack at each corner
+proc report_slack {step} {
+    foreach corner $::corners {
+        set line [format "route ECO %-8s %-4s corner:" $step $corner]
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+            append line [format "  %s WNS %.1f ps" $check [get_property [lindex $paths 0] slack]]
+        }
+        puts $line
+    }
+}
+
+# List a net's pins by name
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Read the route's parasitics at each corner
+# Extraction in this session would strip the router's minimum-area patches
+# from every wire before the database is written, so the timing starts from
+# the SPEF that the route stage wrote beside its database. Read once for
+# all corners, it left fast-corner hold several picoseconds off sign-off's.
+set input_spef [file rootname $::env(STAGE_INPUT)].spef
+if {![file exists $input_spef]} {
+    error "route ECO: $input_spef is missing, run the route stage again"
+}
+foreach corner $corners {
+    read_spef -corner $corner $input_spef
+}
+report_slack routed
 
 # Collect the nets of the route's markers
-# A marker names its nets as net:NAME on its srcs line. Supply nets and
-# blockages are left as they are.
+# A marker names its nets as net:NAME on its srcs line. A marker without a
+# signal net cannot be mended here and is counted as left.
 set marked {}
 set markers 0
+set netless 0
 set channel [open $reports/9_route_drc.rpt]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*violation type:} $line]} {
@@ -22,45 +63,325 @@ while {[gets $channel line] >= 0} {
         continue
     }
     # Split on blanks, since the names keep their escaped brackets
+    set found 0
     foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni $marked} {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set found 1
+        if {$name ni $marked} {
             lappend marked $name
         }
     }
+    if {!$found} {
+        incr netless
+    }
 }
 close $channel
-puts "route ECO: $markers markers on [llength $marked] nets"
+puts "route ECO: $markers markers before, on [llength $marked] signal nets"
 
-# Remove the signal wires of those nets
-# The nets keep their global-route guides, which the router follows again.
-set removed 0
-foreach name $marked {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        puts "route ECO: $name left as it is"
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-        puts "route ECO: rerouting $name"
+# Record the cells, connections and routed nets before repair
+set cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+set connections {}
+set routed {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set routed [$net getName] 1
     }
 }
-if {$markers > 0 && $removed == 0} {
-    error "route ECO: $markers markers but no signal net to reroute"
-}
 
-# Route the removed nets and repair the rest
+# Open the global route for the edits
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -or_seed 2 -verbose 1
+foreach adjustment $::env(ROUTING_ADJUSTMENT) {
+    lassign [split $adjustment :] layer value
+    set_global_routing_layer_adjustment $layer $value
+}
+global_route -start_incremental
+
+# Repair hold at both corners, then setup
+# The kit's hold buffers (HB) are freed as in the earlier stages.
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -repair_tns 100
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
+        continue
+    }
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# List a master's pin and obstruction shapes
+proc master_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $shapes]
+}
+
+# Find the cells whose pins are new or moved
+# A cell that changed only its threshold voltage keeps every shape of its
+# pins, so its nets keep their wires.
+set changed {}
+set added 0
+set resized 0
+set swapped 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    set now [list [$master getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr added
+    } elseif {[dict get $cells $name] eq $now} {
+        continue
+    } elseif {[lrange [dict get $cells $name] 1 end] eq [lrange $now 1 end]
+              && [master_shapes [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]] eq [master_shapes $master]} {
+        incr swapped
+        continue
+    } else {
+        incr resized
+    }
+    dict set changed $name 1
+}
+puts "route ECO: $added cells added, $resized resized or moved, $swapped swapped in place"
+
+# Collect the nets to reroute
+# The resizer rebuilds some nets that it only tried to change, and these
+# come back without their wires.
+set touched {}
+set rebuilt 0
+set spread 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set reroute [expr {$name in $marked || ![dict exists $connections $name]}]
+    if {!$reroute && [dict get $connections $name] ne [net_pins $net]} {
+        set reroute 1
+    }
+    if {!$reroute && [dict exists $routed $name] && [$net getWire] eq "NULL"} {
+        incr rebuilt
+        set reroute 1
+    }
+    foreach iterm [$net getITerms] {
+        if {$reroute} {
+            break
+        }
+        set reroute [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$reroute} {
+        lappend touched $net
+        set span [$net getTermBBox]
+        set spread [expr {$spread + [$span dx] + [$span dy]}]
+    }
+}
+puts [format "route ECO: %d nets to reroute (%d rebuilt by the resizer) over %.0f um of half-perimeter, %d s into the stage" \
+    [llength $touched] $rebuilt [expr {$spread / 1000.0}] [expr {[clock seconds] - $started}]]
+
+# Remove the touched nets' wires
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Put every other net's wire and guides aside
+# The global router destroys the wire of each net that it routes again,
+# and it takes more nets than were touched. The detailed router rewrites
+# every attached wire. Detached ahead of the repair, the wires did not
+# survive the detailed router, so the resizer must see them in place.
+set held {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $wire detach
+    lappend held $net $wire $guides
+}
+
+# Route the touched nets globally
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+foreach net $touched {
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        error "route ECO: [$net getName] has no route guides"
+    }
+}
+
+# Box a held shape as special wiring
+# The router reads a special box as a path along one side, whose width
+# must be even.
+proc hold_box {swire layer x1 y1 x2 y2} {
+    set direction [expr {($y2 - $y1) % 2 == 0 && ($x2 - $x1 >= $y2 - $y1 || ($x2 - $x1) % 2)
+        ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
+}
+
+# Hold every other net as special wiring
+# On routed nets the router still runs its first passes over the whole
+# die (over 6 minutes for 30% of the first pass at the top, run R11). A
+# special net is a fixed obstacle that it neither reads guides for nor
+# rips up, so only the touched nets are routed.
+set path_iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set decoder [odb::new_dbWireDecoder]
+foreach {net wire guides} $held {
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    # Copy the segments and vias
+    odb::dbWirePathItr_begin $path_iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[odb::dbShape_isVia $shape]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [odb::dbShape_getTechVia $shape]
+                if {$via eq "NULL"} {
+                    set via [odb::dbShape_getVia $shape]
+                }
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+            } else {
+                hold_box $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
+                    [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]
+            }
+        }
+    }
+
+    # Copy the patches
+    # The path iterator skips the router's patches. Each is a rectangle
+    # relative to the last point, and its four offsets are read from the
+    # wire's codes (opcode 14 under mask 31), since the decoder's getRect
+    # is not callable from Tcl.
+    set index 0
+    odb::dbWireDecoder_begin $decoder $wire
+    while {[set opcode [odb::dbWireDecoder_next $decoder]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lassign [odb::dbWireDecoder_getPoint $decoder] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            while {([$wire getOpcode $index] & 31) != 14} {
+                incr index
+            }
+            lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] left bottom right top
+            incr index 4
+            hold_box $swire [odb::dbWireDecoder_getLayer $decoder] [expr {$x + $left}] [expr {$y + $bottom}] \
+                [expr {$x + $right}] [expr {$y + $top}]
+        }
+    }
+    $net clearGuides
+    $net setSpecial
+}
+puts "route ECO: [expr {[llength $held] / 3}] nets held as special wiring"
+
+# Drop the stored access points
+# The router crashes writing its own access points over stored ones when
+# most pins are on special nets.
+foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+}
+
+# Route the touched nets
+set end_iteration [setting ROUTE_END_ITERATION]
+set end_arguments [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
+set routing [clock seconds]
+file delete $reports/${stage}_drc.rpt
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$end_arguments
+puts "route ECO: detailed route took [expr {[clock seconds] - $routing}] s"
+
+# Give the held nets back their wires and guides
+foreach {net wire guides} $held {
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        error "route ECO: the router wired the held net [$net getName]"
+    }
+    $wire attach $net
+    $net clearGuides
+    foreach entry $guides {
+        lassign $entry layer via_layer x1 y1 x2 y2 congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+    }
+}
+
+# Count what is left
+set unrouted {}
+foreach net $touched {
+    if {[$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set markers_left $netless
+if {![file exists $reports/${stage}_drc.rpt]} {
+    error "route ECO: the router wrote no marker report"
+}
+set channel [open $reports/${stage}_drc.rpt]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+        incr markers_left
+    }
+}
+close $channel
+puts "route ECO: [llength $touched] nets rerouted, $markers_left markers left, [llength $unrouted] nets unrouted"
 
 # Write the database before extraction
+# Extraction drops the router's minimum-area patches from the database.
 write_db $::env(STAGE_OUTPUT)
 
 # Report the routed design
 check_antennas -report_file $reports/${stage}_antennas.rpt
-set_propagated_clock [all_clocks]
 source flow/scripts/extract.tcl
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
 source flow/scripts/report.tcl
+report_slack repaired
+puts "route ECO: [expr {[clock seconds] - $started}] s"
+
+# Fail on what the ECO could not mend
+# The database is renamed, so that no later stage takes it up.
+if {$markers_left > 0 || [llength $unrouted] > 0} {
+    file rename -force $::env(STAGE_OUTPUT) [file rootname $::env(STAGE_OUTPUT)]_failed.odb
+    foreach name $unrouted {
+        puts "route ECO: unrouted $name"
+    }
+    error "route ECO: $markers_left markers left and [llength $unrouted] nets unrouted, see $reports/${stage}_drc.rpt"
+}

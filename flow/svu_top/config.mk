@@ -56,11 +56,13 @@ export HOLD_MARGIN = 10
 
 # Routing, fill and GDS
 export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.15 M7:0.15
-# The router ends after 24 passes. Run R11 ended with one M4 spacing marker
-# between activation SRAM 0's pins and a read-data wire of activation SRAM
-# 1, as R07 had. The route ECO stage (ROUTE_ECO = 1) reroutes that net, but
-# its router reran a first pass over the whole top, so it stays off.
+# The router ends after 24 passes, and the route ECO stage then repairs
+# hold and setup on the routed database and routes again only the nets
+# that it touched, holding every other wire. Runs R07 and R11 ended with
+# one M4 spacing marker at activation SRAM 1's first read-data pin, which
+# no reroute could mend. The floorplan now leaves one M4 track between
+# the activation SRAMs for it.
 export ROUTE_END_ITERATION = 24
-export ROUTE_ECO = 0
+export ROUTE_ECO = 1
 export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
 export MACRO_GDS = build/flow-tile/final.gds
