@@ -318,18 +318,20 @@ constraints.
        -70 ps input budget asks 120 ps of delay at FF, which the chunk
        path's setup slack cannot give. Hold misses by 33.7 ps at FF.
      - high
-     - Open, and left to the layout and the budgets at RTL freeze. Run
-       R10 shows the cause in numbers. The kit's hold cell (HB4xp67) gives
-       37 to 45 ps at FF and about 117 ps at SS on the same load, 2.6 to 3
-       times, where the specification's hold budget assumed 1.5. An input
-       register clocked 21 ps after the mean arrival needs about 104 ps at
-       FF, which costs about 270 ps at SS, and ``weight_data[15]`` misses
-       setup by 20.4 ps behind two such cells. The flow's hold repair adds
-       delay only where setup allows it, so the chain inputs and the scan
-       feedthroughs keep their misses.
-       Candidates that keep the RTL: hold the port registers' clock
-       branch early, or split the hop's hold budget by the tile-to-tile
-       skew that flat timing measures.
+     - Fixed in the budget. Run R10 showed the cause in numbers: the
+       kit's hold cell (HB4xp67) gives 37 to 45 ps at FF and about 117 ps
+       at SS on the same load, 2.6 to 3 times, where the first budget
+       assumed 1.5, and flat timing of that array met hold on every
+       tile-to-tile hop by at least 70 ps at FF. The hold budget is now
+       derived from the top's tree (Specification, Timing budgets at the
+       tile ports): a window of at most 30 ps at the eight tile clock pins
+       and a tenth of the latest pin arrival for derate, 58 ps in all,
+       split -20 ps at the inputs and -30 ps at the outputs. The
+       array-skew script checks both terms on the built array. Run R13
+       signs the tile off (setup +11.9 ps at SS, hold +3.0 ps at FF). The
+       port registers were not moved ahead of the mean arrival: they sit
+       within -8.8 and +13.4 ps of it at FF, and each tile's own check
+       carries that offset.
      - tile sign-off (slack), flat timing
    * - LR-2
      - ``core_rst_n`` enters the sequencer's start logic without a
@@ -392,9 +394,17 @@ constraints.
        weight feeder's words) to 626 ps (the collector's words of tile 0),
        while the 398 free registers lie between 471 and 597 ps.
      - high
-     - Open. The tree builder balances the gated branches only coarsely.
-       Candidates: delay the early branches by buffers after the tree, one
-       leaf net at a time, and bring the tiles' clock pins to one arrival.
+     - The top's clock tree stage was written anew. The tree builder
+       clocks the top's registers and clock gates only; the eight tile
+       clock pins get an H-tree of their own from a second buffer at the
+       port, the SRAM clock pins hang on register leaves behind buffers of
+       their own, and delay cells balance every leaf, gated, free and tile
+       alike, by its measured latency, with the tiles' own insertion (183
+       ps at SS, 118 ps at FF) added to their pins. lite_clk is matched to
+       the core mean the same way. On R12's placement the stage gave an
+       array spread of 47 ps at SS and FF, a 3 ps window at the tile pins,
+       13 ps of port-register skew and at most 42 ps of clock slew at TT.
+       Run R14 builds the top with it.
      - ``make skew``
    * - LR-9
      - The plan counted about 25,000 cells a tile and 214,000 in all.
@@ -449,3 +459,50 @@ constraints.
        coverage (786 of 786 lines, 330 of 330 branches), the mutant draw
        (28 of 30, 20 of 20 in control logic), the four-state reset run,
        and the slack at the stream ports in the top's next build, R14
+
+   * - LR-12
+     - In run R11, 46 scan inputs of the south tiles saw up to 505 ps of
+       slew at SS against 250 ps. The flow sets no mode, so its SDC timed
+       the scan data at the 1 ns functional period. The wires to the far
+       tiles missed setup there by 365 to 435 ps, and setup repair removed
+       the buffers that placement had put on them, while nothing repaired
+       slew after it. Sign-off never times those paths at 1 ns.
+     - medium
+     - In the flow's SDC the scan ports' maximum budgets move back by the
+       difference between the shift and functional periods, as for
+       ``scan_en``. Sign-off's modes read the same values as before. On
+       R12's placement the worst scan pin then sees 186 ps at global
+       route.
+     - top sign-off (electrical), run R14
+   * - LR-13
+     - Runs R07 and R11 ended with one M4 spacing marker at activation
+       SRAM 1's first read-data pin. The two activation SRAMs abutted, the
+       pin lies 48 nm above SRAM 1's lower edge, and the kit keeps M4 72 nm
+       from wide metal such as SRAM 0's obstruction, so no wire on that pin
+       could be legal.
+     - medium
+     - The floorplan stacks SRAM 1 one M4 track (48 nm) above SRAM 0. A
+       test of the two SRAMs alone gave 1 marker abutted and 0 with the
+       gap. The route ECO stage, which reroutes only the nets that it
+       touches and holds every other wire, now runs on the top.
+     - top sign-off (routing), run R14
+   * - LR-14
+     - The top's power and static IR drop were never measured, because the
+       workload failed on the final netlist of run R11 (LR-5).
+     - medium
+     - Measured by the sign-off command once the gate-level runs pass,
+       with each tile copy carrying its own run's power and the SRAMs
+       their 5 and 3 mW, fed at the bumps of the Integration document.
+     - top sign-off (power, ir), run R14
+   * - LR-15
+     - Flat timing of run R11 missed hold at the top's inputs:
+       ``core_rst_n`` by 23 to 25 ps at SS and ``fill_tvalid`` by 4.9 ps
+       at FF. The flat run counts port budgets from the mean arrival over
+       the whole array, which lay 53 ps ahead of the mean over the top's
+       own registers that the top's own run uses.
+     - medium
+     - The balanced tree of LR-8 brings the tiles' and the top's registers
+       to one mean, so that both runs count from nearly the same arrival,
+       and the stream slices of LR-11 leave ``fill_tvalid`` a single
+       register behind its pin.
+     - ``make flat-timing``, run R14
