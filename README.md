@@ -10,67 +10,64 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 ![Routed top level of run R11: eight tiles in two rows above the strip of SRAMs and feeder logic](runs/top_routed.png)
 
-The design is **not signed off**. Both levels have now been through every
-stage to GDS and through a whole sign-off run. The tile's run R10 (commit
-`2694247`) ended SIGNOFF OPEN: every check passed but slack, which misses
-at the tile's input ports (Design review, LR-1). The top's first routed
-layout (run R11, same commit) ended SIGNOFF FAIL: four SRAMs were clocked
-from leaf nets below clock gates, which fails equivalence, the gate-level
-runs and, through the workload, power and IR. Slack, slews, clock slew
-and port skew and one router marker fail too, and the tile's open verdict
-leaves the top's levels check open. The fixes that need no new layout are in the configuration, the SDC
-and the clock tree stage, and the top awaits its next build. The RTL is
-frozen at commit `c60cf16` (see RTL freeze below).
+The tile is **signed off**; the top is **not**. The tile's run R13 (flow of
+commit `5e6dbf5`, sign-off configuration of commit `1f36a76`) ended
+SIGNOFF PASS after the hop's hold budget was derived again from the top's
+clock tree (Specification, Timing budgets at the tile ports). The top's
+last whole sign-off run is still R11 (commit `2694247`, SIGNOFF FAIL). Its
+next build, R14, takes the stream slices at the fill and result ports
+(commit `0fd403f`, the only RTL change since the freeze), a new clock tree
+stage, the scan-wire budget, the SRAM spacing that removes the router's
+marker and the incremental route ECO stage; see What is open for how far
+it has come.
 
 ## Targets and results
 
 Figures from the runs named in `runs/index.rst`, each with its commit.
-The bench, coverage and mutant figures hold for the frozen RTL.
+The bench, coverage and mutant figures hold for the RTL of commit
+`0fd403f`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 363 cycles (`bench_matvec_cycles`); the model gives 357, and 387 for one of 50 other seeds | bench `workload`; runs/r02_first_bench.rst |
-| Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | `signoff --only lock,design,bench`, R10, R11 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, R10, R11 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 on the frozen RTL; the survivor changes nothing at the ports | `make mutants` |
-| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` |
-| Gate-level bench | every run passes | tile 22 of 22; top 11 of 22, **missed** (four SRAMs clocked through clock gates) | R10, R11 |
-| Tile setup and hold at SS and FF, both modes | no violation | func: setup -14.8 ps at SS (`weight_data[15]`) and +158.8 ps at FF, hold +10.3 ps at SS, -15.9 ps at TT and -33.7 ps at FF (481 chain-input and feedthrough endpoints); scan_shift: setup +3,643.7 ps at SS, hold as in func; **missed** | R10; signoff/pending |
-| Top setup and hold at SS and FF, both modes | no violation | func: setup -42.7 ps at SS (`result_tready` to the result gate, changed in the RTL since) and +169.7 ps at FF, hold +23.6 ps at SS and -6.9 ps at FF (one scan input); scan_shift: setup +5,896.3 ps at SS, hold -6.9 ps at FF; **missed** | R11; signoff/pending |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | every tile-to-tile, feedthrough and core/lite crossing path met (tile-to-tile hold at least +177.0 ps at SS and +70.2 ps at FF, setup at least +302.1 ps at SS); overall setup +6.1 ps (SS func); hold misses at a few top inputs and scan inputs, worst -25.1 ps (SS scan_shift, `core_rst_n`) and -6.9 ps (FF func), **missed** | `make flat-timing`, R11 |
-| Clock skew across the array | at most 100 ps | 185.7 ps at SS, 133.2 ps at FF, **missed** (the top's own registers spread 184.1 ps; each tile 27.5 ps) | `make skew`, R11 |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle, and 387 for one of 50 other seeds | bench `workload`; R13 |
+| Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R13; `doc/verification.rst` |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R13; `doc/verification.rst` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20, one proved equivalent; the two survivors are listed in `doc/verification.rst` | `make mutants`, R13 |
+| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` on `0fd403f` |
+| Gate-level bench | every run passes | tile 22 of 22; top 11 of 22 in R11, **missed** (four SRAMs clocked through clock gates, fixed in the clock tree stage) | R13, R11 |
+| Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R13 |
+| Top setup and hold at SS and FF, both modes | no violation | R11: setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R14 at global route: setup -159.2 ps at SS (reset-ready and sequencer paths), hold -5.6 ps | R11; R14 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | R11 layouts: every tile-to-tile, feedthrough and core/lite crossing path met; hold misses at a few top inputs, worst -25.1 ps, **missed** | `make flat-timing`, R11 |
+| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | R11: 185.7 ps at SS and 133.2 ps at FF, window 74.2 and 46.8 ps, **missed**; the new tree gave a modelled spread of 47 ps and a 3 ps window on R12's placement | `make skew`, R11 |
 | Scan shift through every chain | every chain | tile 4 x 1,340 flops, top 35 chains and 48,060 flops, on the final netlists | `make scan-shift`, R10, R11 |
-| Tile size | about 25,000 cells planned, 6 to 8 lanes | 6 lanes, 37,522 cells routed | R10 |
-| SLVT share | at most 35% | tile 27.0%, top 8.8% | R10, R11 |
-| Utilization | tile 57%, top strip 52% | tile 63.4% routed; top strip 37.7%, **missed** (upright SRAMs) | R10, R11; signoff/pending |
-| Outline | about 3:2, channels at most 10 um | 424.008 x 288.522 um (1.47:1), tile 96.120 x 91.530 um, channels 9.72 and 9.99 um | R11, `doc/outline.rst` |
+| Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R13 |
+| SLVT share | at most 35% | tile 27.2%, top 8.8% | R13, R11 |
+| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 37.7%, **missed**, against a bound of 40.0% that the upright SRAMs set | R13, R11; signoff/pending |
+| Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R11, R13, `doc/outline.rst` |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R11 routed top |
-| Static IR drop | 1% tile, 2% top | tile 0.26% (1.8 mV) at 10.1 mW; top not measured (the workload fails on its netlist) | R10, R11 |
-| DRC and LVS | no class beyond a stock block's | tile: no marker beyond the stock classes, LVS clean; top: LVS clean, one M4 spacing marker from the router | R10, R11 |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) at 10.1 mW; top not measured yet | R13 |
+| DRC and LVS | no class beyond a stock block's | tile: no marker beyond the stock classes, LVS clean; top (R11): LVS clean, one M4 spacing marker from the router | R13, R11 |
+
+The sign-off command checks DRC on a sample of windows: 36 of the tile's
+100 in R13 and 250 of the top's 1,247 in R11.
 
 ## What is open
 
-- The top's next build, which takes the frozen RTL, the clock tree fix
-  for the SRAM clock pins, the SDC fix for chain 34 and the configuration
-  entries for crossings and unused AXI4-Lite bits. Its trial (R12) reached
-  global route with every SRAM on a free leaf net and hold met, and a new
-  setup miss of 128.5 ps from `fill_tvalid` behind a shared hold cell.
-  Every other top miss below was measured on run R11.
-- Tile hold at the chain inputs and the scan feedthrough (-33.7 ps at FF)
-  and setup at `weight_data[15]` (-14.8 ps): the kit's hold cells are 2.6
-  to 3 times slower at SS than at FF, so the hold budget of the ports
-  costs more setup than their setup budget leaves. Flat timing shows at
-  least 177 ps of hold margin on every real tile-to-tile hop (Design
-  review, LR-1).
-- Array skew of 185.7 ps at SS, against 100 ps, from the top's own tree
-  (its gated branches) and 73 ps between the tiles' clock pins.
-- Top slews on the scan wires into the south tiles (505 ps), clock slew
-  (98.6 ps at TT) and port-register skew (65.4 ps), flat hold on a few
-  scan and register endpoints, and the router's one M4 marker next to
-  activation SRAM 0. The route ECO stage that reroutes the marked net
-  reran the router over the whole top and is off.
+- The top's build R14. It met 0 overflow at global route, but setup there
+  is -159.2 ps at SS, on paths from the reset-ready register and the
+  sequencer's state across the strip and from `core_rst_n`, which the
+  placement parasitics put at about -47 ps; the global router took 35
+  extra iterations and 713,000 um of wire against 534,000 um on R12's
+  placement. The detailed route was started anyway, so that the gate-level
+  runs, power, IR, routing and clock checks of the top can be judged, and
+  the route ECO stage repairs what it can.
+- Array skew and flat timing on a built array with the new tree, power
+  and IR of the top, and the top's record baseline: all wait for R14.
 - The top strip's utilization misses 52%, because the SRAMs must stand
   upright in a FinFET process (Specification, Floorplan).
+- The tile's port registers were not moved ahead of the mean arrival.
+  They sit within -8.8 and +13.4 ps of it at FF, which the tile's own
+  check carries.
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
   the model with the decoder as built (Design review, RV-7).
 
@@ -80,7 +77,10 @@ The RTL was frozen at commit `c60cf16`, after the first full pass of both
 levels. The last changes before it came from run reports: the raw reset
 no longer drives the sequencer's parameter loads (run R07, Design review
 LR-2), and the result port's ready no longer reaches the enable of the
-output register's clock gate (run R11). The outline of both levels, the
+output register's clock gate (run R11). One change came after the freeze,
+with run R12 as its reason: two-entry register slices at the fill and
+result ports (commit `0fd403f`, Design review LR-11), after which the
+bench, coverage, mutants and the reset run were run again. The outline of both levels, the
 tiles' and SRAMs' placement and the south-edge pin order of the fabric
 router are written down in `doc/outline.rst`. From here on an RTL change
 needs a reason from a report, a review or a failing test.
@@ -119,9 +119,9 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `ec50cc5` with an empty home
-folder passed all ten steps in about 24 minutes, on a machine busy with
-two detailed routes.
+sign-off steps. A fresh clone of commit `e74c6d9` with an empty home
+folder passed all ten steps in about 20 minutes, on a machine busy with
+the top's global route.
 
 ## Physical flow
 
@@ -129,9 +129,11 @@ two detailed routes.
 floorplan, power grid, scan swap, global placement with stitching,
 placement, clock tree, global route, detailed route, fill and GDS), and
 `tile-abstract` writes its LEF and its Liberty at SS, TT and FF, one corner
-a session. `top-final` builds the top against those views. Every stage
-runs at 14 threads, the count that the flow pins, and reruns only when the
-content of its inputs or settings changes. `make scan-shift`,
+a session. `top-final` builds the top against those views. The tile's
+stages run at 10 threads and the top's at 14, the counts that the flow
+pins, and a stage reruns only when the content of its inputs or settings
+changes. The top's route ECO stage repairs timing on the routed database
+and reroutes only the nets that it touched. `make scan-shift`,
 `make flat-timing` and `make skew` run the project's own checks on the
 final netlists and the sign-off runs' parasitics, and `make signoff`
 builds both levels and runs the sign-off command and every own check.
