@@ -869,7 +869,9 @@ the clock tree stage adds cells after that.
      - 35.7%
      - 37.7%
 
-The tile's figure after the new hop budget is given in run R13.
+With the hop budget of the Timing budgets section, run R13's tile is
+57.7% placed and 63.0% routed, 0.4 points below run R10's routed figure,
+because the chain inputs need fewer hold cells.
 
 .. list-table:: Growth after placement, in points
    :header-rows: 1
