@@ -93,3 +93,16 @@ this layout with sign-off's parasitics (a probe script, not committed),
 the 524 registers behind the inputs sit between -8.8 and +13.4 ps of the
 mean at FF (median +2.4 ps) and between -6.1 and +8.4 ps at SS. Each
 tile's own check carries that offset, and the tile meets hold with it.
+
+Worst paths of the sign-off run, from its timing reports:
+
+::
+
+    func SS setup     +11.9 ps  weight_data[47] -> u_weight_input/data_q[47]
+                      +14.3 ps  weight_data[27] -> u_weight_input/data_q[27]
+                      +16.0 ps  chain_south_data[55] -> u_chain/chunk_data[55]
+    func FF hold       +3.0 ps  chain_south_data[67] -> u_chain/tail_q[67]
+                       +3.5 ps  chain_south_data[58] -> u_chain/tail_q[58]
+                       +5.7 ps  chain_south_data[23] -> u_chain/tail_q[23]
+    func TT hold       +8.4 ps  u_weight_input/g_lane[5].u_buffer/write_position_q[9] -> .../ring_q[48]
+    scan_shift SS    +3670.2 ps  ft_south_scan_in[3] -> ft_north_scan_in[3]
