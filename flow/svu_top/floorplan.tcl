@@ -105,6 +105,29 @@ for {set memory 0} {$memory < 6} {incr memory} {
     place_block g_weight_memory\[$memory\].u_sram.u_macro $x $sram_y $orientation
 }
 
+# Keep a corridor free of logic along each SRAM's pin edge
+# In run R14 the port slices crowded the channels between the SRAMs' pin
+# edges, the global router needed 35 extra passes, and read-data nets of
+# weight SRAM 2 took five times their length in detours. A soft blockage
+# keeps the placer's cells out of a 5 um corridor beside the pins, and
+# repair buffers may still go there.
+set corridor [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set left [$box xMax]
+        set right [expr {[$box xMax] + $corridor}]
+    } else {
+        set left [expr {[$box xMin] - $corridor}]
+        set right [$box xMin]
+    }
+    set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+    $blockage setSoft
+}
+
 # Place the ports on the south edge
 # The order follows the data flow from west to east: scan, the fill
 # stream into the SRAMs, the core clock and reset, the result stream from
