@@ -183,6 +183,17 @@ Runs
      - 0
      - 37,223 cells, 63.0%
      - r13_tile_budget.rst
+   * - R14
+     - top
+     - ``e74c6d9``
+     - global route; detailed route stopped in its second pass
+     - -159.2
+     - -2,187.3
+     - -5.6
+     - 0
+     -
+     - 32,638 cells
+     - r14_top_build.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
