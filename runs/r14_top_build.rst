@@ -28,7 +28,7 @@ stopped in the detailed route, and its global route is what it decided.
      - -159.2 ps
      - -5.6 ps
    * - detailed route, stopped in its second pass
-     - 55 min
+     - 49 min
      - 
      - 
 
@@ -68,8 +68,8 @@ pin edges took two to four times their span. The two port slices'
 placement parasitics the worst path above is -46.5 ps, so most of its
 miss is detour.
 
-The detailed route started anyway, and ran its first pass in 27 minutes
-(9,115 violations) and a third of its second in 20 more. At that pace it
+The detailed route started anyway, and ran its first pass in 34 minutes
+(9,115 violations) and 30% of its second in 13 more (6,326 left). At that pace it
 would have ended past the time left for the ECO stage, the GDS and a
 sign-off run, so it was stopped. The next build keeps a 5 um corridor
 beside each SRAM's pin edge free of placed logic (soft blockages in the
