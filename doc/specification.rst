@@ -931,7 +931,13 @@ facing the logic under each tile column:
      - R0 and MY
 
 Each origin lies on the 48 nm grid (y is 3.456 um), so the M4 pins land on
-tracks. A global route of the placed top reached every SRAM pin with no
+tracks. Activation SRAM 1 stands one M4 track (48 nm) above SRAM 0: its
+first read-data pin lies 48 nm above its lower edge, and the kit keeps M4
+wires 72 nm from wide metal such as SRAM 0's obstruction, so the abutted
+pair left one router marker (Design review, LR-13). A corridor of 5 um
+beside each SRAM's pin edge is kept free of placed logic by a soft
+blockage, where only repair buffers may go, so that the pins' wires can
+leave the edge (run R14). A global route of the placed top reached every SRAM pin with no
 overflow. The feeder registers should sit under the south-edge pins of the
 tile that they drive; the first placement shares some of them between
 tiles, which the routed timing shows (``runs/r04_placement.rst``). The top's
