@@ -53,14 +53,19 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 
 ## What is open
 
-- The top's build R14. It met 0 overflow at global route, but setup there
-  is -159.2 ps at SS, on paths from the reset-ready register and the
-  sequencer's state across the strip and from `core_rst_n`, which the
-  placement parasitics put at about -47 ps; the global router took 35
-  extra iterations and 713,000 um of wire against 534,000 um on R12's
-  placement. The detailed route was started anyway, so that the gate-level
-  runs, power, IR, routing and clock checks of the top can be judged, and
-  the route ECO stage repairs what it can.
+- The top's build. Run R14 (commit `e74c6d9`) reached 0 overflow at
+  global route only after 35 extra passes and 92 minutes, with 713,000 um
+  of wire against 534,000 um on R12's placement: the port slices stood in
+  the channels between the SRAMs' pin edges, read-data nets of weight
+  SRAM 2 took fivefold detours, and setup missed by 159.2 ps at SS (-46.5
+  ps on the same path with placement parasitics). Its detailed route was
+  stopped in the second pass. Run R15 keeps a 5 um corridor beside each
+  SRAM's pin edge free of placed logic; see `runs/index.rst` for how far
+  it has come.
+- The top's clock insertion is still about 420 to 490 ps at SS: the tree
+  builder's own delay chain at the register root and the delay cells that
+  balance the tile branch stay in it, and the 5% derates on that length
+  cost the long paths across the strip setup margin.
 - Array skew and flat timing on a built array with the new tree, power
   and IR of the top, and the top's record baseline: all wait for R14.
 - The top strip's utilization misses 52%, because the SRAMs must stand
