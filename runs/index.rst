@@ -194,6 +194,17 @@ Runs
      -
      - 32,638 cells
      - r14_top_build.rst
+   * - R15
+     - top
+     - ``0d6a645``
+     - global route; detailed route started
+     - -20.4
+     - -250.5
+     - +3.2
+     - 0
+     -
+     - 31,018 cells
+     - r15_top_corridors.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

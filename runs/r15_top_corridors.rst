@@ -1,0 +1,55 @@
+Top build with corridors at the SRAM pin edges
+==============================================
+
+Run R15 builds the top again from the floorplan (commit ``0d6a645``), with
+the netlist and the tile views of run R14. The only change is a soft
+placement blockage 5 um wide beside each SRAM's pin edge, over the SRAM's
+height, which keeps the placer's cells out of the channels where the
+SRAMs' wires leave their pins (run R14). Repair buffers may still go
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - R14
+     - R15
+   * - extra passes to clear overflow, router time
+     - 35, 38 min
+     - 16, 10 min
+   * - overflow at the end
+     - 0
+     - 0
+   * - wire length
+     - 713,263 um
+     - 558,242 um
+   * - slew violations found by repair
+     - 526 (1,426 buffers)
+     - 101 (141 buffers)
+   * - setup WNS at SS before and after repair
+     - -1,308.5 and -159.2 ps
+     - -52.3 and -20.4 ps
+   * - setup TNS at SS after repair
+     - -2,187.3 ps
+     - -250.5 ps
+   * - hold WNS after repair
+     - -5.6 ps
+     - +3.2 ps
+   * - stage time
+     - 92 min
+     - 25 min
+
+At the clock tree stage the run stood at -20.5 ps of setup and +8.6 ps of
+hold (R14: -17.0 and +8.1), and the stage's model of the array's spread
+gave 44.8 ps. The global route's remaining misses all start at
+``core_rst_n``:
+
+::
+
+    setup WNS -20.4 ps, TNS -250.5 ps
+    hold WNS 3.2 ps at both corners, propagated clocks
+       -20.4  core_rst_n  ->  u_weight_feeder.rows_sent[5]$_SDFFE_PP0P_/D
+       -18.0  core_rst_n  ->  u_activation_feeder.words_read[3]$_SDFFE_PP0P_/D
+     3.2  u_fill.weight_data[190]$_DFF_P_/QN  ->  g_activation_memory[0].u_sram.u_macro/wd_in[62]
+
+With no overflow and setup within 21 ps, the detailed route was started.

@@ -36,7 +36,7 @@ The bench, coverage and mutant figures hold for the RTL of commit
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` on `0fd403f` |
 | Gate-level bench | every run passes | tile 22 of 22; top 11 of 22 in R11, **missed** (four SRAMs clocked through clock gates, fixed in the clock tree stage) | R13, R11 |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R13 |
-| Top setup and hold at SS and FF, both modes | no violation | R11: setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R14 at global route: setup -159.2 ps at SS (reset-ready and sequencer paths), hold -5.6 ps | R11; R14 |
+| Top setup and hold at SS and FF, both modes | no violation | R11: setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R15 at global route: setup -20.4 ps at SS (from `core_rst_n`), hold +3.2 ps | R11; R15 |
 | Flat timing of the array, SS and FF, func and scan_shift | no violation | R11 layouts: every tile-to-tile, feedthrough and core/lite crossing path met; hold misses at a few top inputs, worst -25.1 ps, **missed** | `make flat-timing`, R11 |
 | Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | R11: 185.7 ps at SS and 133.2 ps at FF, window 74.2 and 46.8 ps, **missed**; the new tree gave a modelled spread of 47 ps and a 3 ps window on R12's placement | `make skew`, R11 |
 | Scan shift through every chain | every chain | tile 4 x 1,340 flops, top 35 chains and 48,060 flops, on the final netlists | `make scan-shift`, R10, R11 |
@@ -59,9 +59,11 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   the channels between the SRAMs' pin edges, read-data nets of weight
   SRAM 2 took fivefold detours, and setup missed by 159.2 ps at SS (-46.5
   ps on the same path with placement parasitics). Its detailed route was
-  stopped in the second pass. Run R15 keeps a 5 um corridor beside each
-  SRAM's pin edge free of placed logic; see `runs/index.rst` for how far
-  it has come.
+  stopped in the second pass. Run R15 (commit `0d6a645`) keeps a 5 um
+  corridor beside each SRAM's pin edge free of placed logic: its global
+  route needed 16 extra passes, 558,000 um of wire and 25 minutes, and
+  ended at -20.4 ps of setup (all from `core_rst_n`) and +3.2 ps of hold.
+  Its detailed route, route ECO, GDS and sign-off run are what comes next.
 - The top's clock insertion is still about 420 to 490 ps at SS: the tree
   builder's own delay chain at the register root and the delay cells that
   balance the tile branch stay in it, and the 5% derates on that length
