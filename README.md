@@ -15,11 +15,11 @@ commit `5e6dbf5`, sign-off configuration of commit `1f36a76`) ended
 SIGNOFF PASS after the hop's hold budget was derived again from the top's
 clock tree (Specification, Timing budgets at the tile ports). The top's
 last whole sign-off run is still R11 (commit `2694247`, SIGNOFF FAIL). Its
-next build, R14, takes the stream slices at the fill and result ports
-(commit `0fd403f`, the only RTL change since the freeze), a new clock tree
-stage, the scan-wire budget, the SRAM spacing that removes the router's
-marker and the incremental route ECO stage; see What is open for how far
-it has come.
+next builds, R14 and R15, take the stream slices at the fill and result
+ports (commit `0fd403f`, the only RTL change since the freeze), a new
+clock tree stage, the scan-wire budget, the SRAM spacing that removes the
+router's marker, corridors at the SRAM pin edges and the incremental
+route ECO stage; see What is open for how far they have come.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The bench, coverage and mutant figures hold for the RTL of commit
 | Top setup and hold at SS and FF, both modes | no violation | R11: setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R15 at global route: setup -20.4 ps at SS (from `core_rst_n`), hold +3.2 ps | R11; R15 |
 | Flat timing of the array, SS and FF, func and scan_shift | no violation | R11 layouts: every tile-to-tile, feedthrough and core/lite crossing path met; hold misses at a few top inputs, worst -25.1 ps, **missed** | `make flat-timing`, R11 |
 | Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | R11: 185.7 ps at SS and 133.2 ps at FF, window 74.2 and 46.8 ps, **missed**; the new tree gave a modelled spread of 47 ps and a 3 ps window on R12's placement | `make skew`, R11 |
-| Scan shift through every chain | every chain | tile 4 x 1,340 flops, top 35 chains and 48,060 flops, on the final netlists | `make scan-shift`, R10, R11 |
+| Scan shift through every chain | every chain | tile 4 x 1,340 flops on R13's final netlist; top 35 chains and 48,060 flops on R11's | `make scan-shift`, R13, R11 |
 | Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R13 |
 | SLVT share | at most 35% | tile 27.2%, top 8.8% | R13, R11 |
 | Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 37.7%, **missed**, against a bound of 40.0% that the upright SRAMs set | R13, R11; signoff/pending |
