@@ -546,16 +546,17 @@ Open
 * The gate-level runs of the bench (``gatesim``) failed in the tile's
   first sign-off run (R08) on a bench monitor whose reset check lost its
   cycle condition to operator precedence. With the monitor fixed, all 22
-  passed in runs R09 and R10. On the top's first final netlist (R11), 11
+  passed in runs R09, R10 and R13. On the top's first final netlist (R11), 11
   of 22 failed, because four SRAMs were clocked through clock gates
   (Design review, LR-5).
 * The scan shift simulation passed on both final netlists: the tile's of
-  run R10 (four chains of 1,340 flops, the feedthroughs straight and
-  ``ft_north_scan_en`` held at 1, 165 s) and the top's of run R11 with its
-  eight tiles (35 chains, 48,060 of 48,060 scan flops, 537 s).
+  runs R10 and R13 (four chains of 1,340 flops, the feedthroughs straight
+  and ``ft_north_scan_en`` held at 1, 175 s for R13) and the top's of run
+  R11 with its eight tiles (35 chains, 48,060 of 48,060 scan flops, 537 s).
 * Commit ``0fd403f`` changes the top's RTL only. On it the bench, coverage,
   the mutant draw and the four-state reset run were made, and the model
   tests (``make model``) were not. The gate-level runs, the scan shift
   simulation, flat timing and the skew run need a netlist of the changed
-  top, which the top's next build (R14) gives, so their figures for the top
-  above are those of the RTL before the slices.
+  top. Its builds R14 and R15 had not reached a final netlist when this
+  was written, so their figures for the top above are those of the RTL
+  before the slices.
