@@ -506,3 +506,16 @@ constraints.
        and the stream slices of LR-11 leave ``fill_tvalid`` a single
        register behind its pin.
      - ``make flat-timing``, run R14
+   * - LR-16
+     - In run R14 the placer put the port slices' 1,058 flops in the
+       channels between the SRAMs' pin edges, beside the ports that they
+       serve. The global router needed 35 extra passes and 713,000 um of
+       wire (534,000 um before the slices), read-data nets of weight SRAM 2
+       took five times their span, and setup at global route missed by
+       159.2 ps.
+     - high
+     - A soft placement blockage keeps a 5 um corridor beside each SRAM's
+       pin edge free of placed logic (Specification, SRAM placement). Run
+       R15 then needed 16 extra passes and 558,000 um of wire, and ended
+       global route at -20.4 ps of setup.
+     - the global route's congestion report and timing, runs R14 and R15
