@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: help test model model-report cases bench mutants coverage reset-x scan-shift \
-	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline flat-timing skew signoff clean
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline pin-order flat-timing skew signoff clean
 
 help:
 	@echo "make test          CI: model tests, bench, mutants, tile flow through global placement, early checks"
@@ -97,6 +97,13 @@ outline check-outline:
 		openroad -no_init -no_splash -exit flow/scripts/write_outline.tcl || status=1; \
 	done; \
 	exit $$status
+
+# South-edge pin order of the top for the fabric router
+pin-order:
+	database=build/flow-top/final.odb; \
+	test -f $$database || database=build/flow-top/6_place.odb; \
+	STAGE_INPUT=$$database PIN_ORDER_FILE=doc/pin_order_svu_top.csv \
+	openroad -no_init -no_splash -threads 1 -exit flow/scripts/write_pin_order.tcl
 
 # Sign-off of the whole design
 # Both levels are built to GDS, the tile's sign-off runs before the top's,

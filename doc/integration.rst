@@ -3,8 +3,9 @@ Integration
 
 The vector unit is one hard block, ``svu_top``, which you place 64 times on
 the die. Each copy is 424.008 um by 288.522 um in the current floorplan
-(Specification, Floorplan). The outline is fixed at RTL freeze and is not
-frozen yet. Every signal pin is on the south edge, where the unit abuts the fabric router. The unit has one
+(Specification, Floorplan). The outline was frozen with the RTL at commit
+``c60cf16``. Every signal pin is on the south edge, where the unit abuts
+the fabric router. The unit has one
 supply pair, fed from the bumps through its own M8 and M9 mesh.
 
 Instancing
@@ -118,8 +119,78 @@ South-edge pin order
 --------------------
 
 The 692 signal pins follow the pin order of the fabric router that abuts
-the south edge. The order is written down at RTL freeze and is not frozen
-yet. It will be handed over with the other views.
+the south edge. Every pin is a 24 nm by 192 nm shape on M5, which runs
+vertically in the kit, and it touches the die edge at y = 0. When you place
+the router against the south edge, its own pins must lie on M5 at the same
+x as the unit's pins, so that each connection continues straight across the
+boundary. The pins are 0.576 um apart, with a wider step of 1.536 um before
+the fill port, the core clock, the result port and the register clock.
+
+.. list-table:: South-edge pin groups, west to east
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - First x (um)
+     - Last x (um)
+   * - scan
+     - ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``
+     - 71
+     - 1.116
+     - 41.436
+   * - fill port
+     - ``fill_tdata[255:0]``, ``fill_tlast``, ``fill_tready``,
+       ``fill_tvalid``
+     - 259
+     - 42.972
+     - 191.580
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - 193.116
+     - 193.692
+   * - result port
+     - ``result_tdata[255:0]``, ``result_tlast``, ``result_tready``,
+       ``result_tvalid``
+     - 259
+     - 195.228
+     - 343.836
+   * - register clock and reset
+     - ``lite_clk``, ``lite_rst_n``
+     - 2
+     - 345.372
+     - 345.948
+   * - registers
+     - ``axil_*``
+     - 98
+     - 346.524
+     - 402.396
+   * - interrupt
+     - ``irq``
+     - 1
+     - 402.972
+     - 402.972
+
+Within a group the ports are in alphabetical order, and each bus runs from
+bit 0 at the west end. The x coordinate is that of the pin's center.
+
+The full order is in the generated file ``doc/pin_order_svu_top.csv``,
+which is handed over with the other views. It has one line per pin with
+the port name, layer, x in um and side. The committed file was written from
+the routed top of run R11, and it is the same order as the frozen table in
+Outline and pin order (Top level, South-edge pin order). You rewrite it
+from the top's final database, or from the placed database when there is
+no final one, with:
+
+.. code-block:: sh
+
+   make pin-order
+
+The command fails and leaves the file as it was when a port has no pin
+shape, when a pin lies on another edge, or when two pins share an x or
+overlap. The supply ports are not listed, because the unit takes its
+supply from the bumps.
 
 Port timing
 -----------
@@ -229,7 +300,7 @@ The Makefile builds every view from a clean checkout.
      - ``func`` and ``scan_shift``
    * - south-edge pin order
      -
-     - at RTL freeze
+     - ``doc/pin_order_svu_top.csv`` (``make pin-order``)
 
 The tile's Liberty views are written one corner at a time, from an SDC
 without a driving cell on the clock. A view written with several corners
