@@ -144,3 +144,5 @@ and reroutes only the nets that it touched. `make scan-shift`,
 `make flat-timing` and `make skew` run the project's own checks on the
 final netlists and the sign-off runs' parasitics, and `make signoff`
 builds both levels and runs the sign-off command and every own check.
+`make pin-order` writes the top's south-edge pin order for the fabric
+router (`doc/pin_order_svu_top.csv`, generated) from its final database.
