@@ -197,12 +197,12 @@ Runs
    * - R15
      - top
      - ``0d6a645``
-     - global route; detailed route started
-     - -20.4
-     - -250.5
-     - +3.2
+     - detailed route (0 violations); route ECO started
+     - +9.8 routed (-20.4 at global route)
+     - 0 routed
+     - -22.5 routed, flow's report with ``scan_en`` free
      - 0
-     -
+     - 0 (router)
      - 31,018 cells
      - r15_top_corridors.rst
 

@@ -53,3 +53,16 @@ gave 44.8 ps. The global route's remaining misses all start at
      3.2  u_fill.weight_data[190]$_DFF_P_/QN  ->  g_activation_memory[0].u_sram.u_macro/wd_in[62]
 
 With no overflow and setup within 21 ps, the detailed route was started.
+It ended after 96 minutes with 0 violations (8,089 after the first pass,
+705 after the second), so the M4 marker at the activation SRAMs is gone.
+With extracted parasitics the routed top meets setup at SS and misses
+hold:
+
+::
+
+    setup WNS 9.8 ps, TNS 0.0 ps
+    hold WNS -22.5 ps at both corners, propagated clocks
+         9.8  core_rst_n  ->  u_sequencer.control_start[0]$_DFF_P_/D
+        16.5  result_tready  ->  u_result_collector.u_slice.out_data[144]$_DFFE_PP_/D
+
+The route ECO stage then repairs hold on the routed database.
