@@ -197,10 +197,10 @@ Runs
    * - R15
      - top
      - ``0d6a645``
-     - detailed route (0 violations); route ECO started
+     - detailed route (0 violations); route ECO met timing and failed on one M2 short
      - +9.8 routed (-20.4 at global route)
      - 0 routed
-     - -22.5 routed, flow's report with ``scan_en`` free
+     - -22.5 routed, +8.7 after the ECO
      - 0
      - 0 (router)
      - 31,018 cells

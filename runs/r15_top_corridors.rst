@@ -65,4 +65,26 @@ hold:
          9.8  core_rst_n  ->  u_sequencer.control_start[0]$_DFF_P_/D
         16.5  result_tready  ->  u_result_collector.u_slice.out_data[144]$_DFFE_PP_/D
 
-The route ECO stage then repairs hold on the routed database.
+The route ECO stage then repaired hold on the routed database, with the
+route's SPEF read for each corner, in 12 minutes:
+
+::
+
+    route ECO routed   slow corner:  setup WNS 9.8 ps  hold WNS -22.5 ps
+    route ECO routed   fast corner:  setup WNS 164.8 ps  hold WNS -3.4 ps
+    route ECO: 136 cells added, 0 resized or moved, 0 swapped in place
+    route ECO: 273 nets to reroute (2 rebuilt by the resizer) over 1619 um of half-perimeter, 71 s into the stage
+    route ECO: 33946 nets held as special wiring
+    route ECO: 273 nets rerouted, 1 markers left, 0 nets unrouted
+    route ECO repaired slow corner:  setup WNS 9.7 ps  hold WNS 8.7 ps
+    route ECO repaired fast corner:  setup WNS 164.7 ps  hold WNS 9.9 ps
+    Error: route_eco.tcl, 387 route ECO: 1 markers left and 0 nets unrouted
+
+The repair met setup and hold at both corners in the flow's own timing,
+but its reroute left one M2 short between two nets (``_00374_`` and
+``_13615_``, at x = 281.84 um, y = 42.30 um), so the stage failed as it
+must and renamed its database ``9_route_eco_failed.odb``. No GDS was
+written and no sign-off run was made on R15 before the session ended.
+The next step is to find which of the two nets the ECO touched, destroy
+the other's wire too and route both again, as the ECO reroutes any net
+whose wiring it cannot hold.

@@ -36,7 +36,7 @@ The bench, coverage and mutant figures hold for the RTL of commit
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` on `0fd403f` |
 | Gate-level bench | every run passes | tile 22 of 22; top 11 of 22 in R11, **missed** (four SRAMs clocked through clock gates, fixed in the clock tree stage) | R13, R11 |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R13 |
-| Top setup and hold at SS and FF, both modes | no violation | R11: setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R15 at global route: setup -20.4 ps at SS (from `core_rst_n`), hold +3.2 ps | R11; R15 |
+| Top setup and hold at SS and FF, both modes | no violation | R11 (last sign-off run): setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R15 in the flow's own timing after its route ECO: setup +9.7 ps at SS and +164.7 ps at FF, hold +8.7 and +9.9 ps, not yet signed off | R11; R15 |
 | Flat timing of the array, SS and FF, func and scan_shift | no violation | R11 layouts: every tile-to-tile, feedthrough and core/lite crossing path met; hold misses at a few top inputs, worst -25.1 ps, **missed** | `make flat-timing`, R11 |
 | Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | R11: 185.7 ps at SS and 133.2 ps at FF, window 74.2 and 46.8 ps, **missed**; the new tree gave a modelled spread of 47 ps and a 3 ps window on R12's placement | `make skew`, R11 |
 | Scan shift through every chain | every chain | tile 4 x 1,340 flops on R13's final netlist; top 35 chains and 48,060 flops on R11's | `make scan-shift`, R13, R11 |
@@ -63,7 +63,11 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   corridor beside each SRAM's pin edge free of placed logic: its global
   route needed 16 extra passes, 558,000 um of wire and 25 minutes, and
   ended at -20.4 ps of setup (all from `core_rst_n`) and +3.2 ps of hold.
-  Its detailed route, route ECO, GDS and sign-off run are what comes next.
+  Its detailed route ended with 0 violations (the activation SRAMs' M4
+  marker is gone) and +9.8 ps of setup at SS. The route ECO stage then
+  met setup and hold at both corners in the flow's timing (+9.7 and +8.7
+  ps at SS, +164.7 and +9.9 ps at FF) but left one M2 short in its
+  reroute, so it failed and no GDS or sign-off run of R15 exists yet.
 - The top's clock insertion is still about 420 to 490 ps at SS: the tree
   builder's own delay chain at the register root and the delay cells that
   balance the tile branch stay in it, and the 5% derates on that length
