@@ -106,3 +106,6 @@ Worst paths of the sign-off run, from its timing reports:
                        +5.7 ps  chain_south_data[23] -> u_chain/tail_q[23]
     func TT hold       +8.4 ps  u_weight_input/g_lane[5].u_buffer/write_position_q[9] -> .../ring_q[48]
     scan_shift SS    +3670.2 ps  ft_south_scan_in[3] -> ft_north_scan_in[3]
+
+``tile_routed_r13.png`` shows this routed and filled tile, drawn by
+``scripts/layout_picture.py`` from its final DEF.

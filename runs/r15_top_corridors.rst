@@ -88,3 +88,9 @@ written and no sign-off run was made on R15 before the session ended.
 The next step is to find which of the two nets the ECO touched, destroy
 the other's wire too and route both again, as the ECO reroutes any net
 whose wiring it cannot hold.
+
+``top_routed_r15.png`` shows the routed top of this run before its ECO
+and fill, with the tiles and SRAMs labelled (ACT is an activation SRAM),
+drawn by ``scripts/layout_picture.py --label-macros`` from a DEF written
+from ``9_route.odb``. The corridors beside the SRAMs' pin edges are the
+lighter strips inside the strip's logic.

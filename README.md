@@ -8,7 +8,7 @@ top level (`svu_top`) that holds the feeders, six 256x128 weight SRAMs, two
 256x64 activation SRAMs, a 256-bit AXI4-Stream fill port, a 256-bit
 AXI4-Stream result port and the AXI4-Lite registers.
 
-![Routed top level of run R11: eight tiles in two rows above the strip of SRAMs and feeder logic](runs/top_routed.png)
+![Routed top level of run R15 before its route ECO: eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r15.png)
 
 The tile is **signed off**; the top is **not**. The tile's run R13 (flow of
 commit `5e6dbf5`, sign-off configuration of commit `1f36a76`) ended
