@@ -92,5 +92,4 @@ whose wiring it cannot hold.
 ``top_routed_r15.png`` shows the routed top of this run before its ECO
 and fill, with the tiles and SRAMs labelled (ACT is an activation SRAM),
 drawn by ``scripts/layout_picture.py --label-macros`` from a DEF written
-from ``9_route.odb``. The corridors beside the SRAMs' pin edges are the
-lighter strips inside the strip's logic.
+from ``9_route.odb``.
