@@ -171,18 +171,29 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/9_route
 # A level with ROUTE_ECO = 1 repairs hold and setup on the routed database
 # and routes again only the nets that the repair touched and the nets of
 # the router's last markers. Fill starts from that database.
-route_eco: $(BUILD)/9_route_eco.odb
+route_eco: $(BUILD)/9_route_markers.odb
 
 # The route stage writes its SPEF and marker report with its database
 $(BUILD)/9_route.spef $(BUILD)/reports/9_route_drc.rpt: $(BUILD)/9_route.odb ;
 
-$(BUILD)/stamps/9_route_eco: $(BUILD)/9_route.odb $(BUILD)/9_route.spef $(BUILD)/reports/9_route_drc.rpt flow/scripts/load.tcl flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/9_route_eco: $(BUILD)/9_route.odb $(BUILD)/9_route.spef $(BUILD)/reports/9_route_drc.rpt flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
 	$(call stamp,$(ROUTE_VARIABLES))
 
 $(BUILD)/9_route_eco.odb: $(BUILD)/stamps/9_route_eco
 	$(call openroad,$(BUILD)/9_route.odb,flow/scripts/route_eco.tcl,$@)
 
-ROUTED = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_eco.odb,$(BUILD)/9_route.odb)
+# Route the ECO's markers again
+# The marked nets are routed in a session of their own, with every other
+# net held. The stage passes a database without markers through.
+$(BUILD)/reports/9_route_eco_drc.rpt: $(BUILD)/9_route_eco.odb ;
+
+$(BUILD)/stamps/9_route_markers: $(BUILD)/9_route_eco.odb $(BUILD)/reports/9_route_eco_drc.rpt flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_markers.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+	$(call stamp,$(ROUTE_VARIABLES))
+
+$(BUILD)/9_route_markers.odb: $(BUILD)/stamps/9_route_markers
+	$(call openroad,$(BUILD)/9_route_eco.odb,flow/scripts/route_markers.tcl,$@)
+
+ROUTED = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_markers.odb,$(BUILD)/9_route.odb)
 
 # Fill, final layout, netlist and GDS
 # The KLayout technology names its LEFs relative to the DEF's folder, so

@@ -3,6 +3,7 @@
 # Time the built tree
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
+source flow/scripts/hold.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -221,21 +222,7 @@ foreach net $touched {
 # and it takes more nets than were touched. The detailed router rewrites
 # every attached wire. Detached ahead of the repair, the wires did not
 # survive the detailed router, so the resizer must see them in place.
-set held {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $wire detach
-    lappend held $net $wire $guides
-}
+set held [detach_nets [$block getNets]]
 
 # Route the touched nets globally
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
@@ -245,69 +232,8 @@ foreach net $touched {
     }
 }
 
-# Box a held shape as special wiring
-# The router reads a special box as a path along one side, whose width
-# must be even.
-proc hold_box {swire layer x1 y1 x2 y2} {
-    set direction [expr {($y2 - $y1) % 2 == 0 && ($x2 - $x1 >= $y2 - $y1 || ($x2 - $x1) % 2)
-        ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
-}
-
 # Hold every other net as special wiring
-# On routed nets the router still runs its first passes over the whole
-# die (over 6 minutes for 30% of the first pass at the top, run R11). A
-# special net is a fixed obstacle that it neither reads guides for nor
-# rips up, so only the touched nets are routed.
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set decoder [odb::new_dbWireDecoder]
-foreach {net wire guides} $held {
-    set swire [odb::dbSWire_create $net ROUTED]
-
-    # Copy the segments and vias
-    odb::dbWirePathItr_begin $path_iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-        while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[odb::dbShape_isVia $shape]} {
-                set point [odb::dbWirePathShape_point_get $path_shape]
-                set via [odb::dbShape_getTechVia $shape]
-                if {$via eq "NULL"} {
-                    set via [odb::dbShape_getVia $shape]
-                }
-                odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
-            } else {
-                hold_box $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
-                    [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]
-            }
-        }
-    }
-
-    # Copy the patches
-    # The path iterator skips the router's patches. Each is a rectangle
-    # relative to the last point, and its four offsets are read from the
-    # wire's codes (opcode 14 under mask 31), since the decoder's getRect
-    # is not callable from Tcl.
-    set index 0
-    odb::dbWireDecoder_begin $decoder $wire
-    while {[set opcode [odb::dbWireDecoder_next $decoder]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            lassign [odb::dbWireDecoder_getPoint $decoder] x y
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            while {([$wire getOpcode $index] & 31) != 14} {
-                incr index
-            }
-            lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] left bottom right top
-            incr index 4
-            hold_box $swire [odb::dbWireDecoder_getLayer $decoder] [expr {$x + $left}] [expr {$y + $bottom}] \
-                [expr {$x + $right}] [expr {$y + $top}]
-        }
-    }
-    $net clearGuides
-    $net setSpecial
-}
+hold_nets $held
 puts "route ECO: [expr {[llength $held] / 3}] nets held as special wiring"
 
 # Drop the stored access points
@@ -318,29 +244,17 @@ foreach point [$block getAccessPoints] {
 }
 
 # Route the touched nets
+# A marker that the router leaves against a held net is left to the next
+# stage, which routes the marked nets again in a session of its own. A
+# second detailed_route in this session lost the pin access of a net
+# released from the held wiring (DRT-0215, DRT-0218).
 set end_iteration [setting ROUTE_END_ITERATION]
 set end_arguments [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
 set routing [clock seconds]
 file delete $reports/${stage}_drc.rpt
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$end_arguments
 puts "route ECO: detailed route took [expr {[clock seconds] - $routing}] s"
-
-# Give the held nets back their wires and guides
-foreach {net wire guides} $held {
-    $net destroySWires
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        error "route ECO: the router wired the held net [$net getName]"
-    }
-    $wire attach $net
-    $net clearGuides
-    foreach entry $guides {
-        lassign $entry layer via_layer x1 y1 x2 y2 congested jumper to_term
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $to_term
-    }
-}
+release_nets $held
 
 # Count what is left
 set unrouted {}
@@ -349,18 +263,11 @@ foreach net $touched {
         lappend unrouted [$net getName]
     }
 }
-set markers_left $netless
 if {![file exists $reports/${stage}_drc.rpt]} {
     error "route ECO: the router wrote no marker report"
 }
-set channel [open $reports/${stage}_drc.rpt]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*violation type:} $line]} {
-        incr markers_left
-    }
-}
-close $channel
-puts "route ECO: [llength $touched] nets rerouted, $markers_left markers left, [llength $unrouted] nets unrouted"
+lassign [read_markers $reports/${stage}_drc.rpt] markers_left marked_nets
+puts "route ECO: [llength $touched] nets rerouted, $markers_left markers left on [llength $marked_nets] nets, [llength $unrouted] nets unrouted"
 
 # Write the database before extraction
 # Extraction drops the router's minimum-area patches from the database.
@@ -376,12 +283,12 @@ source flow/scripts/report.tcl
 report_slack repaired
 puts "route ECO: [expr {[clock seconds] - $started}] s"
 
-# Fail on what the ECO could not mend
+# Fail on unrouted nets
 # The database is renamed, so that no later stage takes it up.
-if {$markers_left > 0 || [llength $unrouted] > 0} {
+if {$netless > 0 || [llength $unrouted] > 0} {
     file rename -force $::env(STAGE_OUTPUT) [file rootname $::env(STAGE_OUTPUT)]_failed.odb
     foreach name $unrouted {
         puts "route ECO: unrouted $name"
     }
-    error "route ECO: $markers_left markers left and [llength $unrouted] nets unrouted, see $reports/${stage}_drc.rpt"
+    error "route ECO: [llength $unrouted] nets unrouted and $netless markers of the route without a signal net"
 }
