@@ -12,6 +12,27 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Rename nets that share an instance's name
+# insert_buffer numbers its buffers and their nets from one counter, so a
+# delay buffer of the top's clock tree can drive a net of its own name.
+# Verilog keeps nets and instances in one name space, and such a netlist
+# does not read.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Write the layout and the netlist
 # The netlist leaves out fillers and taps, which have no logic.
 set physical {}
