@@ -12,7 +12,10 @@ edge must follow the same order, so it is handed over with the other views
 (Integration, South-edge pin order). Origins are the lower left corner of
 the placed outline, and every figure is in um, to 1 nm. Until the freeze
 was declared, the tables showed the latest placement of each level. They
-now come from the routed layouts of runs R10 and R11.
+now come from the routed layouts of runs R13 and R15. Since the freeze,
+one row has changed: activation SRAM 1 sits one M4 track (48 nm) higher,
+at y = 45.504 um, to clear the router's spacing marker at its pins (Design
+review, LR-13). The boxes, the tiles and every pin are as frozen.
 
 Writing the tables
 ------------------

@@ -66,6 +66,12 @@ lef = "build/flow-tile/svu_tile.lef"
 gds = "build/flow-tile/final.gds"
 lib = { slow = "build/flow-tile/svu_tile_slow.lib", typical = "build/flow-tile/svu_tile_typical.lib", fast = "build/flow-tile/svu_tile_fast.lib" }
 
+# South-edge pin order for the fabric router
+# make signoff writes it from the routed top (make pin-order) before this run.
+[[rebuilt]]
+committed = "doc/pin_order_svu_top.csv"
+built = "build/handoff/pin_order_svu_top.csv"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
