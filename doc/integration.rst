@@ -178,14 +178,15 @@ bit 0 at the west end. The x coordinate is that of the pin's center.
 The full order is in the generated file ``doc/pin_order_svu_top.csv``,
 which is handed over with the other views. It has one line per pin with
 the port name, layer, x in um and side. The committed file was written from
-the routed top of run R11, and it is the same order as the frozen table in
-Outline and pin order (Top level, South-edge pin order). You rewrite it
-from the top's final database, or from the placed database when there is
-no final one, with:
+the routed top of run R15, and it is the same order as the frozen table in
+Outline and pin order (Top level, South-edge pin order). ``make pin-order``
+writes it again from the top's final database into the hand-off folder
+(``build/handoff``), and the sign-off run compares that file with the
+committed one. To renew the committed copy, run:
 
 .. code-block:: sh
 
-   make pin-order
+   make pin-order PIN_ORDER=doc/pin_order_svu_top.csv
 
 The command fails and leaves the file as it was when a port has no pin
 shape, when a pin lies on another edge, or when two pins share an x or
@@ -272,41 +273,56 @@ from the workload run.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff RUN=R15`` gathers every view of both final databases in
+``build/handoff``, reads them back and lists them in ``MANIFEST.csv`` with
+the size, the SHA-256 digest, the commit and the run of each. A folder
+without the manifest is an incomplete hand-off. None of the views is
+committed apart from the pin order.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - ``svu_tile``
-     - ``svu_top``
+     - ``svu_top`` (the unit)
    * - GDS
-     - yes
-     - yes
+     - ``svu_tile.gds``
+     - ``svu_top.gds``, with the tile merged
    * - LEF (block abstract)
-     - yes
-     - yes
+     - ``svu_tile.lef``
+     - ``svu_top.lef``
    * - Liberty
-     - SS and FF
-     - not handed over
+     - ``svu_tile_slow.lib``, ``svu_tile_fast.lib``
+     - ``svu_top_slow.lib``, ``svu_top_fast.lib``
    * - netlist
-     - yes
-     - yes
+     - ``svu_tile.v``
+     - ``svu_top.v``
    * - SPEF
-     - yes
-     - yes
+     - ``svu_tile_slow.spef``, ``svu_tile_fast.spef``
+     - ``svu_top_slow.spef``, ``svu_top_fast.spef``
    * - SDC
-     - ``func`` and ``scan_shift``
-     - ``func`` and ``scan_shift``
+     - ``svu_tile_func.sdc``, ``svu_tile_scan_shift.sdc``
+     - ``svu_top_func.sdc``, ``svu_top_scan_shift.sdc``
    * - south-edge pin order
      -
-     - ``doc/pin_order_svu_top.csv`` (``make pin-order``)
+     - ``pin_order_svu_top.csv``
 
-The tile's Liberty views are written one corner at a time, from an SDC
-without a driving cell on the clock. A view written with several corners
-loaded carries the slow clock-to-output at the fast corner, and a driving
-cell adds its delay to every arc, and both would hide hold at the top. ASAP7
-has one set of extraction rules, so one SPEF serves both corners.
+Every Liberty view is written in an OpenROAD session with one corner
+loaded, and without the SDC's driving cells. A view written with several
+corners loaded carries the slow clock-to-output at the fast corner, and a
+driving cell adds its delay to every arc, and both would hide hold in your
+chip's timing. ASAP7 has one set of extraction rules, so the two SPEF files
+of a level differ only in their date line. Each SDC is the mode's
+constraints as the sign-off run reads them, written out by OpenSTA on the
+extracted final database, so the port budgets' reference pins are named.
+
+``scripts/check_views.py`` then reads the views back. It checks that the
+LEF size matches the die in the DEF and the GDS, that every LEF pin
+rectangle is in the GDS at the same place with its label and that the GDS
+has no other pins, that every GDS cell has shapes, and that each Liberty
+has every port of the netlist with the arcs of its kind (clock tree arcs
+on clocks, setup and hold on inputs, clock-to-output on outputs). It fails
+on a view it cannot read.
 
 The kit has no layout for its fakeram macros. The GDS therefore holds the
 eight SRAMs as empty cells of the right size and pins, and you must merge

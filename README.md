@@ -148,5 +148,9 @@ and reroutes only the nets that it touched. `make scan-shift`,
 `make flat-timing` and `make skew` run the project's own checks on the
 final netlists and the sign-off runs' parasitics, and `make signoff`
 builds both levels and runs the sign-off command and every own check.
-`make pin-order` writes the top's south-edge pin order for the fabric
-router (`doc/pin_order_svu_top.csv`, generated) from its final database.
+`make handoff RUN=Rnn` gathers the hand-off views of both final databases
+in `build/handoff`, reads them back with `scripts/check_views.py` and lists
+them in a manifest (Integration, Hand-off views). `make pin-order` writes
+the top's south-edge pin order for the fabric router from its final
+database, and sign-off compares it with the committed
+`doc/pin_order_svu_top.csv` (generated).
