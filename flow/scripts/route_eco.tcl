@@ -109,6 +109,12 @@ foreach adjustment $::env(ROUTING_ADJUSTMENT) {
 }
 global_route -start_incremental
 
+# Repair slew and capacitance on the routed wires
+# The global route's repair judged estimated wires, and R15's routed top
+# then broke the 250 ps slew limit on 131 pins at SS. The margin covers
+# the difference between the route's SPEF and sign-off's extraction.
+repair_design -slew_margin 10
+
 # Repair hold at both corners, then setup
 # The kit's hold buffers (HB) are freed as in the earlier stages.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]

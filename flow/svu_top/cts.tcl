@@ -265,7 +265,7 @@ proc delay_pins {pins x y gap} {
     set added 0.0
     foreach cell $chosen {
         insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $cell \
-            -location [list $x $y] -buffer_name clock_delay -net_name clock_delay
+            -location [list $x $y] -buffer_name clock_delay -net_name clock_delay_net
         incr delay_count
         set added [expr {$added + [dict get $delay_cells $cell]}]
     }

@@ -27,7 +27,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2
-set mesh_offset [expr {25.0 - 0.8 - [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]
+# A stripe's offset places its center line, so the first VDD line is
+# centered 25 um from the die's corner.
+set mesh_offset [expr {25.0 - [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
