@@ -109,6 +109,105 @@ foreach adjustment $::env(ROUTING_ADJUSTMENT) {
 }
 global_route -start_incremental
 
+# Split slow clock leaves
+# A leaf whose registers lie on both sides of an SRAM is routed around the
+# SRAM's end. In R15 one such leaf ran 120 um down and back, and its
+# registers saw 228 ps of clock slew at TT against 60 ps. The registers
+# across the macro from the leaf's driver, or else the farther half, get
+# a clock buffer of their own at their center.
+proc crosses_macro {macros x1 y1 x2 y2} {
+    foreach box $macros {
+        lassign $box left bottom right top
+        if {min($y1, $y2) > $bottom && max($y1, $y2) < $top
+            && min($x1, $x2) < $left && max($x1, $x2) > $right} {
+            return 1
+        }
+        if {min($x1, $x2) > $left && max($x1, $x2) < $right
+            && min($y1, $y2) < $bottom && max($y1, $y2) > $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+# The flow reads the worst of SS and FF, and the slew of a long leaf is
+# mostly its wire's, so 50 ps leaves a margin to the 60 ps limit at TT.
+set split_slew 50.0
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+
+    # Take leaves that drive registers only
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        } else {
+            set sinks {}
+            break
+        }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} {
+        continue
+    }
+
+    # Measure the clock slew at the registers
+    set slew 0.0
+    foreach iterm $sinks {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew <= $split_slew} {
+        continue
+    }
+
+    # Choose the far registers
+    lassign [$driver getAvgXY] found x0 y0
+    set far {}
+    set distances {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {[crosses_macro $macros $x0 $y0 $x $y]} {
+            lappend far $iterm
+        }
+        lappend distances [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}]]
+    }
+    if {[llength $far] == 0} {
+        set far [lmap entry [lrange [lsort -real -index 1 $distances] [expr {[llength $sinks] / 2}] end] {lindex $entry 0}]
+    }
+
+    # Buffer them at their center
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set count [llength $far]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_SL \
+        -location $location -buffer_name clock_split -net_name clock_split_net
+    puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
+        [$net getName] $count [llength $sinks] $slew]
+    incr split
+}
+puts "route ECO: $split clock leaves split"
+
 # Repair slew and capacitance on the routed wires
 # The global route's repair judged estimated wires, and R15's routed top
 # then broke the 250 ps slew limit on 131 pins at SS. The margin covers
