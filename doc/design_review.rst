@@ -519,3 +519,32 @@ constraints.
        R15 then needed 16 extra passes and 558,000 um of wire, and ended
        global route at -20.4 ps of setup.
      - the global route's congestion report and timing, runs R14 and R15
+   * - LR-17
+     - The top's M8 and M9 mesh lines were centered 0.8 um off the bumps
+       (VDD at x = 24.2 + 50i um for bumps at 25 + 50i um), because the
+       power grid script took a stripe's offset as its edge. The bump
+       center then lay on the edge of its line, and sign-off's drop
+       analysis of run R15 found no VDD wire under (25, 25).
+     - medium
+     - The offset places the line's center, so every bump lands at the
+       crossing of its rail's M8 and M9 lines (Specification, Power grid).
+       Run R16 builds the top from its power grid with it.
+     - top sign-off (ir), run R16
+   * - LR-18
+     - Routed, the top of run R15 broke the 250 ps slew limit on 131
+       pins at SS and the 60 ps clock slew limit at TT on 77 register
+       clock pins (worst 228 ps). The result collector's registers for
+       tiles 3 and 7 stand in the channels on both sides of a weight SRAM
+       (SRAM 5 for tile 3), and clock leaves and result-data nets that serve both
+       sides were routed around the SRAMs' lower ends, one of them 120 um
+       down and back on M2 and M3. The global route's repair had judged
+       the estimated wires, and nothing repaired slew after the detailed
+       route.
+     - high
+     - The route ECO stage repairs slew on the route's parasitics with a
+       10% margin, and gives the registers of a slow clock leaf that lie
+       across a macro from the leaf's driver (or else its farther half) a
+       clock buffer of their own. On R15's routed database the stage split
+       16 leaves. The placement itself still puts one word's registers on
+       both sides of an SRAM.
+     - top sign-off (electrical, clocks), run R16

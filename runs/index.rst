@@ -196,14 +196,14 @@ Runs
      - r14_top_build.rst
    * - R15
      - top
-     - ``0d6a645``
-     - detailed route (0 violations); route ECO met timing and failed on one M2 short
-     - +9.8 routed (-20.4 at global route)
-     - 0 routed
-     - -22.5 routed, +8.7 after the ECO
+     - ``0d6a645``, ``d6a48d1``
+     - sign-off: FAIL on IR, slew and clock slew, every other check met
+     - +0.7 (sign-off)
      - 0
-     - 0 (router)
-     - 31,018 cells
+     - +5.3 at SS (sign-off)
+     - 0
+     - 0 beyond stock classes
+     - 31,154 cells
      - r15_top_corridors.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at

@@ -10,16 +10,17 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 ![Routed top level of run R15 before its route ECO: eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r15.png)
 
-The tile is **signed off**; the top is **not**. The tile's run R13 (flow of
-commit `5e6dbf5`, sign-off configuration of commit `1f36a76`) ended
-SIGNOFF PASS after the hop's hold budget was derived again from the top's
-clock tree (Specification, Timing budgets at the tile ports). The top's
-last whole sign-off run is still R11 (commit `2694247`, SIGNOFF FAIL). Its
-next builds, R14 and R15, take the stream slices at the fill and result
-ports (commit `0fd403f`, the only RTL change since the freeze), a new
-clock tree stage, the scan-wire budget, the SRAM spacing that removes the
-router's marker, corridors at the SRAM pin edges and the incremental
-route ECO stage; see What is open for how far they have come.
+The tile is **signed off**; the top is **not yet**. The tile's run R13
+(flow of commit `5e6dbf5`, sign-off configuration of commit `1f36a76`)
+ended SIGNOFF PASS, and again on its GDS rewritten in R15's session (28
+checks passed). The top's last whole sign-off run is R15 (flow of commit
+`d6a48d1`): timing in both modes at SS, TT and FF, the gate-level runs,
+equivalence, power, DRC, LVS and routing all passed, and three checks
+stay open: static IR drop (the M8 and M9 mesh lay 0.8 um off the bumps),
+signal slew on 131 pins and clock slew on 77 register clock pins, where
+nets and clock leaves serve registers on both sides of an SRAM. Run R16
+(flow of commit `0d9bf70`), which fixes all three in the flow, is being
+built; see What is open.
 
 ## Targets and results
 
@@ -34,53 +35,57 @@ The bench, coverage and mutant figures hold for the RTL of commit
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R13; `doc/verification.rst` |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20, one proved equivalent; the two survivors are listed in `doc/verification.rst` | `make mutants`, R13 |
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` on `0fd403f` |
-| Gate-level bench | every run passes | tile 22 of 22; top 11 of 22 in R11, **missed** (four SRAMs clocked through clock gates, fixed in the clock tree stage) | R13, R11 |
+| Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R13, R15 |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R13 |
-| Top setup and hold at SS and FF, both modes | no violation | R11 (last sign-off run): setup -42.7 ps at SS, hold -6.9 ps at FF, **missed**; R15 in the flow's own timing after its route ECO: setup +9.7 ps at SS and +164.7 ps at FF, hold +8.7 and +9.9 ps, not yet signed off | R11; R15 |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | R11 layouts: every tile-to-tile, feedthrough and core/lite crossing path met; hold misses at a few top inputs, worst -25.1 ps, **missed** | `make flat-timing`, R11 |
-| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | R11: 185.7 ps at SS and 133.2 ps at FF, window 74.2 and 46.8 ps, **missed**; the new tree gave a modelled spread of 47 ps and a 3 ps window on R12's placement | `make skew`, R11 |
-| Scan shift through every chain | every chain | tile 4 x 1,340 flops on R13's final netlist; top 35 chains and 48,060 flops on R11's | `make scan-shift`, R13, R11 |
+| Top setup and hold at SS and FF, both modes | no violation | func: setup +0.7 ps at SS, +112.3 at TT, +158.6 at FF; hold +5.3 ps at SS, +13.5 at TT, +9.8 at FF; scan_shift: setup +5,939.5 ps at SS, hold as in func | R15 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | R15 layouts: setup +30.3 ps at SS and +144.4 ps at FF; hold -4.1 ps at SS on 8 result collector inputs, **missed**, +7.5 ps at FF; every tile-to-tile hop and core/lite crossing met; scan_shift met at both corners | `make flat-timing`, R15 |
+| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | 117.3 ps at SS, **missed**, and 74.3 ps at FF; window 16.7 and 15.9 ps, window and derate 38.7 and 32.8 ps (R11: 185.7 and 133.2 ps, window 74.2 and 46.8 ps) | `make skew`, R15 |
+| Scan shift through every chain | every chain | tile 4 x 1,340 flops on R13's final netlist; top 35 chains and 49,119 flops on R15's | `make scan-shift`, R13, R15 |
 | Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R13 |
-| SLVT share | at most 35% | tile 27.2%, top 8.8% | R13, R11 |
-| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 37.7%, **missed**, against a bound of 40.0% that the upright SRAMs set | R13, R11; signoff/pending |
+| SLVT share | at most 35% | tile 27.2%, top 10.4% | R13, R15 |
+| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.5%, **missed**, against a bound of 40.0% that the upright SRAMs set | R13, R15; signoff/pending |
 | Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R11, R13, `doc/outline.rst` |
-| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R11 routed top |
-| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) at 10.1 mW; top not measured yet | R13 |
-| DRC and LVS | no class beyond a stock block's | tile: no marker beyond the stock classes, LVS clean; top (R11): LVS clean, one M4 spacing marker from the router | R13, R11 |
+| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R15 placed top |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) at 10.1 mW; top not measured (mesh off the bumps in R15, fixed for R16); top power 68.04 mW in the workload, 58.93 mW of it in the tiles and SRAMs | R13, R15 |
+| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes, LVS clean | R13, R15 |
 
 The sign-off command checks DRC on a sample of windows: 36 of the tile's
-100 in R13 and 250 of the top's 1,247 in R11.
+100 in R13 and 250 of the top's 1,247 in R15.
 
 ## What is open
 
-- The top's build. Run R14 (commit `e74c6d9`) reached 0 overflow at
-  global route only after 35 extra passes and 92 minutes, with 713,000 um
-  of wire against 534,000 um on R12's placement: the port slices stood in
-  the channels between the SRAMs' pin edges, read-data nets of weight
-  SRAM 2 took fivefold detours, and setup missed by 159.2 ps at SS (-46.5
-  ps on the same path with placement parasitics). Its detailed route was
-  stopped in the second pass. Run R15 (commit `0d6a645`) keeps a 5 um
-  corridor beside each SRAM's pin edge free of placed logic: its global
-  route needed 16 extra passes, 558,000 um of wire and 25 minutes, and
-  ended at -20.4 ps of setup (all from `core_rst_n`) and +3.2 ps of hold.
-  Its detailed route ended with 0 violations (the activation SRAMs' M4
-  marker is gone) and +9.8 ps of setup at SS. The route ECO stage then
-  met setup and hold at both corners in the flow's timing (+9.7 and +8.7
-  ps at SS, +164.7 and +9.9 ps at FF) but left one M2 short in its
-  reroute, so it failed and no GDS or sign-off run of R15 exists yet.
-- The top's clock insertion is still about 420 to 490 ps at SS: the tree
-  builder's own delay chain at the register root and the delay cells that
-  balance the tile branch stay in it, and the 5% derates on that length
-  cost the long paths across the strip setup margin.
-- Array skew and flat timing on a built array with the new tree, power
-  and IR of the top, and the top's record baseline: all wait for R14.
-- The top strip's utilization misses 52%, because the SRAMs must stand
-  upright in a FinFET process (Specification, Floorplan).
+- The top's sign-off. R15 (runs/r15_top_corridors.rst) left three checks
+  open. Its M8 and M9 mesh lay 0.8 um off the bumps, so the drop analysis
+  found no supply wire at the bump points (Design review, LR-17). Nets
+  and clock leaves that serve result collector registers on both sides of
+  a weight SRAM were routed around the SRAM's end, and 131 pins broke the
+  250 ps slew limit at SS and 77 register clock pins the 60 ps clock slew
+  limit at TT, worst 228 ps (LR-18). Run R16 rebuilds the top from its
+  power grid with the mesh centered on the bumps, and its route ECO
+  repairs slew on routed parasitics, gives the far registers of a slow
+  clock leaf a buffer of their own, and repairs hold with 10 ps more
+  margin. It has not finished, and nothing in this table comes from it.
+- Array skew: 117.3 ps at SS against 100 ps in R15. The top's latest
+  registers are those behind the slow clock leaves, and the tiles'
+  registers arrive 24 to 41 ps ahead of the top's mean at SS, while they
+  lie inside the top's spread at FF.
+- Flat timing: hold misses by 4.1 ps at SS on 8 result collector inputs in
+  R15, which the top's own run meets by 5.3 ps.
+- The top's clock insertion is about 420 ps at SS (mean over its
+  registers in R15), and the 5% derates on that length cost the long
+  paths across the strip setup margin: the top meets setup at SS by 0.7
+  ps, from `core_rst_n`.
+- The top strip's utilization misses 52% (39.5% in R15), because the
+  SRAMs must stand upright in a FinFET process (Specification,
+  Floorplan).
 - The tile's port registers were not moved ahead of the mean arrival.
   They sit within -8.8 and +13.4 ps of it at FF, which the tile's own
   check carries.
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
   the model with the decoder as built (Design review, RV-7).
+- No clean-checkout run of `make signoff` has been made since R11, and the
+  release views (`make handoff`) were built only as a trial on R13 and
+  R15's first final layout.
 
 ## RTL freeze
 
