@@ -461,6 +461,13 @@ and at FF -6.9 ps on a scan input of the top, -4.9 ps from
 ``fill_tvalid`` and -1.1 to -1.4 ps on one scan input inside each north
 tile (runs/r11_top_signoff.rst).
 
+On the sign-off outputs of runs R13 (tile) and R15 (top), three of the four
+runs passed. In ``func`` at SS, setup met by 30.3 ps and hold missed by
+4.1 ps on 8 endpoints, all from a south tile's result registers to the
+result collector of tiles 3 to 5, where the top's own run reads 5.3 ps of
+slack. Tile-to-tile hold was at least +179.5 ps at SS and +82.9 ps at FF
+(runs/r15_top_corridors.rst).
+
 Clock skew across the array
 ---------------------------
 
@@ -531,6 +538,18 @@ SRAM clock pins, and on the faults of the load that stop flat timing.
      - 278.8 to 325.0
      - 133.2
      - FAIL
+   * - runs R13 and R15, SS
+     - 79.8 (400.4 to 480.2)
+     - 26.2
+     - 378.0 to 395.1
+     - 117.3
+     - FAIL
+   * - runs R13 and R15, FF
+     - 74.3 (248.8 to 323.1)
+     - 27.8 to 27.9
+     - 266.2 to 282.4
+     - 74.3
+     - PASS
 
 The placed databases fail with no clock buffer or inverter in any of the
 nine parts. On the trial trees the array's skew comes from the top's own
@@ -548,15 +567,14 @@ Open
   cycle condition to operator precedence. With the monitor fixed, all 22
   passed in runs R09, R10 and R13. On the top's first final netlist (R11), 11
   of 22 failed, because four SRAMs were clocked through clock gates
-  (Design review, LR-5).
+  (Design review, LR-5). On R15's final netlist all 22 passed.
 * The scan shift simulation passed on both final netlists: the tile's of
   runs R10 and R13 (four chains of 1,340 flops, the feedthroughs straight
-  and ``ft_north_scan_en`` held at 1, 175 s for R13) and the top's of run
-  R11 with its eight tiles (35 chains, 48,060 of 48,060 scan flops, 537 s).
+  and ``ft_north_scan_en`` held at 1, 175 s for R13) and the top's of runs
+  R11 (35 chains, 48,060 scan flops) and R15 (35 chains, 49,119 of 49,119
+  scan flops with the stream slices, 516 s).
 * Commit ``0fd403f`` changes the top's RTL only. On it the bench, coverage,
   the mutant draw and the four-state reset run were made, and the model
   tests (``make model``) were not. The gate-level runs, the scan shift
-  simulation, flat timing and the skew run need a netlist of the changed
-  top. Its builds R14 and R15 had not reached a final netlist when this
-  was written, so their figures for the top above are those of the RTL
-  before the slices.
+  simulation, flat timing and the skew run were made on R15's layout of
+  the changed top.
