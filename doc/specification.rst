@@ -1054,7 +1054,10 @@ an SRAM is clocked with the registers that feed it. ``lite_clk`` gets its
 own tree, and buffers at its root then delay it to the core tree's mean
 insertion at the top's registers, because the SDC times the crossings
 from the clocks' common source. Skew of ``core_clk`` across the array, all
-tile and top registers together, may be 100 ps.
+tile and top registers together, may be 100 ps. After the detailed route,
+a clock leaf whose registers lie across an SRAM from its driver gives those
+registers a buffer of their own on their side, because the leaf's wire
+would otherwise run around the SRAM's end (Design review, LR-18).
 
 Scan
 ----
