@@ -216,11 +216,8 @@ repair_design -slew_margin 10
 
 # Repair hold at both corners, then setup
 # The kit's hold buffers (HB) are freed as in the earlier stages.
-# The margin is 10 ps above the earlier stages'. Flat timing of R15 read
-# hold at the result collector 9.4 ps worse than the top's own run, which
-# times the tiles by their views.
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 10}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100
 
 # Legalize the new and resized cells only
