@@ -196,14 +196,19 @@ foreach net [$block getNets] {
         lassign [$iterm getAvgXY] found x y
         incr sum_x $x
         incr sum_y $y
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set count [llength $far]
     set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_SL \
+    # Pass the pins as objects, since a list of names with escaped
+    # brackets finds none.
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
         -location $location -buffer_name clock_split -net_name clock_split_net
     puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
         [$net getName] $count [llength $sinks] $slew]
+    if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
+        error "route ECO: the buffer of [$net getName] did not take its registers"
+    }
     incr split
 }
 puts "route ECO: $split clock leaves split"
