@@ -520,16 +520,20 @@ constraints.
        global route at -20.4 ps of setup.
      - the global route's congestion report and timing, runs R14 and R15
    * - LR-17
-     - The top's M8 and M9 mesh lines were centered 0.8 um off the bumps
-       (VDD at x = 24.2 + 50i um for bumps at 25 + 50i um), because the
-       power grid script took a stripe's offset as its edge. The bump
-       center then lay on the edge of its line, and sign-off's drop
-       analysis of run R15 found no VDD wire under (25, 25).
+     - The top's M8 and M9 mesh did not meet the bumps. In run R15 its
+       lines lay 0.8 um off the bump centers, because the power grid
+       script took a stripe's offset as its edge, and sign-off's drop
+       analysis found no VDD wire under (25, 25). Run R16 centered them,
+       and the analysis still found none: the grid starts each pair of
+       lines with VSS, so VSS lay under the VDD bumps and VDD under the
+       VSS bumps.
      - medium
-     - The offset places the line's center, so every bump lands at the
-       crossing of its rail's M8 and M9 lines (Specification, Power grid).
-       Run R16 builds the top from its power grid with it.
-     - top sign-off (ir), run R16
+     - The offset places the line's center, and the M8 and M9 stripes
+       start with VDD, so every bump lands at the crossing of its own
+       rail's lines (Specification, Power grid). A power stage run on
+       R16's floorplan puts VDD's M9 lines at x = 25 + 50i um and VSS's at
+       50 + 50i um. The next build of the top takes it.
+     - top sign-off (ir), the top's next build
    * - LR-18
      - Routed, the top of run R15 broke the 250 ps slew limit on 131
        pins at SS and the 60 ps clock slew limit at TT on 77 register

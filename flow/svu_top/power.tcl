@@ -27,11 +27,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2
-# A stripe's offset places its center line, so the first VDD line is
-# centered 25 um from the die's corner.
+# A stripe's offset places its center line, and the grid starts each pair
+# with VSS unless told, so the first VDD line is set 25 um from the die's
+# corner explicitly.
 set mesh_offset [expr {25.0 - [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset $mesh_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
