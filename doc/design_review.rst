@@ -550,5 +550,8 @@ constraints.
        across a macro from the leaf's driver (or else its farther half) a
        clock buffer of their own. On R15's routed database the stage split
        16 leaves. The placement itself still puts one word's registers on
-       both sides of an SRAM.
-     - top sign-off (electrical, clocks), run R16
+       both sides of an SRAM. In run R16 the split leaves and the slew
+       repair cut the misses to 10 clock pins (107 ps) and 46 signal pins,
+       and the ECO's repairs broke setup and hold (runs/r16_top_grid_slew.rst),
+       so the fix is not complete.
+     - top sign-off (electrical, clocks), runs R16 and later

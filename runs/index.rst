@@ -205,6 +205,17 @@ Runs
      - 0 beyond stock classes
      - 31,154 cells
      - r15_top_corridors.rst
+   * - R16
+     - top
+     - ``07cdd48`` to ``7a0335d``
+     - route ECO; timing, electrical, clock and IR checks alone: FAIL
+     - -58.6 (sign-off)
+     - -1,308
+     - -19.4 at FF (sign-off)
+     - 0
+     - not run
+     - 31,097 cells
+     - r16_top_grid_slew.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

@@ -10,17 +10,19 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 ![Routed top level of run R15 before its route ECO: eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r15.png)
 
-The tile is **signed off**; the top is **not yet**. The tile's run R13
+The tile is **signed off**; the top is **not**. The tile's run R13
 (flow of commit `5e6dbf5`, sign-off configuration of commit `1f36a76`)
 ended SIGNOFF PASS, and again on its GDS rewritten in R15's session (28
 checks passed). The top's last whole sign-off run is R15 (flow of commit
 `d6a48d1`): timing in both modes at SS, TT and FF, the gate-level runs,
 equivalence, power, DRC, LVS and routing all passed, and three checks
-stay open: static IR drop (the M8 and M9 mesh lay 0.8 um off the bumps),
+stayed open: static IR drop (the bumps found no wire of their rail),
 signal slew on 131 pins and clock slew on 77 register clock pins, where
 nets and clock leaves serve registers on both sides of an SRAM. Run R16
-(flow of commit `0d9bf70`), which fixes all three in the flow, is being
-built; see What is open.
+fixed most of the slew misses in its route ECO but lost setup (-58.6 ps)
+and hold (-19.4 ps) in the same ECO, and its mesh still had the rails
+swapped under the bumps; R15 stays the best routed top, and the table
+below takes the top's figures from it. See What is open.
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ The bench, coverage and mutant figures hold for the RTL of commit
 | Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.5%, **missed**, against a bound of 40.0% that the upright SRAMs set | R13, R15; signoff/pending |
 | Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R11, R13, `doc/outline.rst` |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`) | R15 placed top |
-| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) at 10.1 mW; top not measured (mesh off the bumps in R15, fixed for R16); top power 68.04 mW in the workload, 58.93 mW of it in the tiles and SRAMs | R13, R15 |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) at 10.1 mW; top not measured (the mesh did not meet the bumps in R15 and R16); top power 68.04 mW in the workload, 58.93 mW of it in the tiles and SRAMs | R13, R15 |
 | DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes, LVS clean | R13, R15 |
 
 The sign-off command checks DRC on a sample of windows: 36 of the tile's
@@ -55,16 +57,22 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 ## What is open
 
 - The top's sign-off. R15 (runs/r15_top_corridors.rst) left three checks
-  open. Its M8 and M9 mesh lay 0.8 um off the bumps, so the drop analysis
+  open. Its M8 and M9 mesh did not meet the bumps, so the drop analysis
   found no supply wire at the bump points (Design review, LR-17). Nets
   and clock leaves that serve result collector registers on both sides of
   a weight SRAM were routed around the SRAM's end, and 131 pins broke the
   250 ps slew limit at SS and 77 register clock pins the 60 ps clock slew
-  limit at TT, worst 228 ps (LR-18). Run R16 rebuilds the top from its
-  power grid with the mesh centered on the bumps, and its route ECO
-  repairs slew on routed parasitics, gives the far registers of a slow
-  clock leaf a buffer of their own, and repairs hold with 10 ps more
-  margin. It has not finished, and nothing in this table comes from it.
+  limit at TT, worst 228 ps (LR-18). Run R16 (runs/r16_top_grid_slew.rst)
+  rebuilt the top from its power grid with the mesh centered, and its
+  route ECO repaired slew and split the slow clock leaves: 46 signal pins
+  and 10 clock pins (107 ps) were left over. The same ECO broke timing
+  (setup -58.6 ps at SS through a weak buffer that its slew repair put on
+  `core_rst_n`, hold -19.4 ps at FF behind the split leaves), because it
+  repairs on estimates and does not time the rerouted design again, and
+  the centered mesh put VSS under the VDD bumps. The power stage now
+  starts the mesh with VDD (commit `a6bdb04`). The route ECO still has to
+  repair timing again on the rerouted, extracted database before the top
+  is built again.
 - Array skew: 117.3 ps at SS against 100 ps in R15. The top's latest
   registers are those behind the slow clock leaves, and the tiles'
   registers arrive 24 to 41 ps ahead of the top's mean at SS, while they
