@@ -154,12 +154,28 @@ floorplan, and takes effect in the top's next build. The power check's
 gate-level workload was not part of this partial run, so it does not
 compare with R15's 68.04 mW.
 
+A second pass of the same ECO script on the second ECO's final routed
+database (by hand, outside the flow, in ``build/lead/eco2``) met hold
+again and lost more setup on the same paths. Its setup repair saw 2
+failing endpoints where the extracted database has 29, so the repair
+does not read the routed parasitics of the nets from ``core_rst_n``:
+
+::
+
+    route ECO routed   slow corner:  setup WNS -48.6 ps  hold WNS -18.9 ps
+    route ECO: 2 clock leaves split
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    route ECO repaired slow corner:  setup WNS -73.6 ps  hold WNS 8.8 ps
+       -73.6  core_rst_n  ->  u_activation_feeder.chunks_sent[0]$_SDFFE_PP0P_/D
+
 What this run decided
 ---------------------
 
 R15 stays the best routed top. Its three open checks are known in cause,
 and R16 showed that the ECO must time the design again on extracted
 parasitics after its reroute, and repair there. The next build of the top
-needs the power stage of ``a6bdb04`` and an ECO that repairs slew without
-weak buffers on shared nets such as ``core_rst_n``, then repairs timing
-again on the rerouted, extracted database.
+needs the power stage of ``a6bdb04`` and an ECO that leaves the nets from
+``core_rst_n`` alone or repairs them on their routed parasitics. The paths
+from ``core_rst_n`` have the least setup margin in every build from R11
+on, so registering the input at the pin is the other fix to weigh, with
+these runs as its reason.
