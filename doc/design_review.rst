@@ -555,3 +555,16 @@ constraints.
        and the ECO's repairs broke setup and hold (runs/r16_top_grid_slew.rst),
        so the fix is not complete.
      - top sign-off (electrical, clocks), runs R16 and later
+   * - LR-19
+     - The paths from ``core_rst_n`` to the feeders' and sequencer's
+       registers have the least setup margin at SS in every top build:
+       -20.4 ps at global route and +0.7 ps at sign-off in run R15. The
+       input fans out across the strip with a 500 ps budget counted from
+       the mean clock arrival. In run R16 the route ECO's slew repair put a
+       weak buffer on that net, and setup missed by 58.6 ps.
+     - high
+     - Open. Either the route ECO leaves the nets from ``core_rst_n``
+       alone or repairs them on their routed parasitics, or the input is
+       registered at its pin, an RTL change that would add a cycle to the
+       reset's path and needs these runs as its reason.
+     - top sign-off (slack), the top's next build
