@@ -143,9 +143,8 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `e74c6d9` with an empty home
-folder passed all ten steps in about 20 minutes, on a machine busy with
-the top's global route.
+sign-off steps. A fresh clone of commit `e3e77d4` with an empty home
+folder passed all ten steps in about 20 minutes.
 
 ## Physical flow
 
