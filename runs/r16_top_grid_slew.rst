@@ -155,7 +155,7 @@ gate-level workload was not part of this partial run, so it does not
 compare with R15's 68.04 mW.
 
 A second pass of the same ECO script on the second ECO's final routed
-database (by hand, outside the flow, in ``build/lead/eco2``) met hold
+database (by hand, outside the flow, in a scratch folder) met hold
 again and lost more setup on the same paths. Its setup repair saw 2
 failing endpoints where the extracted database has 29, so the repair
 does not read the routed parasitics of the nets from ``core_rst_n``:
