@@ -165,9 +165,12 @@ foreach net [$block getNets] {
 
     # Measure the clock slew at the registers
     set slew 0.0
+    set registers {}
     foreach iterm $sinks {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        lassign [$iterm getAvgXY] found x y
+        lappend registers [list $pin $x $y]
     }
     if {$slew <= $split_slew} {
         continue
@@ -177,31 +180,32 @@ foreach net [$block getNets] {
     lassign [$driver getAvgXY] found x0 y0
     set far {}
     set distances {}
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
+    foreach register $registers {
+        lassign $register pin x y
         if {[crosses_macro $macros $x0 $y0 $x $y]} {
-            lappend far $iterm
+            lappend far $register
         }
-        lappend distances [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}]]
+        lappend distances [expr {abs($x - $x0) + abs($y - $y0)}]
     }
     if {[llength $far] == 0} {
-        set far [lmap entry [lrange [lsort -real -index 1 $distances] [expr {[llength $sinks] / 2}] end] {lindex $entry 0}]
+        set order [lsort -real -indices $distances]
+        set far [lmap index [lrange $order [expr {[llength $registers] / 2}] end] {lindex $registers $index}]
     }
 
     # Buffer them at their center
+    # Pass the pins as objects, since a list of names with escaped
+    # brackets finds none.
     set sum_x 0
     set sum_y 0
     set pins {}
-    foreach iterm $far {
-        lassign [$iterm getAvgXY] found x y
+    foreach register $far {
+        lassign $register pin x y
         incr sum_x $x
         incr sum_y $y
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend pins $pin
     }
     set count [llength $far]
     set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-    # Pass the pins as objects, since a list of names with escaped
-    # brackets finds none.
     insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
         -location $location -buffer_name clock_split -net_name clock_split_net
     puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
