@@ -226,7 +226,20 @@ $(BUILD)/stamps/9_route_markers: $(BUILD)/9_route_layers.odb $(BUILD)/reports/9_
 $(BUILD)/9_route_markers.odb: $(BUILD)/stamps/9_route_markers
 	$(call openroad,$(BUILD)/9_route_layers.odb,flow/scripts/route_markers.tcl,$@)
 
-ROUTED = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_markers.odb,$(BUILD)/9_route.odb)
+ROUTED_SIGNALS = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_markers.odb,$(BUILD)/9_route.odb)
+
+# Supply lines added after routing
+# A level with flow/LEVEL/power_eco.tcl adds lines on the layers above its
+# signals to the routed database (the top's ground lines at the die's
+# edges), and fill starts from that database.
+POWER_ECO_SCRIPT = $(wildcard flow/$(LEVEL)/power_eco.tcl)
+ROUTED = $(if $(POWER_ECO_SCRIPT),$(BUILD)/9_power_eco.odb,$(ROUTED_SIGNALS))
+
+$(BUILD)/stamps/9_power_eco: $(ROUTED_SIGNALS) $(POWER_ECO_SCRIPT) FORCE
+	$(call stamp,)
+
+$(BUILD)/9_power_eco.odb: $(BUILD)/stamps/9_power_eco
+	$(call openroad,$(ROUTED_SIGNALS),$(POWER_ECO_SCRIPT),$@)
 
 # Fill, final layout, netlist and GDS
 # The KLayout technology names its LEFs relative to the DEF's folder, so
