@@ -598,9 +598,16 @@ constraints.
        (Integration, Power), written by ``scripts/bump_sources.py``.
        In run R18 the drop fell to 1.068% on VDD and 3.094% (21.7 mV) on
        VSS, with the mesh and the feed model changed together (their
-       shares were not measured apart), still worst at activation SRAM 0,
-       so the fix is not complete:
-       the corner lies 50 um from the first VSS bump in both directions.
-       Open; a next attempt moves or adds VSS bumps at the die's lower
-       and left edges, or adds VSS straps there, with a new top build.
-     - top sign-off (ir), run R18
+       shares were not measured apart), still worst at activation SRAM 0:
+       the corner lies 50 um from the first VSS bump in both directions,
+       and the SRAM's current climbed 17 um of M7 straps to the first VSS
+       M8 line. A stage after routing (``9_power_eco``) now adds VSS lines
+       on M8 along the die's lower edge and on M9 along its left edge, and
+       one VSS line in each gap beside a VSS bundle, joined by the grid's
+       own via arrays; only M8, M9, V7 and V8 change. Trials on R18's
+       routed top with the command's ``power`` and ``ir`` checks read
+       2.214% on VSS with the edge lines alone, 3.699% with the VSS bumps
+       moved to the VDD bumps' rows (off the VSS M8 lines, so worse), and
+       1.922% with the edge and gap lines (runs/r19_top_power.rst). Run
+       R19 built that on R18's routed top.
+     - top sign-off (ir), run R19

@@ -265,7 +265,12 @@ bumps at x = 50 + 50i and y = 50 + 50j um (i from 0 to 7, j from 0 to 4,
 40 bumps). Each bump is a 16 um pad. The M9 and M8 mesh of each rail
 runs under its bumps as bundles of five 1.6 um lines on a 4 um pitch,
 centred on the bump, so a pad covers the three middle lines of the M9
-bundle and part of the outer two. The unit's drop analysis feeds each
+bundle and part of the outer two. Each VSS bundle has one more 1.6 um line
+on either side, in the middle of the gap to the next VDD bundle, and three
+VSS lines run along the die's lower edge on M8 and along its left edge on
+M9 (x = 4.4, 8.4 and 12.4 um), so M8 and M9 are filled with supply lines
+on a pitch of about 4 um across the whole die, and the chip can route
+nothing of its own there. The unit's drop analysis feeds each
 bump at nine points, on the three middle M9 lines at the bump's y and
 4 um above and below it, within the pad's central 8 um; the points are
 written by ``scripts/bump_sources.py`` into ``signoff/svu_top.toml``. The unit's static drop is at most 3% of the supply from its bumps to

@@ -7,6 +7,16 @@ before three well-founded attempts have missed it; R18's bundled mesh
 was the first attempt. No ``v1.0`` tag is set. This note records the candidate build so
 that the next build can be compared with it.
 
+Run R19 (runs/r19_top_power.rst) then added VSS lines at the die's lower
+and left edges and beside each VSS bundle to R18's routed top by a stage
+after routing (``9_power_eco``, commit ``7e3587d``), and the top's whole
+sign-off passed (VSS drop 1.922%). R19 reused R18's earlier stages, so it
+is not the release build. A clean-checkout build of ``7e3587d`` with
+``make signoff SIGNOFF_ARGS=--record`` was started as the next candidate;
+it takes about 450 minutes, longer than one working session can carry to
+a landed result, and it had not ended when this note was written. The
+figures below are R18's.
+
 What 1.0 is
 -----------
 

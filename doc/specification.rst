@@ -1020,6 +1020,19 @@ the bumps, because the kit allows no M8 or M9 line wider than 2 um and a
 single line left 6.1% of drop on VSS (Design review, LR-20). Each bump is
 a 16 um pad over its rail's bundle.
 
+The VSS mesh starts 50 um from the die's lower and left edges, where the
+strip and its activation SRAMs draw the most current, while the VDD mesh
+starts 25 um from them. A stage after routing (``9_power_eco``,
+``flow/svu_top/power_eco.tcl``) therefore adds VSS lines of the same
+width: three M8 lines along the lower edge and three M9 lines along the
+left edge, below and left of the first VDD bundle, and one line in the
+middle of each gap between a VSS bundle and its VDD neighbours, so that
+each VSS bundle has seven lines and the mesh is close to a uniform 4 um
+pitch. Each new line joins every VSS M7 strap, M8 line and M9 line that
+it crosses through the grid's own via arrays. The stage changes only M8,
+M9 and the cuts between M7 and M9, so no signal is routed again
+(Design review, LR-20).
+
 The static IR drop may be 3% of the supply on each rail, and the drops of
 the two levels add, so the limit is shared:
 

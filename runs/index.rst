@@ -249,10 +249,21 @@ Runs
      - pass (250 of 1,247 windows)
      - 31,252 cells, strip 39.5%, 10.6% SLVT
      - r18_release.rst
+   * - R19
+     - top
+     - R18's routed top and ``9_power_eco`` at ``7e3587d``
+     - whole sign-off: PASS (VSS drop 1.922%)
+     - +5.9 (sign-off, SS)
+     - 0
+     - +11.0 at SS, +9.9 at FF (sign-off)
+     - 0
+     - pass (250 of 1,247 windows)
+     - 31,252 cells, strip 39.5%, 10.6% SLVT
+     - r19_top_power.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
 ``top_placed.png`` is the top after placement in run R05 and
 ``top_routed.png`` the routed top of run R11, both drawn by
 ``scripts/layout_picture.py`` from the DEF, as are ``top_routed_r15.png``
-``top_routed_r17.png`` and ``top_routed_r18.png``.
+``top_routed_r17.png``, ``top_routed_r18.png`` and ``top_routed_r19.png``.

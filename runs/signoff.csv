@@ -18,10 +18,10 @@ svu_top,core_area_um2,120733
 svu_top,die_area_um2,122336
 svu_top,excepted_endpoints,70
 svu_top,exceptions,4
-svu_top,hold_slack_ns,0.00996
+svu_top,hold_slack_ns,0.009892
 svu_top,period_ns,1
-svu_top,power_mw,148.637
-svu_top,setup_slack_ns,0.005958
+svu_top,power_mw,148.638
+svu_top,setup_slack_ns,0.005879
 svu_top,synth_cells,20907
 svu_top,timed_endpoints,32738
 svu_top,wire_length_um,496662

@@ -8,29 +8,33 @@ top level (`svu_top`) that holds the feeders, six 256x128 weight SRAMs, two
 256x64 activation SRAMs, a 256-bit AXI4-Stream fill port, a 256-bit
 AXI4-Stream result port and the AXI4-Lite registers.
 
-![Routed top level of run R18: eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r18.png)
+![Routed top level of run R19: eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r19.png)
 
 ## Status
 
-Run R18 is the candidate build of release 1.0: both levels built from a clean clone of
-commit `573d3b2` with `make signoff SIGNOFF_ARGS=--record`, its sign-off
-runs reading commit `f893291` (the same flow, with the pending list and
-documents brought up to date), then `make handoff RUN=R18` and `signoff
-run --release` at both levels (runs/r18_release.rst, doc/release_1.0.rst).
-Release 1.0 is not made: the top's VSS drop is open, and no `v1.0` tag is
-set.
+Both levels are **signed off**, each by a SIGNOFF PASS of its own whole
+run, but not yet from one clean-checkout build, so release 1.0 is not
+made and no `v1.0` tag is set.
 
-The tile is **signed off**: SIGNOFF PASS in R18's whole run (27 checks)
-and with `--release`, a layout identical to run R13's. The top is **not**:
-SIGNOFF OPEN, 29 checks passed and one open, the static drop on VSS,
-3.094% against 2% at activation SRAM 0 near the die's lower-left corner
-(VDD 1.068%). Its `--release` run fails on the same item. Timing, slew,
-clock slew, port skew, DRC, LVS, routing, the gate-level runs,
-equivalence, power and levels passed at the top.
+- The tile: SIGNOFF PASS in run R18, the candidate build of release 1.0
+  (a clean clone of commit `573d3b2`, `make signoff
+  SIGNOFF_ARGS=--record`, sign-off at `f893291`), 27 checks, and with
+  `--release` (runs/r18_release.rst, doc/release_1.0.rst).
+- The top: SIGNOFF PASS in run R19, 30 checks, the first. R19 is R18's
+  routed top with a stage after routing, `9_power_eco` (commit
+  `7e3587d`), that adds VSS lines on M8 and M9 along the die's lower and
+  left edges and beside each VSS bundle; the VSS drop fell from 3.094% to
+  1.922% against 2% (runs/r19_top_power.rst, Design review LR-20). The
+  earlier stages were R18's, taken over because their inputs' hashes
+  were unchanged; R19 is not a clean-checkout build.
+- A clean-checkout build of `7e3587d` (`make signoff
+  SIGNOFF_ARGS=--record` from an empty build folder) was started for the
+  release; it takes about 450 minutes, more than this session had left,
+  and its figures are not in this README.
 
 ## Targets and results
 
-Figures from run R18 unless a row names another run; each run's commit is
+Figures from run R18 for the tile and from run R19 for the top, unless a row names another run; each run's commit is
 in `runs/index.rst`. The bench, coverage and mutant figures hold for the
 RTL of commit `0fd403f`.
 
@@ -43,43 +47,40 @@ RTL of commit `0fd403f`.
 | No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` in CI on `7bacb9a` |
 | Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R18 |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R18 |
-| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +6.0 ps at SS, +113.3 at TT, +160.1 at FF; hold +10.3 ps at SS, +15.7 at TT, +10.0 at FF; scan_shift: setup +5,944.8 ps at SS, hold as in func | R18 |
-| Top signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | worst 223.9 ps at SS, 0 pins over; clock slew 46.5 ps at TT, 0 of 6,239 pins over | R18 |
-| Port-register skew | at most 50 ps | top 18.1 ps at SS, 30.7 ps at FF (core), 11.2 ps (lite); tile 14.7 ps | R18 |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +33.5 ps, hold +2.0 ps; scan_shift at SS +5,941.3 and +21.9 ps; func at FF +143.5 and +7.5 ps; scan_shift at FF +6,430.4 and +8.6 ps; tile-to-tile hold at least +179.7 ps at SS and +83.1 ps at FF | `make flat-timing`, R18 |
-| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | 98.4 ps at SS and 51.0 ps at FF over all 49,009 registers (top alone 64.5 and 45.1 ps); tile clock pin window 15.9 and 15.3 ps, window and derate 38.2 and 32.5 ps (R15: 117.3 ps at SS) | `make skew`, R18 |
+| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +5.9 ps at SS, +113.2 at TT, +159.4 at FF; hold +11.0 ps at SS, +15.7 at TT, +9.9 at FF; scan_shift: setup +5,945.2 ps at SS, hold as in func | R19 |
+| Top signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | worst 223.8 ps at SS, 0 pins over; clock slew 46.5 ps at TT, 0 of 6,239 pins over | R19 |
+| Port-register skew | at most 50 ps | top 18.0 ps at SS, 30.9 ps at FF (core), 11.2 ps (lite) in R19; tile 14.7 ps in R18 | R19, R18 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +31.2 ps, hold +2.6 ps; scan_shift at SS +5,941.5 and +22.5 ps; func at FF +143.4 and +7.5 ps; scan_shift at FF +6,430.1 and +8.6 ps; tile-to-tile hold at least +180.0 ps at SS and +83.4 ps at FF | `make flat-timing`, R19 |
+| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | 97.9 ps at SS and 51.3 ps at FF over all 49,009 registers (top alone 64.3 and 45.3 ps); tile clock pin window 15.9 and 15.3 ps, window and derate 38.3 and 32.5 ps (R18: 98.4 ps at SS) | `make skew`, R19 |
 | Scan shift through every chain | every chain | tile 4 chains of 1,340 flops (181 s); top 35 chains, 49,119 of 49,119 flops (518 s) | `make scan-shift`, R18 |
 | Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R18 |
 | SLVT share | at most 35% | tile 27.2%, top 10.6% | R18 |
 | Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.5%, **missed**, against a bound of 40.0% that the upright SRAMs set | R18; signoff/pending |
 | Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R18, `doc/outline.rst` |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`, run by hand after `make signoff` stopped its list at the utilization check) | R18 |
-| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV); top VDD 1.068% (7.5 mV), VSS 3.094% (21.7 mV), **missed** | R18 |
-| Power at TT in the workload | none set | tile 10.08 mW; top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW | R18 |
-| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,853 markers in 14 classes, top 165,613 in 18), LVS clean | R18 |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) in R18; top VDD 1.067% (7.5 mV), VSS 1.922% (13.5 mV) in R19 (R18: 3.094% on VSS) | R18, R19 |
+| Power at TT in the workload | none set | tile 10.08 mW (R18); top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW (R19) | R18, R19 |
+| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,853 markers in 14 classes in R18, top 183,967 in 18 in R19), LVS clean | R18, R19 |
 
 The sign-off command checks DRC on a sample of windows: 36 of the tile's
-100 and 250 of the top's 1,247 in R18.
+100 in R18 and 250 of the top's 1,247 in R19.
 
 ## What is open
 
-- The top's static drop on VSS: 3.094% (21.7 mV) against 2% in R18, at
-  activation SRAM 0, (13.5, 24.2) um. The first VSS bump stands at
-  (50, 50) um, so the strip's lower-left corner reaches VSS through M7
-  straps and 36 um of M8, while VDD has a bump 12 um away (Design review,
-  LR-20). R17 read 6.101% with single mesh lines fed at one point a bump.
-  R18 changed two things at once, the bundled mesh and the feed over each
-  bump's pad, which is a change of the analysis's model rather than of
-  the layout; how much of the fall to 3.094% each gave was not measured
-  apart. A further fix
-  changes the bump plan or adds VSS straps at the die's edges, and needs
-  a new top build.
+- Release 1.0: no single clean-checkout build has yet given both levels'
+  passes. R18 was one, with the top open on its VSS drop; R19 fixed the
+  drop on R18's routed top. The clean-checkout build of `7e3587d` takes
+  about 450 minutes (R18: 446), longer than the six hours in which a
+  working session must land its results, so it was started to be carried
+  on by `make` from its saved stages.
+- The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
+  still worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is
+  1.067%.
 - The top strip's utilization misses 52% (39.5%), because the SRAMs must
   stand upright in a FinFET process (Specification, Floorplan); its bound
   is 40.0%.
-- Array skew is met, but by 1.6 ps at SS (98.4 ps against 100 ps), with
-  the top's registers spread from 400.7 to 465.2 ps and the tiles' from
-  366.8 to 409.3 ps; a small change to the top's tree can break it.
+- Array skew is met, but by 2.1 ps at SS in R19 (97.9 ps against
+  100 ps; R18 98.4 ps); a small change to the top's tree can break it.
 - The tile's port registers were not moved ahead of the mean arrival.
   They sit within -8.8 and +13.4 ps of it at FF, which the tile's own
   check carries.
@@ -87,10 +88,10 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   the model with the decoder as built (Design review, RV-7).
 - DRC is checked on a sample of windows at both levels. The top's
   markers in the stock classes, which the command does not judge, rose
-  from 115,435 (R17) to 165,613; 62,702 of them are V7.M8.AUX.2 (a V7
-  cut as wide as its M8 line), the class of the vias from the M7 straps
-  to the M8 mesh, whose lines R18 has five times as many of. The classes
-  of R17's markers were not counted, so the rise is not split further.
+  from 115,435 (R17) to 165,613 (R18) and 183,967 (R19); 81,056 of them
+  are V7.M8.AUX.2 (a V7 cut as wide as its M8 line), the class of the
+  vias from the M7 straps to the M8 mesh, which R18's bundles and R19's
+  added lines multiplied. The classes of R17's markers were not counted.
 
 ## RTL freeze
 
