@@ -44,7 +44,7 @@ RTL of commit `0fd403f`.
 | Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R18 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R18 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R18 |
-| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` in CI on `7bacb9a` |
+| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` in CI on `3e21517` |
 | Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R18 |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R18 |
 | Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +5.9 ps at SS, +113.2 at TT, +159.4 at FF; hold +11.0 ps at SS, +15.7 at TT, +9.9 at FF; scan_shift: setup +5,945.2 ps at SS, hold as in func | R19 |
@@ -141,8 +141,8 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `7bacb9a` with an empty home
-folder passed all eleven steps in 19 minutes (1,137 s), run at the lowest
+sign-off steps. A fresh clone of commit `3e21517` with an empty home
+folder passed all eleven steps in 18 minutes (1,075 s), run at a low
 priority beside a tile build. The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
@@ -163,7 +163,10 @@ nets that it touched; the last passes size cells rather than add nets,
 since the resizer reads a net that it makes as an ideal wire. A last route
 stage (`9_route_layers`) routes again, on M5 to M7 and with every other
 net held, the nets whose loads still see over 225 ps and the register
-clock leaves over 50 ps at SS or FF. `make scan-shift`,
+clock leaves over 50 ps at SS or FF. A stage after it (`9_power_eco`)
+adds VSS lines on M8 and M9 along the die's lower and left edges and
+beside each VSS bundle of the mesh, with no signal routed again (Design
+review, LR-20). `make scan-shift`,
 `make flat-timing` and `make skew` run the project's own checks on the
 final netlists and the sign-off runs' parasitics, and `make signoff`
 builds both levels and runs the sign-off command and every own check.
