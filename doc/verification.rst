@@ -596,8 +596,8 @@ coverage, mutants and gate-level runs), the top's final floorplan check,
 flat timing and the skew run. Five trials of the drop analysis ran with
 ``--only power,ir`` on R18's routed top. Not run on R19: the tile's flow
 and sign-off (R18's stand for the same tile GDS), the line-up, the scan
-shift simulation (the top's netlist is byte-identical to R18's), the
-hand-off and ``--release``. CI passed on a clean clone of commit
+shift simulation (the top's netlist is byte-identical to R18's) and
+``--release``; ``make handoff`` ran, and read every view back. CI passed on a clean clone of commit
 ``3e21517`` (R19's record) with an empty home, 11 of 11 steps in 1,075 s,
 including the four-state reset run and the model tests. The stage's stop on a line too near another
 net was seen to fire once on a bad input: asked for an M8 line at

@@ -192,7 +192,13 @@ Own checks
   that the new M8 lines add over M7 wires. The SS figure keeps 2.1 ps of
   margin.
 
+* ``make handoff TILE_RUN=R18 TOP_RUN=R19 HANDOFF=build/handoff_r19``
+  took 396 s and read every view back ``ok``: the top's LEF (694 pins)
+  and GDS agree on the 424.008 x 288.522 um outline, and each Liberty has
+  its 692 ports and both clocks. The top's GDS grew from 171.2 to
+  171.3 MB; its LEF is 112 kB and each SPEF 68.6 MB.
+
 Not run on R19: the tile's flow and sign-off (R18's stand for the same
 tile GDS), the line-up (it reads the placed database, which R19 did not
 rebuild), the scan shift (the top's netlist is byte-identical to R18's,
-whose run passed), the hand-off and ``--release`` runs.
+whose run passed) and ``--release``.
