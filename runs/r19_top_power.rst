@@ -26,10 +26,13 @@ In R18 the worst VSS drop, 21.7 mV, lay in activation SRAM 0, a
 Its ground current reaches the mesh through the VSS M7 straps at x =
 2.8, 13.6 and 24.4 um, which meet the first VSS M8 line at y = 41.2 um;
 a 0.544 um M7 strap has 0.74 ohm per um at the command's 0.401 ohm per
-square, so the 17 um climb from the SRAM's middle is most of the drop.
-The whole lower edge read 6 to 10 mV on VSS against 2 to 5 mV on VDD,
-whose first M8 bundle (y = 16.2 to 33.8 um) lies over the strip's lower
-half.
+square. A hand estimate with the SRAM's 4.3 mA shared by those straps
+puts about 12 of the 21.7 mV on the 17 um climb from the SRAM's middle;
+the analysis writes voltages only at cell pins, so the share was not
+read from it. Binned in 20 um squares (worst cell pin in each), the
+analysis's output showed the whole lower edge at 6 to 10 mV on VSS
+against 2 to 5 mV on VDD, whose first M8 bundle (y = 16.2 to 33.8 um)
+lies over the strip's lower half.
 
 Trials
 ------
@@ -48,25 +51,26 @@ top's layout:
    * - A
      - three M8 lines at y = 3.2, 7.2, 11.2 um; tiles without power
      - 2.377% (16.6 mV)
-   * - C
+   * - B
      - A and three M9 lines at x = 4.4, 8.4, 12.4 um; tiles without power
      - 2.20% (15.4 mV)
-   * - C
+   * - B
      - the same, each tile at its run's power
      - 2.2136% (15.5 mV)
-   * - D
-     - C, with the VSS bumps moved to the VDD bumps' rows (y = 25 + 50j)
+   * - C
+     - B, with the VSS bumps moved to the VDD bumps' rows (y = 25 + 50j)
      - 3.6993% (25.9 mV)
-   * - E
-     - C and one VSS line in each gap beside a VSS bundle (10 on M8, 16
+   * - D
+     - B and one VSS line in each gap beside a VSS bundle (10 on M8, 16
        on M9)
      - 1.9219% (13.5 mV)
 
-The first runs of A and C left the tile's sign-off folder out of their
+The first runs of A and B left the tile's sign-off folder out of their
 clones, so the tiles counted no power (68.0 mW in all against 148.6);
-C was run again with it. VDD read 1.066 to 1.068% in every trial. In D
-the bumps no longer sit where the VSS M8 and M9 lines cross, so the M8
-lines' current crosses 25 um of M9 to reach them, and the drop rose; the
+B was run again with it. VDD read 1.066 to 1.068% in every trial. In C
+the bumps no longer sit where the VSS M8 and M9 lines cross, so the
+current of the M8 lines must cross up to 25 um of M9 to reach a bump,
+which is the likely reason that the drop rose (not traced further); the
 bump plan stays as it was. Every trial's worst point is the same
 instance pin of activation SRAM 0, (13.544, 24.24) um.
 
