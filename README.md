@@ -27,10 +27,15 @@ made and no `v1.0` tag is set.
   1.922% against 2% (runs/r19_top_power.rst, Design review LR-20). The
   earlier stages were R18's, taken over because their inputs' hashes
   were unchanged; R19 is not a clean-checkout build.
-- A clean-checkout build of `7e3587d` (`make signoff
+- A clean-checkout build of `7e3587d` (run R20, `make signoff
   SIGNOFF_ARGS=--record` from an empty build folder) was started for the
-  release; it takes about 450 minutes, more than this session had left,
-  and its figures are not in this README.
+  release. It takes about 450 minutes, more than one working session can
+  carry to a landed result. When this README was written, its tile had
+  come out identical to R18's (netlist and DEF), its top's timing
+  reports through the route ECO equalled R18's byte for byte, and its
+  top was in the last route stages; none of its sign-off runs had
+  started, and its figures are not in this README. `make` carries it on
+  from its saved stages.
 
 ## Targets and results
 
