@@ -15,8 +15,8 @@ is not the release build. A clean-checkout build of ``7e3587d`` with
 ``make signoff SIGNOFF_ARGS=--record`` was started as the next candidate;
 it takes about 450 minutes, longer than one working session can carry to
 a landed result, and it had not ended when this note was written (its
-tile identical to R18's, its top in the last route stages, no sign-off
-run started). The figures below are R18's.
+tile identical to R18's and its top to R19's, netlist and DEF, with no
+sign-off run ended). The figures below are R18's.
 
 What 1.0 is
 -----------

@@ -31,10 +31,9 @@ made and no `v1.0` tag is set.
   SIGNOFF_ARGS=--record` from an empty build folder) was started for the
   release. It takes about 450 minutes, more than one working session can
   carry to a landed result. When this README was written, its tile had
-  come out identical to R18's (netlist and DEF), its top's timing
-  reports through the route ECO equalled R18's byte for byte, and its
-  top was in the last route stages; none of its sign-off runs had
-  started, and its figures are not in this README. `make` carries it on
+  come out identical to R18's and its top identical to R19's (netlist and
+  DEF of each); its sign-off runs and own checks had not run, and its
+  figures are not in this README. `make` carries it on
   from its saved stages.
 
 ## Targets and results
