@@ -45,21 +45,32 @@ foreach via [$block getVias] {
 }
 if {$via78 eq "" || $via89 eq ""} { error "the grid's M7-M8 or M8-M9 via array is missing" }
 
-# Shapes per net and layer: {xMin yMin xMax yMax}
-proc shapes {net layer} {
+# Special-wire shapes of every net on a layer, read once: {net xMin yMin xMax yMax}
+proc layer_shapes {layer} {
     set boxes {}
-    foreach sw [$net getSWires] {
-        foreach box [$sw getWires] {
-            if {[$box isVia]} continue
-            if {[[$box getTechLayer] getName] ne $layer} continue
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach net [$::block getNets] {
+        foreach sw [$net getSWires] {
+            foreach box [$sw getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                lappend boxes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
     }
     return $boxes
 }
-set m7 [shapes $vss M7]
-set m8 [shapes $vss M8]
-set m9 [shapes $vss M9]
+# The boxes of one net among those shapes
+proc net_boxes {shapes net} {
+    set boxes {}
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq $net} { lappend boxes [lrange $shape 1 end] }
+    }
+    return $boxes
+}
+set layer_shapes [dict create]
+foreach layer {M7 M8 M9} { dict set layer_shapes $layer [layer_shapes $layer] }
+set m7 [net_boxes [dict get $layer_shapes M7] VSS]
+set m8 [net_boxes [dict get $layer_shapes M8] VSS]
+set m9 [net_boxes [dict get $layer_shapes M9] VSS]
 if {![llength $m7] || ![llength $m8] || ![llength $m9]} { error "VSS has no M7, M8 or M9 lines" }
 # The new lines span the existing VSS lines of their layer
 set m8_x0 [tcl::mathfunc::min {*}[lmap b $m8 {lindex $b 0}]]
@@ -67,23 +78,15 @@ set m8_x1 [tcl::mathfunc::max {*}[lmap b $m8 {lindex $b 2}]]
 set m9_y0 [tcl::mathfunc::min {*}[lmap b $m9 {lindex $b 1}]]
 set m9_y1 [tcl::mathfunc::max {*}[lmap b $m9 {lindex $b 3}]]
 
-# Middle of each gap between a VSS line and the next other net's line
-# Lines are {low high} along the axis across them.
+# Middle of each gap between a VSS line and the next supply line of the other net
+# Lines are {low high net} along the axis across them.
 proc gap_lines {layer axis} {
     set lines {}
-    foreach net [$::block getNets] {
-        set type [$net getSigType]
+    foreach shape [dict get $::layer_shapes $layer] {
+        lassign $shape name x0 y0 x1 y1
+        set type [[$::block findNet $name] getSigType]
         if {$type ne "POWER" && $type ne "GROUND"} continue
-        foreach sw [$net getSWires] {
-            foreach s [$sw getWires] {
-                if {[$s isVia] || [[$s getTechLayer] getName] ne $layer} continue
-                if {$axis eq "y"} {
-                    lappend lines [list [$s yMin] [$s yMax] [$net getName]]
-                } else {
-                    lappend lines [list [$s xMin] [$s xMax] [$net getName]]
-                }
-            }
-        }
+        lappend lines [expr {$axis eq "y" ? [list $y0 $y1 $name] : [list $x0 $x1 $name]}]
     }
     set lines [lsort -integer -index 0 [lsort -unique $lines]]
     set centres {}
@@ -111,16 +114,12 @@ set m9_x [concat [lmap x $m9_x {um $x}] $gap9]
 # Stop if a new line comes nearer than the clearance to another net
 proc clear {layer box} {
     lassign $box x0 y0 x1 y1
-    foreach net [$::block getNets] {
-        if {[$net getName] eq "VSS"} continue
-        foreach sw [$net getSWires] {
-            foreach s [$sw getWires] {
-                if {[$s isVia] || [[$s getTechLayer] getName] ne $layer} continue
-                if {[$s xMin] < $x1 + $::clearance && [$s xMax] > $x0 - $::clearance &&
-                    [$s yMin] < $y1 + $::clearance && [$s yMax] > $y0 - $::clearance} {
-                    error "new $layer line $box lies within [ord::dbu_to_microns $::clearance] um of [$net getName] at [$s xMin] [$s yMin] [$s xMax] [$s yMax]"
-                }
-            }
+    foreach shape [dict get $::layer_shapes $layer] {
+        lassign $shape name sx0 sy0 sx1 sy1
+        if {$name eq "VSS"} continue
+        if {$sx0 < $x1 + $::clearance && $sx1 > $x0 - $::clearance &&
+            $sy0 < $y1 + $::clearance && $sy1 > $y0 - $::clearance} {
+            error "new $layer line $box lies within [ord::dbu_to_microns $::clearance] um of $name at $sx0 $sy0 $sx1 $sy1"
         }
     }
 }
