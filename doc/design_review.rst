@@ -607,7 +607,8 @@ constraints.
        own via arrays; only M8, M9, V7 and V8 change. Trials on R18's
        routed top with the command's ``power`` and ``ir`` checks read
        2.214% on VSS with the edge lines alone, 3.699% with the VSS bumps
-       moved to the VDD bumps' rows (off the VSS M8 lines, so worse), and
+       moved to the VDD bumps' rows (off the VSS M8 lines, the likely
+       reason, not traced), and
        1.922% with the edge and gap lines (runs/r19_top_power.rst). Run
        R19 built that on R18's routed top.
      - top sign-off (ir), run R19

@@ -593,14 +593,16 @@ On run R19 (R18's routed top with the stage ``9_power_eco`` of commit
 ``7e3587d``; runs/r19_top_power.rst) these were run: the top's whole
 sign-off with ``--record`` (SIGNOFF PASS, 30 checks, including the bench,
 coverage, mutants and gate-level runs), the top's final floorplan check,
-flat timing and the skew run. Five trials of the drop analysis ran with
-``--only power,ir`` on R18's routed top. Not run on R19: the tile's flow
-and sign-off (R18's stand for the same tile GDS), the line-up, the scan
+flat timing and the skew run. Four trial layouts of the drop analysis
+ran with ``--only power,ir`` on R18's routed top, in five runs (one
+trial again with the tiles' power). Not run on R19: the tile's flow and
+sign-off (R18's stand for the same tile GDS), the line-up, the scan
 shift simulation (the top's netlist is byte-identical to R18's) and
-``--release``; ``make handoff`` ran, and read every view back. CI passed on a clean clone of commit
-``3e21517`` (R19's record) with an empty home, 11 of 11 steps in 1,075 s,
-including the four-state reset run and the model tests. The stage's stop on a line too near another
-net was seen to fire once on a bad input: asked for an M8 line at
+``--release``; ``make handoff`` ran, and read every view back. CI passed
+on a clean clone of commit ``3e21517`` (R19's record) with an empty
+home, 11 of 11 steps in 1,075 s, including the four-state reset run and
+the model tests. The stage's stop on a line too near another net was
+seen to fire once on a bad input: asked for an M8 line at
 y = 14.0 um, 1.4 um below the first VDD line, it ended with ``new M8 line
 2808 13200 421536 14800 lies within 2.4 um of VDD at 3448 16200 421800
 17800`` and exit status 1, and wrote no database.
