@@ -260,6 +260,17 @@ Runs
      - pass (250 of 1,247 windows)
      - 31,252 cells, strip 39.5%, 10.6% SLVT
      - r19_top_power.rst
+   * - R20
+     - both
+     - clean clone of ``7e3587d``
+     - both levels to GDS; no sign-off run yet
+     -
+     -
+     -
+     -
+     -
+     - layouts equal to R18's tile and R19's top
+     - r20_release_build.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

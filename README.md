@@ -33,8 +33,8 @@ made and no `v1.0` tag is set.
   carry to a landed result. When this README was written, its tile had
   come out identical to R18's and its top identical to R19's (netlist and
   DEF of each); its sign-off runs and own checks had not run, and its
-  figures are not in this README. `make` carries it on
-  from its saved stages.
+  figures are not in this README (runs/r20_release_build.rst). `make`
+  carries it on from its saved stages.
 
 ## Targets and results
 
