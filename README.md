@@ -48,7 +48,7 @@ RTL of commit `0fd403f`.
 | Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R18 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R18 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R18 |
-| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` in CI on `3e21517` |
+| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` in CI on `51f2db6` |
 | Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R18 |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R18 |
 | Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +5.9 ps at SS, +113.2 at TT, +159.4 at FF; hold +11.0 ps at SS, +15.7 at TT, +9.9 at FF; scan_shift: setup +5,945.2 ps at SS, hold as in func | R19 |
@@ -145,9 +145,8 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `3e21517` with an empty home
-folder passed all eleven steps in 18 minutes (1,075 s), run at a low
-priority beside a tile build. The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `51f2db6` with an empty home
+folder passed all eleven steps in 16 minutes (976 s). The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
