@@ -481,6 +481,13 @@ On the sign-off outputs of run R18 (both levels) all four runs passed:
 ``scan_shift`` at FF (+6430.4 ps, +8.6 ps), with tile-to-tile hold at
 least +179.7 ps at SS and +83.1 ps at FF (runs/r18_release.rst).
 
+On the release build, run R20, all four runs passed with R19's figures:
+``func`` at SS with setup +31.2 ps and hold +2.6 ps, ``scan_shift`` at
+SS (+5941.5 ps, +22.5 ps), ``func`` at FF (+143.4 ps, +7.5 ps) and
+``scan_shift`` at FF (+6430.1 ps, +8.6 ps), with tile-to-tile hold at
+least +180.0 ps at SS and +83.4 ps at FF, and the skew run passed with
+97.9 ps at SS and 51.3 ps at FF (runs/r20_release_build.rst).
+
 Clock skew across the array
 ---------------------------
 
@@ -606,6 +613,22 @@ seen to fire once on a bad input: asked for an M8 line at
 y = 14.0 um, 1.4 um below the first VDD line, it ended with ``new M8 line
 2808 13200 421536 14800 lies within 2.4 um of VDD at 3448 16200 421800
 17800`` and exit status 1, and wrote no database.
+
+Run R20, the build of release 1.0
+---------------------------------
+
+On the build of run R20 (a clean clone of commit ``7e3587d``, its flows
+to GDS there, then fast-forwarded to the release commit ``2250dac``, where
+only ``9_power_eco`` ran again and wrote a byte-identical database;
+runs/r20_release_build.rst) these were run at ``2250dac``: ``make
+signoff SIGNOFF_ARGS=--record`` (both levels' whole sign-off runs, which
+include the bench, coverage, mutants, equivalence and gate-level runs of
+both levels; the final floorplan checks; the line-up; the scan shift
+simulation; flat timing; the skew run; the outline check), ``make
+reset-x``, ``make handoff RUN=R20`` with its read-back, and ``signoff
+run --release`` at both levels. CI_LINE Not run on this build: the model
+tests (``make model``) outside CI, and any DRC window beyond the
+command's sample.
 
 Open
 ----

@@ -262,14 +262,16 @@ Runs
      - r19_top_power.rst
    * - R20
      - both
-     - clean clone of ``7e3587d``
-     - both levels to GDS; no sign-off run yet
-     -
-     -
-     -
-     -
-     -
-     - layouts equal to R18's tile and R19's top
+     - clean clone of ``7e3587d``, flows to GDS there; sign-off, own
+       checks and hand-off at ``2250dac`` (release 1.0)
+     - whole sign-off: PASS at both levels; ``--release``: tile PASS, top PASS
+     - tile +11.9, top +5.9 (sign-off, SS)
+     - 0
+     - tile +3.0 at FF; top +11.0 at SS, +9.9 at FF (sign-off)
+     - 0
+     - pass (36 of 100 and 250 of 1,247 windows)
+     - tile 37,223 cells, 63.0%, 27.2% SLVT; top 31,252 cells, strip
+       39.5%, 10.6% SLVT
      - r20_release_build.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at

@@ -8,83 +8,77 @@ top level (`svu_top`) that holds the feeders, six 256x128 weight SRAMs, two
 256x64 activation SRAMs, a 256-bit AXI4-Stream fill port, a 256-bit
 AXI4-Stream result port and the AXI4-Lite registers.
 
-![Routed top level of run R19: eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r19.png)
+![Routed top level of release 1.0 (run R20; drawn from run R19's DEF, which R20's equals apart from its date line): eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r19.png)
 
 ## Status
 
-Both levels are **signed off**, each by a SIGNOFF PASS of its own whole
-run, but not yet from one clean-checkout build, so release 1.0 is not
-made and no `v1.0` tag is set.
+**Release 1.0 is made**, at commit `2250dac`, tagged `v1.0`. Its build, run R20,
+is one build from a clean checkout (runs/r20_release_build.rst, release
+note doc/release_1.0.rst), and both levels are **signed off** in it:
 
-- The tile: SIGNOFF PASS in run R18, the candidate build of release 1.0
-  (a clean clone of commit `573d3b2`, `make signoff
-  SIGNOFF_ARGS=--record`, sign-off at `f893291`), 27 checks, and with
-  `--release` (runs/r18_release.rst, doc/release_1.0.rst).
-- The top: SIGNOFF PASS in run R19, 30 checks, the first. R19 is R18's
-  routed top with a stage after routing, `9_power_eco` (commit
-  `7e3587d`), that adds VSS lines on M8 and M9 along the die's lower and
-  left edges and beside each VSS bundle; the VSS drop fell from 3.094% to
-  1.922% against 2% (runs/r19_top_power.rst, Design review LR-20). The
-  earlier stages were R18's, taken over because their inputs' hashes
-  were unchanged; R19 is not a clean-checkout build.
-- A clean-checkout build of `7e3587d` (run R20, `make signoff
-  SIGNOFF_ARGS=--record` from an empty build folder) was started for the
-  release. It takes about 450 minutes, more than one working session can
-  carry to a landed result. When this README was written, its tile had
-  come out identical to R18's and its top identical to R19's (netlist and
-  DEF of each); its sign-off runs and own checks had not run, and its
-  figures are not in this README (runs/r20_release_build.rst). `make`
-  carries it on from its saved stages.
+- `svu_tile`: SIGNOFF PASS in its whole run of `make signoff` (27
+  checks) and with `--release` (28 checks).
+- `svu_top`: SIGNOFF PASS in its whole run (30 checks, among them
+  `levels` on the tile's PASS) and SIGNOFF PASS (31 checks) with `--release`.
+- The project's own checks on the same build: flat timing of the whole
+  array in both modes at SS and FF, array skew, the pin line-up, the scan
+  shift simulation, the four-state reset run, the outline check and the
+  hand-off views' read-back passed; the final floorplan check passed at
+  the tile and failed at the top only on the listed strip utilization.
+
+R20 cloned commit `7e3587d` with an empty build folder and ran `make
+signoff SIGNOFF_ARGS=--record`; its flows ran to GDS there, over two
+working sessions, and the clone was then fast-forwarded to `2250dac`,
+where only the post-route stage `9_power_eco` ran again (its rewritten
+script wrote a byte-identical database). The sign-off runs, own checks
+and `make handoff RUN=R20` ran at `2250dac`. The commits after it change
+only `README.md`, `doc/` and `runs/`.
 
 ## Targets and results
 
-Figures from run R18 for the tile and from run R19 for the top, unless a row names another run; each run's commit is
-in `runs/index.rst`. The bench, coverage and mutant figures hold for the
-RTL of commit `0fd403f`.
+Every figure is from run R20 (commit `2250dac`) unless a row names
+another source. The bench, coverage and mutant figures hold for the RTL
+of commit `0fd403f`, which R20 builds.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle, and 387 for one of 50 other seeds | bench `workload`, R18 |
-| Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R18 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R18 |
-| Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R18 |
-| No unknown control output after reset | none | none (Icarus, from all-X flops) | `make reset-x` in CI on `51f2db6` |
-| Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R18 |
-| Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R18 |
-| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +5.9 ps at SS, +113.2 at TT, +159.4 at FF; hold +11.0 ps at SS, +15.7 at TT, +9.9 at FF; scan_shift: setup +5,945.2 ps at SS, hold as in func | R19 |
-| Top signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | worst 223.8 ps at SS, 0 pins over; clock slew 46.5 ps at TT, 0 of 6,239 pins over | R19 |
-| Port-register skew | at most 50 ps | top 18.0 ps at SS, 30.9 ps at FF (core), 11.2 ps (lite) in R19; tile 14.7 ps in R18 | R19, R18 |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +31.2 ps, hold +2.6 ps; scan_shift at SS +5,941.5 and +22.5 ps; func at FF +143.4 and +7.5 ps; scan_shift at FF +6,430.1 and +8.6 ps; tile-to-tile hold at least +180.0 ps at SS and +83.4 ps at FF | `make flat-timing`, R19 |
-| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | 97.9 ps at SS and 51.3 ps at FF over all 49,009 registers (top alone 64.3 and 45.3 ps); tile clock pin window 15.9 and 15.3 ps, window and derate 38.3 and 32.5 ps (R18: 98.4 ps at SS) | `make skew`, R19 |
-| Scan shift through every chain | every chain | tile 4 chains of 1,340 flops (181 s); top 35 chains, 49,119 of 49,119 flops (518 s) | `make scan-shift`, R18 |
-| Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R18 |
-| SLVT share | at most 35% | tile 27.2%, top 10.6% | R18 |
-| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.5%, **missed**, against a bound of 40.0% that the upright SRAMs set | R18; signoff/pending |
-| Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R18, `doc/outline.rst` |
-| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs (`make lineup`, run by hand after `make signoff` stopped its list at the utilization check) | R18 |
-| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV) in R18; top VDD 1.067% (7.5 mV), VSS 1.922% (13.5 mV) in R19 (R18: 3.094% on VSS) | R18, R19 |
-| Power at TT in the workload | none set | tile 10.08 mW (R18); top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW (R19) | R18, R19 |
-| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,853 markers in 14 classes in R18, top 183,967 in 18 in R19), LVS clean | R18, R19 |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle, and 387 for one of 50 other seeds | bench `workload`, R20 |
+| Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R20 |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R20 |
+| Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R20 |
+| No unknown control output after reset | none | none in 1,242 samples (Icarus, from all-X flops) | `make reset-x`, R20 |
+| Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R20 |
+| Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R20 |
+| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +5.9 ps at SS, +113.2 at TT, +159.4 at FF; hold +11.0 ps at SS, +15.7 at TT, +9.9 at FF; scan_shift: setup +5,945.2 ps at SS, hold as in func | R20 |
+| Signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | top worst 223.8 ps at SS, 0 pins over, tile 225.8 ps; clock slew 46.5 ps at TT at the top (0 of 6,239 pins over), 24.4 ps in the tile | R20 |
+| Port-register skew | at most 50 ps | top 18.0 ps at SS, 30.9 ps at FF (core), 11.2 ps (lite); tile 14.7 ps | R20 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +31.2 ps, hold +2.6 ps; scan_shift at SS +5,941.5 and +22.5 ps; func at FF +143.4 and +7.5 ps; scan_shift at FF +6,430.1 and +8.6 ps; tile-to-tile hold at least +180.0 ps at SS and +83.4 ps at FF | `make flat-timing`, R20 |
+| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | 97.9 ps at SS and 51.3 ps at FF over all 49,009 registers (top alone 64.3 and 45.3 ps); tile clock pin window 15.9 and 15.3 ps, window and derate 38.3 and 32.5 ps | `make skew`, R20 |
+| Scan shift through every chain | every chain | tile 4 chains of 1,340 flops (149 s); top 35 chains, 49,119 of 49,119 flops (521 s) | `make scan-shift`, R20 |
+| Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R20 |
+| SLVT share | at most 35% | tile 27.2%, top 10.6% (3,301 of 31,252 cells) | R20 |
+| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.5%, **missed**, against a bound of 40.0% that the upright SRAMs set | R20; signoff/pending |
+| Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1, 122,335.6 um2), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R20, `doc/outline.rst` |
+| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs | `make lineup` in `make signoff`, R20 |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV); top VDD 1.067% (7.5 mV), VSS 1.922% (13.5 mV) | R20 |
+| Power at TT in the workload | none set | tile 10.08 mW; top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW | R20 |
+| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,853 markers, top 183,967), LVS clean | R20 |
+| Hand-off views | every view, read back | 19 files, every one read back `ok` (sizes in doc/release_1.0.rst) | `make handoff RUN=R20` |
 
 The sign-off command checks DRC on a sample of windows: 36 of the tile's
-100 in R18 and 250 of the top's 1,247 in R19.
+100 and 250 of the top's 1,247.
 
 ## What is open
 
-- Release 1.0: no single clean-checkout build has yet given both levels'
-  passes. R18 was one, with the top open on its VSS drop; R19 fixed the
-  drop on R18's routed top. The clean-checkout build of `7e3587d` takes
-  about 450 minutes (R18: 446), longer than the six hours in which a
-  working session must land its results, so it was started to be carried
-  on by `make` from its saved stages.
-- The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
-  still worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is
-  1.067%.
 - The top strip's utilization misses 52% (39.5%), because the SRAMs must
   stand upright in a FinFET process (Specification, Floorplan); its bound
-  is 40.0%.
-- Array skew is met, but by 2.1 ps at SS in R19 (97.9 ps against
-  100 ps; R18 98.4 ps); a small change to the top's tree can break it.
+  is 40.0%. It is listed in `signoff/pending`; the command does not
+  judge it, and the top's final floorplan check fails on it, so `make
+  signoff` exits with status 2.
+- The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
+  worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is 1.067%.
+- Array skew is met by 2.1 ps at SS (97.9 ps against 100 ps); a small
+  change to the top's tree can break it.
 - The tile's port registers were not moved ahead of the mean arrival.
   They sit within -8.8 and +13.4 ps of it at FF, which the tile's own
   check carries.
@@ -92,10 +86,14 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   the model with the decoder as built (Design review, RV-7).
 - DRC is checked on a sample of windows at both levels. The top's
   markers in the stock classes, which the command does not judge, rose
-  from 115,435 (R17) to 165,613 (R18) and 183,967 (R19); 81,056 of them
-  are V7.M8.AUX.2 (a V7 cut as wide as its M8 line), the class of the
-  vias from the M7 straps to the M8 mesh, which R18's bundles and R19's
-  added lines multiplied. The classes of R17's markers were not counted.
+  from 115,435 (R17) to 165,613 (R18) and 183,967 (R19 and R20); 81,056
+  of them are V7.M8.AUX.2 (a V7 cut as wide as its M8 line), the class
+  of the vias from the M7 straps to the M8 mesh, which R18's bundles and
+  R19's added lines multiplied.
+- The SRAMs' views are typical only and derated 10% at SS and FF, so
+  timing through an SRAM and every power figure with the SRAMs are
+  estimates; the GDS holds the SRAMs as empty cells (Integration,
+  Estimates).
 
 ## RTL freeze
 
@@ -179,3 +177,20 @@ them in a manifest (Integration, Hand-off views). `make pin-order` writes
 the top's south-edge pin order for the fabric router from its final
 database, and sign-off compares it with the committed
 `doc/pin_order_svu_top.csv` (generated).
+
+## Rebuilding and handing off
+
+From a clean checkout of the release commit, with `build/` empty:
+
+```sh
+make signoff SIGNOFF_ARGS=--record   # both levels to GDS, both sign-off runs, every own check
+make handoff RUN=R20                 # views in build/handoff, read back, MANIFEST.csv
+signoff run signoff/svu_tile.toml --release --out build/signoff/svu_tile.release
+signoff run signoff/svu_top.toml --release --out build/signoff/svu_top.release
+```
+
+`make signoff` takes six to seven and a half hours on 15 cores (R20: 356 minutes,
+the flows 241 and the sign-off runs and own checks 115; R18: 446) and exits with status 2, since the top's final floorplan check
+fails on the listed strip utilization; every later check in its list
+still runs. The top's `--release` run needs the tile's whole sign-off run
+in `build/signoff/svu_tile` for its `levels` check.
