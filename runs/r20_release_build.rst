@@ -261,3 +261,12 @@ Against R19's hand-off (``build/handoff_r19``), every file has the same
 SHA-256 except the GDS files (date records, above) and the SPEF files,
 which differ in their ``*DATE`` line alone (the top's are one byte
 longer for the weekday's name).
+
+CI
+--
+
+CI (``.ci/run``) passed on a clean clone of commit ``c07d928``, this
+record's first commit, with an empty home folder: 11 of 11 steps in
+904 s. ``git diff --stat 2250dac c07d928`` names only ``README.md``,
+``doc/release_1.0.rst``, ``doc/verification.rst``, ``runs/index.rst`` and
+``runs/r20_release_build.rst``.

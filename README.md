@@ -12,14 +12,16 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 ## Status
 
-**Release 1.0 is made**, at commit `2250dac`, tagged `v1.0`. Its build, run R20,
-is one build from a clean checkout (runs/r20_release_build.rst, release
-note doc/release_1.0.rst), and both levels are **signed off** in it:
+**Release 1.0 is made**, at commit `2250dac`, tagged `v1.0`. Its build,
+run R20, is one build from a clean checkout (runs/r20_release_build.rst,
+release note doc/release_1.0.rst), and both levels are **signed off** in
+it:
 
 - `svu_tile`: SIGNOFF PASS in its whole run of `make signoff` (27
   checks) and with `--release` (28 checks).
 - `svu_top`: SIGNOFF PASS in its whole run (30 checks, among them
-  `levels` on the tile's PASS) and SIGNOFF PASS (31 checks) with `--release`.
+  `levels` on the tile's PASS) and SIGNOFF PASS (31 checks) with
+  `--release`.
 - The project's own checks on the same build: flat timing of the whole
   array in both modes at SS and FF, array skew, the pin line-up, the scan
   shift simulation, the four-state reset run, the outline check and the
@@ -27,10 +29,11 @@ note doc/release_1.0.rst), and both levels are **signed off** in it:
   the tile and failed at the top only on the listed strip utilization.
 
 R20 cloned commit `7e3587d` with an empty build folder and ran `make
-signoff SIGNOFF_ARGS=--record`; its flows ran to GDS there, over two
-working sessions, and the clone was then fast-forwarded to `2250dac`,
-where only the post-route stage `9_power_eco` ran again (its rewritten
-script wrote a byte-identical database). The sign-off runs, own checks
+signoff SIGNOFF_ARGS=--record`; its flows ran to GDS there in one working
+session. In the next, the clone was fast-forwarded to `2250dac` and
+`make` went on from its saved stages: only the post-route stage
+`9_power_eco` ran again (its rewritten script wrote a byte-identical
+database). The sign-off runs, own checks
 and `make handoff RUN=R20` ran at `2250dac`. The commits after it change
 only `README.md`, `doc/` and `runs/`.
 
@@ -143,8 +146,8 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `51f2db6` with an empty home
-folder passed all eleven steps in 16 minutes (976 s). The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `c07d928` (R20's record) with an empty home
+folder passed all eleven steps in 15 minutes (904 s). The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
