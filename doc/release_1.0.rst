@@ -9,7 +9,8 @@ sign-off run in ``make signoff`` ended in SIGNOFF PASS, and so did each
 level's ``signoff run --release``. One listed miss remains, the
 utilization of the top's strip, a target that the project checks itself
 and that the sign-off command does not judge (Open, below). Every figure
-in this note comes from run R20.
+in this note comes from run R20, except two in the Open table that name
+their source.
 
 What 1.0 is
 -----------
@@ -27,11 +28,12 @@ The build
 
 Run R20 cloned commit ``7e3587d`` into a folder of its own with an empty
 build folder and ran ``make signoff SIGNOFF_ARGS=--record``. Such a
-build takes six to seven and a half hours (R18: 446 minutes), longer than one
-working session can carry to a landed result, so it ran over two: the flows of both levels ran to GDS at ``7e3587d`` (241
-minutes), then the clone was fast-forwarded to ``2250dac`` and ``make
-signoff`` went on from its saved stages. The commits in between change
-one post-route stage's script (``flow/svu_top/power_eco.tcl``, whose
+build takes six to seven and a half hours (R18: 446 minutes), longer
+than one working session can carry to a landed result, so it ran over
+two: the flows of both levels ran to GDS at ``7e3587d`` (241 minutes),
+then the clone was fast-forwarded to ``2250dac`` and ``make signoff``
+went on from its saved stages. The commits in between change one
+post-route stage's script (``flow/svu_top/power_eco.tcl``, whose
 rewritten loops wrote a byte-identical database), one reason in the
 pending list, and documents and run records; ``make`` ran that stage
 again and nothing after it. The sign-off runs, the project's own checks
@@ -83,12 +85,21 @@ Signed off and met
   branches), mutants (tile 29 of 30, top 28 of 30; 20 of 20 control
   mutants at each), the top's ``levels`` check on the tile's PASS, and the
   frozen outline (tile 8,797.9 um2, top 122,335.6 um2).
-* The project's own checks: flat timing of the whole array in both modes at SS and FF (func at SS setup +31.2 ps and hold +2.6 ps, at FF +143.4 and +7.5 ps; scan_shift at SS +5,941.5 and +22.5 ps, at FF +6,430.1 and +8.6 ps; tile-to-tile hold at least +180.0 ps at SS and +83.4 ps at FF; the crossings between ``core_clk`` and ``lite_clk`` hold by at least +93.5 ps at SS and +10.9 ps at FF); array skew over 49,009 registers of 97.9 ps at SS and 51.3 ps at FF against 100 ps, with the tile clock pins' window at 15.9 and 15.3 ps against 30 ps and the window with its derate at 38.3 and 32.5 ps against 58 ps; the scan shift
-  simulation (tile 4 chains of 1,340 flops, top 35 chains and 49,119 of
-  49,119 scan flops); the pin line-up (1,538 nets, 17 tie-offs); the
-  final floorplan checks (tile utilization 63.0%, SLVT 27.2% in the tile
-  and 10.6% at the top); the outline check at both levels; and the
-  four-state reset run (no unknown control output, 1,242 samples).
+* The project's own checks: flat timing of the whole array in both modes
+  at SS and FF (func at SS setup +31.2 ps and hold +2.6 ps, at FF +143.4
+  and +7.5 ps; scan_shift at SS +5,941.5 and +22.5 ps, at FF +6,430.1
+  and +8.6 ps; tile-to-tile hold at least +180.0 ps at SS and +83.4 ps
+  at FF; the crossings between ``core_clk`` and ``lite_clk`` hold by at
+  least +93.5 ps at SS and +10.9 ps at FF); array skew over 49,009
+  registers of 97.9 ps at SS and 51.3 ps at FF against 100 ps, with the
+  tile clock pins' window at 15.9 and 15.3 ps against 30 ps and the
+  window with its derate at 38.3 and 32.5 ps against 58 ps; the scan
+  shift simulation (tile 4 chains of 1,340 flops, top 35 chains and
+  49,119 of 49,119 scan flops); the pin line-up (1,538 nets, 17
+  tie-offs); the final floorplan checks (tile utilization 63.0%, SLVT
+  27.2% in the tile and 10.6% at the top); the outline check at both
+  levels; and the four-state reset run (no unknown control output, 1,242
+  samples).
 
 Open
 ----
@@ -111,12 +122,14 @@ Open
        lines (Design review, LR-20); the array's latest registers sit in
        the top's tree.
    * - The tile's port registers relative to the mean clock arrival
-     - within -8.8 and +13.4 ps of it at FF, not moved ahead of it
+     - within -8.8 and +13.4 ps of it at FF in run R13
+       (runs/r13_tile_budget.rst), not measured again on R20; not moved
+       ahead of it
      - The hop's hold budget covers it (Specification, Timing budgets,
        Hold).
    * - Benchmark on other seeds
      - one seed in 50 of the model's random matrix needs 387 cycles
-       against 380
+       against 380 (performance model, not R20)
      - The decoder as built (Design review, RV-7); the fixed-seed
        benchmark takes 364 cycles.
    * - DRC beyond the sample

@@ -45,7 +45,7 @@ of commit `0fd403f`, which R20 builds.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle, and 387 for one of 50 other seeds | bench `workload`, R20 |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle, and 387 for one of 50 other seeds | bench `workload`, R20; the model's figures from `make model-report` (Design review, RV-7) |
 | Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R20 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R20 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R20 |
@@ -83,8 +83,8 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 - Array skew is met by 2.1 ps at SS (97.9 ps against 100 ps); a small
   change to the top's tree can break it.
 - The tile's port registers were not moved ahead of the mean arrival.
-  They sit within -8.8 and +13.4 ps of it at FF, which the tile's own
-  check carries.
+  In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
+  tile's own check carries; this was not measured again on R20.
 - One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
   the model with the decoder as built (Design review, RV-7).
 - DRC is checked on a sample of windows at both levels. The top's
