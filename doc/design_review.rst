@@ -299,7 +299,7 @@ Findings of the first layout runs
 
 The clock tree, routing and first sign-off runs of both levels (runs R06
 to R12) raised the cases below. LR-2 and LR-6 changed the RTL before the
-freeze, and LR-11 after it. The others are left to the layout and the
+freeze, and LR-11 and LR-21 after it. The others are left to the layout and the
 constraints.
 
 .. list-table::
@@ -346,7 +346,7 @@ constraints.
        product runs, and the next start loads them again, so no output
        changes; the benches, the reset-X run and the mutant draw were run
        again on the change. In run R11 the input no longer appears among
-       the misses.
+       the misses. Superseded by LR-21, which registers the input.
      - top sign-off (slack)
    * - LR-3
      - The north tiles' chains pass the south tiles' scan feedthroughs,
@@ -580,7 +580,7 @@ constraints.
        along, the slew repair leaves out the two weakest buffers, and the
        last two passes repair setup by sizing alone. In run R17 the
        ``core_rst_n`` net got its repeater at the middle of its 174 um and
-       the top met setup at SS. The input stays unregistered.
+       the top met setup at SS. The input stayed unregistered until LR-21.
      - top sign-off (slack), run R17
    * - LR-20
      - The top's static drop in run R17 was 6.101% on VSS and 2.265% on
@@ -612,3 +612,22 @@ constraints.
        1.922% with the edge and gap lines (runs/r19_top_power.rst). Run
        R19 built that on R18's routed top.
      - top sign-off (ir), run R19
+   * - LR-21
+     - A rebuild of commit ``47131ae`` on a second machine of the same
+       kind, which the project did not run itself, missed setup at SS by 5.9 ps, from ``core_rst_n`` to
+       ``u_activation_feeder.words_read[3]`` (4 of 16,035 endpoints),
+       where run R20 of the same commit met it by 5.9 ps. The input is the
+       top's worst setup path in every build (R15 +0.7 ps, R16 -58.6, R18
+       and R20 +5.9): one unregistered port with a 500 ps budget, fanned
+       out 174 um across the strip through repeaters, so its margin is
+       smaller than the spread between two builds.
+     - high
+     - Changed in the RTL after the freeze. ``core_rst_n`` now feeds one
+       register at the pin (``core_rst_n_q``), and every unit reads that
+       register, so the port's path ends at a single register and the
+       fan-out has a whole cycle. Every core-reset latency at the ports
+       grows by one edge (Interface, Clocks and resets; Specification,
+       Core reset stretch). One register serves, because its fan-out
+       needs 1 ns less its clock-to-output, not the 500 ps that the port
+       leaves.
+     - top sign-off (slack), bench, reset-X run, mutant draw

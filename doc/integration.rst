@@ -91,7 +91,7 @@ unit. At power-up:
 #. Assert ``core_rst_n`` and ``lite_rst_n`` together for at least four
    ``lite_clk`` cycles.
 #. Release both.
-#. Wait until ``STATUS.CORE_READY`` reads 1, about 26 ``core_clk``
+#. Wait until ``STATUS.CORE_READY`` reads 1, about 27 ``core_clk``
    cycles after ``core_rst_n`` is released (the Interface document gives
    the exact edge). Until then ``fill_tready`` is low and a start is
    refused.

@@ -44,30 +44,35 @@ returns the tiles, the feeders, the fill unit and the result collector to
 idle. Inside the unit the reset is stretched, so that every tile and every
 feedthrough stage is held in reset together for at least 12 cycles. A
 product in flight is dropped, its remaining results are never sent, and
-``STATUS.ABORTED`` is set. ``STATUS.CORE_READY`` is 0 from the cycle after
-``core_rst_n`` is sampled low until the unit is ready again. Take as edge 0
+``STATUS.ABORTED`` is set. The unit registers ``core_rst_n`` at its pin,
+and its units act on that register's output, so every edge below comes one
+``core_clk`` edge after the edge at which the units alone would act.
+``STATUS.CORE_READY`` is 0 from the second cycle after ``core_rst_n`` is
+sampled low until the unit is ready again. Take as edge 0
 the ``core_clk`` edge that first samples ``core_rst_n`` high after the
-reset. ``fill_tready`` stays low until edge 26 and rises at edge 26 if
+reset. ``fill_tready`` stays low until edge 27 and rises at edge 27 if
 ``lite_rst_n`` is high. A read of ``STATUS`` whose address handshake is at
-a ``lite_clk`` edge up to edge 22 shows ``CORE_READY`` 0, and one whose
-address handshake is at edge 24 or later shows 1. A start whose later
-handshake of address and data is at edge 22 or earlier is refused, and one
-at edge 24 or later is not refused for ``CORE_READY``. At edge 23 the read
-and the start see the flag at the ``lite_clk`` edge that follows edge 25,
+a ``lite_clk`` edge up to edge 23 shows ``CORE_READY`` 0, and one whose
+address handshake is at edge 25 or later shows 1. A start whose later
+handshake of address and data is at edge 23 or earlier is refused, and one
+at edge 25 or later is not refused for ``CORE_READY``. At edge 24 the read
+and the start see the flag at the ``lite_clk`` edge that follows edge 26,
 where it rises. The unit shows 0 there and refuses, a simulation without
 delays shows 1 and accepts, and the read and the start always agree. While
 the core is not ready,
 ``fill_tready`` and ``result_tvalid`` are low, and a start is refused. The registers keep their values.
 
-A core reset can cut a packet on either stream. A packet is cut when its
-first beat has had its handshake at the port at or before the edge that
-first samples ``core_rst_n`` low, and its last beat has not. If it cuts a
+A core reset can cut a packet on either stream. Take as the reset's edge
+the ``core_clk`` edge after the one that first samples ``core_rst_n`` low,
+the edge at which the pin register's low output reaches the units. A packet
+is cut when its first beat has had its handshake at the port at or before
+the reset's edge, and its last beat has not. If it cuts a
 fill packet, the fill unit discards every beat up to and including the next
 beat with ``fill_tlast`` once it is ready again, and writes none of them.
 If it cuts a result packet, the collector sends one terminating beat once
 it is ready again, with ``result_tdata`` all zero and ``result_tlast``
 high. Beats that the port has accepted but that still wait in the fill
-port's register slice at that edge are dropped and never written, whether
+port's register slice at the reset's edge are dropped and never written, whether
 or not their packet is cut, so you must fill again every memory that a
 packet written just before a core reset was meant to change. The bits that
 record an open packet are cleared only when both resets are asserted

@@ -608,24 +608,30 @@ is read from core state.
 Core reset stretch
 ~~~~~~~~~~~~~~~~~~
 
-The top registers ``core_rst_n`` and stretches it. A south-row tile sees
+The top registers ``core_rst_n`` at its pin, in one register that every
+unit reads, and stretches that register's output. The pin register keeps
+the port's path to a single register, since the input's budget leaves half
+a cycle and the units lie across the strip (Design review, LR-21); it adds
+one cycle to every reset latency at the ports. A south-row tile sees
 the stretched reset one cycle later (its pin register), and a north-row
 tile three cycles later (the two feedthrough stages and its pin register).
 If the top holds its reset for L cycles, the top, every tile and every
 feedthrough stage are in reset together for L - 3 cycles. The Interface
 document asks for at least 12, so the top must hold its reset for at least
-15 cycles after the last cycle in which ``core_rst_n`` is sampled low. Twelve
+15 cycles after the last cycle in which its pin register's output is
+low. Twelve
 cycles are twice the longest registered path between the top and a
 north-row tile and back (three stages each way), so no credit, weight word
 or result word sent before the reset arrives after it.
 
 The sequencer raises the core-ready flag only after the reset has been
 released in every tile, and the feeders stay idle until then. The top
-registers ``core_rst_n`` at edge 0 and counts from the next edge. The south
-row's pin registers take the release at edge 17 and the north row's at edge
-19. The flag rises at edge 25, six cycles later as margin, and
-``fill_tready`` follows at edge 26. ``STATUS.CORE_READY`` is seen from the
-first ``lite_clk`` edge after edge 25 or 26. This delay is the only trace of
+takes the release of ``core_rst_n`` into its pin register at edge 0,
+registers it again in the reset unit at edge 1 and counts from the next
+edge. The south row's pin registers take the release at edge 18 and the
+north row's at edge 20. The flag rises at edge 26, six cycles later as
+margin, and ``fill_tready`` follows at edge 27. ``STATUS.CORE_READY`` is
+seen from the first ``lite_clk`` edge after edge 26 or 27. This delay is the only trace of
 the stretch at the ports, so the Interface document states it exactly and
 the testbench checks it after every release.
 

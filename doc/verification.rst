@@ -73,7 +73,7 @@ simulation together.
        rows are all zero (RV-1).
 
 Beside the data, every run checks the port rules: no transfer in any reset
-window, ``fill_tready`` rising exactly 26 core edges after each release of
+window, ``fill_tready`` rising exactly 27 core edges after each release of
 ``core_rst_n``, AXI4-Lite response order and a latency of one lite cycle
 for every response, stable result beats under back-pressure, and
 ``result_tlast`` on beat 11.
@@ -81,17 +81,28 @@ for every response, stable result beats under back-pressure, and
 The bench puts each ``lite_clk`` edge 50 ps after its ``core_clk`` edge
 and has no delays, so at a lite edge it sees core flags as they are just
 after the core edge, where the unit sees them as they were before it. At
-the one lite edge where this matters (edge 23 after a release) the bench
+the one lite edge where this matters (edge 24 after a release) the bench
 accepts either value of ``CORE_READY``, but requires the read and the
-start to agree.
+start to agree. That allowance also lets the window checks pass with the
+edges of release 1.0 (22 and 24) on the RTL with the pin register, so the
+pin register's extra edge is caught by the ``fill_tready`` check alone. A
+copy of the bench with 26 edges there failed the ``workload`` run
+(``fill_tready still low 26 core edges after the release of core_rst_n``),
+and one with the window moved a further edge late (24 and 26) failed the
+``core_reset`` run.
 
-The bench was last run at commit ``0fd403f``, which puts a two-entry
+The bench was last run on the RTL that registers ``core_rst_n`` at its pin
+(Design review, LR-21), which moves every core-reset edge at the ports one
+edge later (Interface, Clocks and resets). The ``core_reset`` run saw
+``fill_tready`` rise 27 core edges after each of 56 releases, and
+``CORE_READY`` read 0 up to a read at edge 23 and 1 from edge 24, with the
+start agreeing at every edge. Before it, commit ``0fd403f`` put a two-entry
 register slice at the fill and result ports (Design review, LR-11). To the
 eleven runs the sign-off command adds its own items for the design's
 instance in the bench, each clock period and the reset, so the top counts
 15 items and the tile, which has no ``lite_clk``, counts 14.
 
-.. list-table:: Bench at commit ``0fd403f``
+.. list-table:: Bench on the RTL with the pin register
    :header-rows: 1
 
    * - Configuration
@@ -156,6 +167,25 @@ flag and the chip enable of activation SRAM 1. Six of its mutants lie in
 the fill unit, the result collector and the new slice. The bench caught
 five of them, and the sixth was proved equivalent.
 
+The draw on the RTL with the pin register (``signoff run
+signoff/svu_top.toml -j 4 --only mutants``) caught 29 of 30 over all
+modules and 20 of 20 in control logic. One mutant was set aside by the
+command (the chip enable of activation SRAM 1 held at 1) and one proved
+equivalent. The pin register was drawn, inverted, and the bench caught it.
+The credit-full flag above is the only survivor.
+
+The tile's draw (``signoff run signoff/svu_tile.toml -j 4 --only
+mutants``, tile RTL unchanged since commit ``0fd403f``) caught 29 of 30
+and 20 of 20 in control logic, with one proved equivalent. Its survivor
+holds bit 0 of ``queue_count_q - issue`` at 1 in ``svu_tile_lane.sv``
+(line 169), which only adds a write into lookahead queue entry 3 when the
+count after the push is 3. That entry lies above the count, every later
+push writes the top valid entry first, and a stale entry reaches only the
+scheduler and butterfly inputs of a lane that is not issuing, whose sums
+are not accumulated. No tile output is expected to change, but the
+command's equivalence proof stopped undecided after 8 frames, so the
+mutant stays listed as a survivor and no test was written for it.
+
 Coverage
 --------
 
@@ -172,8 +202,8 @@ CI runs them as the steps ``coverage_top`` and ``coverage_tile``:
    signoff run signoff/svu_tile.toml --only coverage
 
 The tile's figure counts only the tile's modules, reached through the same
-eleven runs. At commit ``0fd403f`` these runs covered everything, with no
-exclusion and no run added:
+eleven runs. On the RTL with the pin register these runs covered
+everything, with no exclusion and no run added:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +212,7 @@ exclusion and no run added:
      - Lines
      - Branches
    * - ``svu_top``
-     - 786 of 786 (100%)
+     - 788 of 788 (100%)
      - 330 of 330 (100%)
    * - ``svu_tile``
      - 376 of 376 (100%)
@@ -208,12 +238,17 @@ run found ``axil_bresp`` and ``axil_rresp`` unknown after reset, which the
 RTL now clears. ``--fault skip_lite_reset`` and ``--fault x_arvalid`` show
 it failing on a bad input. At commit ``0fd403f`` the run passed, with no
 output unknown in 1,242 samples, and ``--fault skip_lite_reset`` failed
-with ten outputs unknown, ``fill_tready`` among them.
+with ten outputs unknown, ``fill_tready`` among them. On the RTL with the pin register it passed
+again, with no output unknown in 1,242 samples, and ``fill_tready`` rose
+at edge 27 after the power-up and the core reset.
 
 Pin line-up
 -----------
 
-``flow/scripts/check_lineup.tcl`` (``make lineup``) reads the placed top.
+``flow/scripts/check_lineup.tcl`` (``make lineup``) reads the final top,
+the database that is handed over, and ``make lineup-placed`` runs it on the
+placed top for trials. Before release 1.0.1 ``make signoff`` ran it on the
+placed top only.
 It finds the tiles by their master, puts them in chain order from their
 places, and checks every chain hop and every feedthrough net between a
 south tile and the north tile above it: the net joins exactly the two

@@ -30,6 +30,7 @@ module svu_result_monitor (
     longint last_beat_cycle;
 
     // Stream stability
+    logic core_rst_n_pin;
     logic in_reset;
     logic waiting;
     logic [256:0] held;
@@ -44,6 +45,7 @@ module svu_result_monitor (
         packet_beat = 0;
         first_beat_cycle = 0;
         last_beat_cycle = 0;
+        core_rst_n_pin = 1'b0;
         in_reset = 1'b1;
         waiting = 1'b0;
         held = '0;
@@ -82,9 +84,12 @@ module svu_result_monitor (
             result_tready = 1'b1;
     end
 
-    // Track reset as the unit sees it
-    always @(posedge core_clk)
-        in_reset <= !core_rst_n;
+    // Track reset as the unit sees it, behind its pin register
+    // A beat taken at the reset's edge still belongs to its packet.
+    always @(posedge core_clk) begin
+        core_rst_n_pin <= core_rst_n;
+        in_reset <= !core_rst_n_pin;
+    end
 
     // Check every beat
     always @(negedge core_clk) begin

@@ -210,12 +210,16 @@ module svu_top_tb;
             fail($sformatf("watchdog expired after %0d core cycles", watchdog_cycles));
 
     // Reset windows as the unit sees them
+    // The unit registers core_rst_n at its pin and acts on that copy, so the core window opens and closes
+    // one edge after the port's level.
+    logic core_rst_n_pin = 1'b0;
     int core_quiet = 3;
     logic lite_in_reset = 1'b1;
     logic [1:0] lite_reset_delayed = 2'b11;
 
     always @(posedge core_clk) begin
-        if (!core_rst_n)
+        core_rst_n_pin <= core_rst_n;
+        if (!core_rst_n_pin)
             core_quiet <= 3;
         else if (core_quiet > 0)
             core_quiet <= core_quiet - 1;
@@ -228,17 +232,19 @@ module svu_top_tb;
     // Check that no stream port accepts a transfer in reset
     always @(negedge core_clk) begin
 
-        // The unit registers its resets, so outputs are judged from the fourth cycle of power-up
-        if (core_cycle >= 4 && core_quiet > 0 && (fill_tready || result_tvalid))
+        // The unit registers its resets behind the core pin register, so outputs are judged from the fifth
+        // cycle of power-up
+        if (core_cycle >= 5 && core_quiet > 0 && (fill_tready || result_tvalid))
             fail($sformatf("fill_tready %b result_tvalid %b while the core is in reset", fill_tready, result_tvalid));
-        if (core_cycle >= 4 && lite_reset_delayed[0] && fill_tready)
+        if (core_cycle >= 5 && lite_reset_delayed[0] && fill_tready)
             fail("fill_tready high from the first core edge after the lite reset was sampled");
     end
 
     // Edges since the first core edge that samples core_rst_n high
-    // The Interface document fixes the rise of fill_tready at the 26th such edge. The reset stretch
-    // inside the unit is seen at the ports only through this delay.
-    localparam int READY_EDGES = 26;
+    // The Interface document fixes the rise of fill_tready at the 27th such edge, one more than the units
+    // alone give because of the pin register. The reset stretch inside the unit is seen at the ports only
+    // through this delay.
+    localparam int READY_EDGES = 27;
     int release_edges = READY_EDGES + 1;
     int releases_timed = 0;
 
@@ -261,7 +267,9 @@ module svu_top_tb;
         end
     end
 
-    // Core cycle at the drive point after edge 0 of the last release and after the last reset edge
+    // Core cycle at the drive point after edge 0 of the last release and after the last reset's edge
+    // The reset's edge is the one after the edge that first samples core_rst_n low, where the pin
+    // register's output reaches the units.
     longint edge_zero_cycle = 0;
     longint reset_edge_cycle = 0;
 
@@ -269,7 +277,7 @@ module svu_top_tb;
         if (core_rst_n && release_edges == -1)
             edge_zero_cycle <= core_cycle + 1;
         if (!core_rst_n && release_edges != -1)
-            reset_edge_cycle <= core_cycle + 1;
+            reset_edge_cycle <= core_cycle + 2;
     end
 
     // Response latency of the AXI4-Lite port in lite cycles
@@ -1188,13 +1196,13 @@ module svu_top_tb;
 
     // Read STATUS and write START at each lite edge around the rise of CORE_READY
     // The read's data and the start's decision are both taken one lite cycle after the handshake. For a
-    // handshake at edge 23 that is the lite edge just after edge 25, where the flag rises. The unit, with
+    // handshake at edge 24 that is the lite edge just after edge 26, where the flag rises. The unit, with
     // its crossing hold margin, sees the old value there and a simulation without delays the new one, so
     // either is allowed, but the read and the start must agree.
-    localparam int READY_FIRST = 17;
-    localparam int READY_LAST = 30;
-    localparam int READ_ZERO_UNTIL = 22;
-    localparam int READ_ONE_FROM = 24;
+    localparam int READY_FIRST = 18;
+    localparam int READY_LAST = 31;
+    localparam int READ_ZERO_UNTIL = 23;
+    localparam int READ_ONE_FROM = 25;
 
     task automatic time_ready();
         logic [31:0] data;
@@ -1267,7 +1275,7 @@ module svu_top_tb;
     endtask
 
     // Write START around a core reset and check that it starts once or is refused cleanly
-    // Offset d is the core edge of the handshake less the first edge that samples core_rst_n low.
+    // Offset d is the core edge of the handshake less the reset's edge.
     localparam int RACE_FIRST = -6;
     localparam int RACE_LAST = 8;
 
@@ -1293,13 +1301,14 @@ module svu_top_tb;
             for (int b = 0; b < BEATS; b++)
                 u_result.expect_beat(expected_beats[b], b == BEATS - 1);
 
-            // Sample the reset low 8 edges on, and place the handshake d edges after that, on a lite edge
+            // Sample the reset low 7 edges on, so that the reset's edge is 8 edges on, and place the handshake
+            // d edges after that, on a lite edge
             core_step();
             if (lite_clk != (d % 2 == 0))
                 core_step();
             fork
                 begin
-                    core_wait(7);
+                    core_wait(6);
                     core_rst_n = 1'b0;
                     core_wait(3);
                     core_rst_n = 1'b1;

@@ -40,6 +40,18 @@ module svu_top (
     output logic [34:0]  scan_out
 );
 
+    // Core reset input register
+    // The port's input budget leaves half a cycle, too little to reach the
+    // units across the strip, so the pin feeds this one register and every
+    // unit reads its output a cycle later (Design review, LR-21). Each
+    // reset latency at the ports is therefore one core_clk edge longer
+    // than the units alone give (Interface, Clocks and resets).
+    logic       core_rst_n_q;
+
+    always_ff @(posedge core_clk) begin
+        core_rst_n_q <= core_rst_n;
+    end
+
     // Reset and ready
     logic       core_reset;
     logic       both_reset;
@@ -114,7 +126,7 @@ module svu_top (
 
     svu_top_reset u_reset (
         .core_clk   (core_clk),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (core_rst_n_q),
         .lite_active(lite_active),
         .core_reset (core_reset),
         .both_reset (both_reset),
@@ -160,7 +172,7 @@ module svu_top (
 
     svu_top_sequencer u_sequencer (
         .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
+        .core_rst_n      (core_rst_n_q),
         .core_reset      (core_reset),
         .core_ready      (core_ready),
         .both_reset      (both_reset),
@@ -190,7 +202,7 @@ module svu_top (
 
     svu_top_fill u_fill (
         .core_clk          (core_clk),
-        .core_rst_n        (core_rst_n),
+        .core_rst_n        (core_rst_n_q),
         .core_reset        (core_reset),
         .core_ready        (core_ready),
         .both_reset        (both_reset),
@@ -247,7 +259,7 @@ module svu_top (
 
     svu_top_result_collector u_result_collector (
         .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (core_rst_n_q),
         .core_reset   (core_reset),
         .core_ready   (core_ready),
         .both_reset   (both_reset),
