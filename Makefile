@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: help test model model-report cases bench mutants coverage reset-x scan-shift \
-	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup outline check-outline pin-order flat-timing skew signoff \
+	tile-synth tile-place tile-ci top-synth top-place early check-floorplan lineup lineup-placed outline check-outline pin-order flat-timing skew margins signoff \
 	handoff clean
 
 help:
@@ -20,7 +20,10 @@ help:
 	@echo "make top-place     top level through placement, with the tile's views"
 	@echo "make early         signoff --early at both levels"
 	@echo "make reset-x       four-state reset simulation in Icarus"
-	@echo "make lineup        pin line-up of neighbouring tiles on the placed top"
+	@echo "make lineup        pin line-up of neighbouring tiles on the final top"
+	@echo "make lineup-placed the same on the placed top"
+	@echo "make margins       sign-off slack of both levels against the closure margins"
+	@echo "make skew          array-wide register skew and tile clock pin window, flat"
 	@echo "make signoff       both levels to GDS, signoff at both levels and the project's own checks"
 	@echo "make pin-order     south-edge pin order of the routed top, in HANDOFF"
 	@echo "make handoff       hand-off views of both final databases in HANDOFF, for example RUN=R15"
@@ -79,6 +82,9 @@ check-floorplan:
 lineup:
 	$(FLOW) top-lineup
 
+lineup-placed:
+	$(FLOW) top-lineup_placed
+
 # Flat array
 # FLAT_ARGS takes other inputs, for example --top DIR --tile DIR.
 flat-timing:
@@ -86,6 +92,11 @@ flat-timing:
 
 skew:
 	scripts/flat_timing.py skew $(FLAT_ARGS)
+
+# Closure margins at sign-off's count
+# MARGIN_ARGS takes other reports, for example --report svu_top DIR/report.json.
+margins:
+	scripts/check_margins.py $(MARGIN_ARGS)
 
 # Outline and south-edge pin order
 # Both targets read the final database of each level when there is one,
@@ -128,6 +139,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory skew || status=1; \
+	$(MAKE) --no-print-directory margins || status=1; \
 	$(MAKE) --no-print-directory check-outline || status=1; \
 	exit $$status
 

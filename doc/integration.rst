@@ -337,6 +337,47 @@ The kit has no layout for its fakeram macros. The GDS therefore holds the
 eight SRAMs as empty cells of the right size and pins, and you must merge
 real memories of the same outline and pins before tape-out.
 
+Build repeatability
+-------------------
+
+The flow pins the thread count of every stage (ten for the tile, 14 for
+the top) and keeps each stage's inputs in its stamp, so that a stage runs
+again only when an input changed. Even so, two builds of one commit on two
+machines of the same kind do not give the same top. Release 1.0's build
+commit, rebuilt on a second machine of the same kind (which the project did
+not run itself), missed setup at SS by 5.9 ps where run R20 met it by
+5.9 ps, and its array skew read 108.5 ps where R20's read 97.9 ps. Between
+two builds of one commit, the top's setup at SS therefore moved by 11.7 ps
+and its array skew by 10.6 ps.
+
+The same commit was built again here, stage by stage, and its outputs were
+compared with that rebuild's SHA-256 digests:
+
+* The tile repeats. Synthesis and every database up to the clock tree
+  stage are equal byte for byte, and so are the final DEF, the final
+  netlist, the LEF and the three Liberty views. The databases from global
+  route on differ only in the order in which pin access points are stored:
+  two runs of the tile's global route stage here, from the same database,
+  gave the same cells, places and route guides, and their files still
+  differed.
+* The top's synthesis and every database up to the clock tree stage are
+  equal byte for byte.
+* The top's global route stage is the first whose inputs are equal and
+  whose output differs. Run twice here from the same clock tree database,
+  it gave the same cells, places and route guides both times and -20.0 ps
+  of setup at SS, where the second machine's gave -22.6 ps. The stage
+  repeats on one machine, so the cause is not the order of threads or of
+  files. The project's scripts at that stage read no unsorted list. The
+  result depends on the machine's processor inside the tools (this machine
+  has an AMD EPYC processor, the second an Intel Xeon), and was not traced
+  further, since only one of the two machines could be run. Every later
+  stage works on a different layout from there on.
+
+The difference is the tools', so a layout is closed only with margins
+that cover it (Specification, Closure margins): at least +10 ps of setup
+and +5 ps of hold at sign-off's count at both levels, and at most 85 ps of
+array skew.
+
 Estimates
 ---------
 

@@ -1232,3 +1232,34 @@ every tile-to-tile and feedthrough path of the assembled array with the
 real skew, at both corners and in both modes. Hops between the top and a
 south tile are checked in the top's own sign-off, through the tile's
 Liberty.
+
+Closure margins
+~~~~~~~~~~~~~~~
+
+Two builds of one commit on two machines of the same kind can give
+different layouts, because the top's global route depends on the machine's
+processor as well as on its inputs (Integration, Build repeatability). A
+layout therefore counts as closed only when it keeps the margins below at
+sign-off's count, at SS and FF and in both modes, at the tile and at the
+top. They are the project's own targets beside the specification's limits
+of 0 ps of slack and 100 ps of array skew, which stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin
+     - Checked by
+   * - setup slack, every level and mode, SS and FF
+     - at least +10 ps
+     - ``make margins``, from each level's sign-off report
+   * - hold slack, every level and mode, SS and FF
+     - at least +5 ps
+     - ``make margins``
+   * - skew of ``core_clk`` across the array, SS and FF
+     - at most 85 ps
+     - ``make skew``
+
+Between a rebuild of release 1.0 on a second machine and run R20, the top's
+setup slack at SS moved by 11.7 ps and its array skew by 10.6 ps, which
+these margins cover.

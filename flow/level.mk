@@ -143,7 +143,9 @@ cts: $(BUILD)/7_cts.odb
 # A level may add steps of its own in flow/LEVEL/cts.tcl.
 CTS_SCRIPT = $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/scripts/cts.tcl)
 
-$(BUILD)/stamps/7_cts: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/report.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(SETTINGS) FORCE
+CLOCK_TREE_SCRIPT = $(wildcard flow/$(LEVEL)/clock_tree.tcl)
+
+$(BUILD)/stamps/7_cts: $(BUILD)/6_place.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/report.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $(CLOCK_TREE_SCRIPT) $(SETTINGS) FORCE
 	$(call stamp,$(CTS_VARIABLES))
 
 $(BUILD)/7_cts.odb: $(BUILD)/stamps/7_cts
@@ -215,16 +217,30 @@ $(BUILD)/stamps/9_route_layers: $(BUILD)/9_route_eco3.odb $(BUILD)/9_route_eco3.
 $(BUILD)/9_route_layers.odb: $(BUILD)/stamps/9_route_layers
 	$(call openroad,$(BUILD)/9_route_eco3.odb,flow/scripts/route_layers.tcl,$@)
 
+# Balance the clock on routed wires
+# A level with flow/LEVEL/clock_eco.tcl runs it as one more route ECO
+# pass after the last reroute, which measures the tree's leaves on the
+# layer stage's SPEF and corrects them (flow/scripts/route_eco.tcl).
+CLOCK_ECO_SCRIPT = $(wildcard flow/$(LEVEL)/clock_eco.tcl)
+$(BUILD)/9_route_layers.spef $(BUILD)/reports/9_route_layers_drc.rpt: $(BUILD)/9_route_layers.odb ;
+
+$(BUILD)/stamps/9_clock_eco: $(BUILD)/9_route_layers.odb $(BUILD)/9_route_layers.spef $(BUILD)/reports/9_route_layers_drc.rpt flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(CLOCK_ECO_SCRIPT) $(CLOCK_TREE_SCRIPT) $(SETTINGS) FORCE
+	$(call stamp,$(ROUTE_VARIABLES))
+
+$(BUILD)/9_clock_eco.odb: $(BUILD)/stamps/9_clock_eco
+	$(call openroad,$(BUILD)/9_route_layers.odb,flow/scripts/route_eco.tcl,$@,ECO_PASS=clock CLOCK_ECO_SCRIPT=$(CLOCK_ECO_SCRIPT))
+
 # Route the ECO's markers again
 # The marked nets are routed in a session of their own, with every other
 # net held. The stage passes a database without markers through.
-$(BUILD)/reports/9_route_layers_drc.rpt: $(BUILD)/9_route_layers.odb ;
+MARKERS_INPUT = $(if $(CLOCK_ECO_SCRIPT),$(BUILD)/9_clock_eco.odb,$(BUILD)/9_route_layers.odb)
+$(BUILD)/reports/9_clock_eco_drc.rpt: $(BUILD)/9_clock_eco.odb ;
 
-$(BUILD)/stamps/9_route_markers: $(BUILD)/9_route_layers.odb $(BUILD)/reports/9_route_layers_drc.rpt flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_markers.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/9_route_markers: $(MARKERS_INPUT) $(patsubst $(BUILD)/%.odb,$(BUILD)/reports/%_drc.rpt,$(MARKERS_INPUT)) flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_markers.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
 	$(call stamp,$(ROUTE_VARIABLES))
 
 $(BUILD)/9_route_markers.odb: $(BUILD)/stamps/9_route_markers
-	$(call openroad,$(BUILD)/9_route_layers.odb,flow/scripts/route_markers.tcl,$@)
+	$(call openroad,$(MARKERS_INPUT),flow/scripts/route_markers.tcl,$@)
 
 ROUTED_SIGNALS = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_markers.odb,$(BUILD)/9_route.odb)
 
@@ -301,13 +317,54 @@ check_final: $(BUILD)/final.odb
 	rm -f $(BUILD)/reports/check_final.txt
 	$(call openroad,$(BUILD)/final.odb,flow/scripts/check_floorplan.tcl,$(BUILD)/reports/check_final.txt)
 
+# Clock spread of each built stage
+# Each stage from the clock tree on is read with its own parasitics, and
+# final with sign-off's, into reports/STAGE_clock_spread.txt.
+SPREAD_STAGES = 7_cts:placement 8_global_route:global-route 9_route 9_route_eco 9_route_eco2 9_route_eco3 \
+	9_route_layers 9_route_markers 9_clock_eco
+SIGNOFF_PARASITICS = build/signoff/$(LEVEL)/parasitics
+.PHONY: clock_spread
+clock_spread:
+	@for entry in $(SPREAD_STAGES) final; do \
+		stage=$${entry%%:*}; parasitics=$${entry#*:}; \
+		test -f $(BUILD)/$$stage.odb || continue; \
+		if [ $$stage = final ]; then \
+			parasitics="slow=$(SIGNOFF_PARASITICS)/SS.spef fast=$(SIGNOFF_PARASITICS)/FF.spef"; \
+			test -f $(SIGNOFF_PARASITICS)/SS.spef || { echo "final: no sign-off parasitics"; continue; }; \
+		elif [ "$$parasitics" = "$$stage" ]; then \
+			parasitics=$(BUILD)/$$stage.spef; \
+		fi; \
+		echo "== $(LEVEL) clock spread $$stage"; \
+		STAGE_INPUT=$(BUILD)/$$stage.odb BUILD=$(BUILD) NUM_CORES=2 SPREAD_PARASITICS="$$parasitics" \
+		SPREAD_REPORT=$(BUILD)/reports/$${stage}_clock_spread.txt \
+		openroad -no_init -no_splash -threads 2 -exit flow/scripts/clock_spread.tcl > $(BUILD)/logs/$${stage}_clock_spread.log 2>&1 \
+			|| { echo "$$stage: clock spread failed, see $(BUILD)/logs/$${stage}_clock_spread.log"; exit 1; }; \
+		sed -n '1,20p' $(BUILD)/reports/$${stage}_clock_spread.txt; \
+	done
+
+# Compare the flow's count with sign-off's
+# The final database is timed once on the last route stage's SPEF and once
+# on sign-off's, with the func mode's constraints, into
+# reports/gap_flow.txt and reports/gap_signoff.txt.
+GAP_SDC = $(shell python3 -c 'import sys, tomllib; print(*[" ".join(mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == "func"])' signoff/$(LEVEL).toml)
+.PHONY: parasitics_gap
+parasitics_gap: $(BUILD)/final.odb
+	@test -f $(SIGNOFF_PARASITICS)/SS.spef || { echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/parasitics_gap.tcl,$(BUILD)/reports/gap_flow.txt,GAP_PARASITICS=$(ROUTED_SIGNALS:.odb=.spef) GAP_SDC="$(GAP_SDC)" GAP_REPORT=$(BUILD)/reports/gap_flow.txt)
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/parasitics_gap.tcl,$(BUILD)/reports/gap_signoff.txt,GAP_PARASITICS="slow=$(SIGNOFF_PARASITICS)/SS.spef fast=$(SIGNOFF_PARASITICS)/FF.spef" GAP_SDC="$(GAP_SDC)" GAP_REPORT=$(BUILD)/reports/gap_signoff.txt)
+
 # Check the line-up of the tiles' neighbor pins
-# The check runs on every call, from the placed database.
+# The check runs on every call. lineup reads the final database, the one
+# that is handed over, and lineup_placed the placed one, for trials.
 ifeq ($(LEVEL),svu_top)
-.PHONY: lineup
-lineup: $(BUILD)/6_place.odb
+.PHONY: lineup lineup_placed
+lineup: $(BUILD)/final.odb
 	rm -f $(BUILD)/reports/lineup.txt
-	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_lineup.tcl,$(BUILD)/reports/lineup.txt)
+	$(call openroad,$(BUILD)/final.odb,flow/scripts/check_lineup.tcl,$(BUILD)/reports/lineup.txt)
+
+lineup_placed: $(BUILD)/6_place.odb
+	rm -f $(BUILD)/reports/lineup_placed.txt
+	$(call openroad,$(BUILD)/6_place.odb,flow/scripts/check_lineup.tcl,$(BUILD)/reports/lineup_placed.txt)
 endif
 
 # Check the flow through global placement

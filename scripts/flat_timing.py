@@ -18,6 +18,11 @@ THREADS = 2
 SESSION_TIMEOUT = 5400
 SKEW_LIMIT = 100.0
 
+# Closure margin on the array skew
+# Two builds of one commit differed by 10.6 ps of skew, so a layout counts
+# as closed at 85 ps, 15 ps inside the limit (Specification, Closure margins).
+SKEW_MARGIN = 85.0
+
 # Window of the top's tree at the tile clock pins
 # A hop's hold budget covers 58 ps between two tiles' clocks. The window
 # uses it, and so does the 5% early and late derate on the top's branches,
@@ -223,7 +228,7 @@ def judge_timing(results, ideal):
     return figures, faults
 
 
-def judge_skew(results, limit):
+def judge_skew(results, limit, margin):
     figures, faults = [], []
     groups, trees, memories, pins = {}, {}, [], {}
     propagated = None
@@ -265,6 +270,8 @@ def judge_skew(results, limit):
             faults.append(f"the earliest register latency is {low:.1f} ps, so the clocks are not propagated through a tree")
         if skew > limit:
             faults.append(f"array-wide register skew {skew:.1f} ps exceeds {limit:.1f} ps")
+        elif skew > margin:
+            faults.append(f"array-wide register skew {skew:.1f} ps exceeds the closure margin of {margin:.1f} ps")
     if len(memories) != 8:
         faults.append(f"{len(memories)} SRAM clock pins found, the top has 8")
     judge_pin_window(pins, figures, faults)
@@ -349,7 +356,7 @@ def run_all(args, job):
                     if job == "timing":
                         figures, judged = judge_timing(results, args.ideal_clocks)
                     else:
-                        figures, judged = judge_skew(results, args.limit)
+                        figures, judged = judge_skew(results, args.limit, args.margin)
                 except (ValueError, IndexError, TypeError) as error:
                     figures, judged = [], [f"a result line could not be read: {error}"]
                 faults += judged
@@ -461,6 +468,8 @@ def main():
             command.add_argument("--modes", nargs="+", default=["func", "scan_shift"], choices=["func", "scan_shift"])
         else:
             command.add_argument("--limit", type=float, default=SKEW_LIMIT, help="array-wide register skew limit in ps")
+            command.add_argument("--margin", type=float, default=SKEW_MARGIN,
+                                 help="array-wide register skew closure margin in ps")
 
     command = commands.add_parser("stand-ins")
     command.add_argument("--out", default="build/flat-work/stand-in")

@@ -1,7 +1,12 @@
 # Route ECO on the routed database
 
 # Time the built tree
+# Read the constraints only once the parasitics are in. The port budgets
+# count from the register nearest the mean clock arrival, which is chosen
+# as the SDC is read, and read before the SPEF it is chosen on timing
+# without wires.
 set ::clock_tree_built 1
+set read_constraints 0
 source flow/scripts/load.tcl
 source flow/scripts/hold.tcl
 
@@ -23,13 +28,15 @@ set reports $::env(BUILD)/reports
 # extracted wire. Its new slew, hold and clock buffers still read as
 # ideal wires (on R16's routed top a second pass read +14.0 ps of setup
 # where its reroute gave -13.8 ps), so the third pass adds no buffer but
-# hold buffers, and sizes cells for slew and setup.
+# hold buffers, and sizes cells for slew and setup. The clock pass runs
+# after the layer stage, the last reroute, and balances the clock tree on
+# its routed wires by the level's own script, then repairs hold and sizes.
 set pass [setting ECO_PASS 1]
-set moves [dict get {1 {split repeat drive design hold setup} 2 {split repeat drive design hold size} 3 {drive hold size}} $pass]
+set moves [dict get {1 {split repeat drive design hold setup} 2 {split repeat drive design hold size} 3 {drive hold size}
+    clock {clock hold size}} $pass]
 puts "route ECO: pass $pass: $moves"
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set started [clock seconds]
-set_propagated_clock [all_clocks]
 
 # Report the worst slack at each corner
 proc report_slack {step} {
@@ -67,6 +74,8 @@ if {![file exists $input_spef]} {
 foreach corner $corners {
     read_spef -corner $corner $input_spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_slack routed
 
 # Collect the nets of the route's markers
@@ -132,6 +141,11 @@ foreach adjustment $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $value
 }
 global_route -start_incremental
+
+# Balance the clock tree
+if {"clock" in $moves} {
+    source $::env(CLOCK_ECO_SCRIPT)
+}
 
 # Split slow clock leaves
 # A leaf whose registers lie on both sides of an SRAM is routed around the
@@ -380,22 +394,65 @@ if {"design" in $moves} {
     unset_dont_use $weak_buffers
 }
 
-# Repair hold at both corners, then setup
+# Repair setup and hold at both corners
 # The kit's hold buffers (HB) are freed as in the earlier stages. Hold
 # repair keeps 20 ps of setup slack, since it too judges its buffers'
-# new wires as ideal. The later passes size cells for setup with 10 ps of
-# margin and add no buffer, pin swap or clone, each of which makes a net
-# that the SPEF does not have.
+# new wires as ideal. The later passes size cells for setup with 20 ps of
+# margin, the closure margin of 10 ps and as much again for the gap to
+# sign-off's count, and add no buffer, pin swap or clone, each of which
+# makes a net that the SPEF does not have. They size ahead of the hold
+# repair, since on the tile's routed database sizing after it sped up
+# port paths that the repair had just delayed (hold at FF from +7.0 to
+# +1.5 ps).
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_R */HB*_ASAP7_75t_L}]
+if {"size" in $moves} {
+    repair_timing -setup -repair_tns 100 -setup_margin 20 -skip_buffering -skip_pin_swap \
+        -skip_gate_cloning -skip_buffer_removal
+}
 if {"hold" in $moves} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 20
 }
 if {"setup" in $moves} {
     repair_timing -setup -repair_tns 100
-} else {
-    repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffering -skip_pin_swap \
-        -skip_gate_cloning -skip_buffer_removal
 }
+
+# Mend the hold misses that the repair left
+# On the tile's routed database the repair left port paths at FF short of
+# the margin and inserted nothing (RSZ-0064), although their setup slack
+# at SS was 200 ps, because a buffer on the shared net would also have
+# delayed loads with little setup slack. Each such register gets a delay
+# cell ahead of its data pin alone, when its own setup slack at SS covers
+# the pass's setup margin and the cell's delay there.
+set mend_cell HB1xp67_ASAP7_75t_R
+set mend_setup 60.0
+set mended 0
+for {set round 0} {"hold" in $moves && $round < 3} {incr round} {
+    set short {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max $::env(HOLD_MARGIN)] {
+            set pin [get_property $path endpoint]
+            dict set short [get_full_name $pin] $pin
+        }
+    }
+    set added 0
+    dict for {name pin} $short {
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0] slack]
+        if {$setup < $mend_setup} {
+            puts [format "route ECO: hold at %s left, setup slack %.1f ps" $name $setup]
+            continue
+        }
+        insert_buffer -load_pins $pin -buffer_cell $mend_cell \
+            -buffer_name hold_mend -net_name hold_mend_net
+        incr added
+    }
+    incr mended $added
+    if {$added == 0} {
+        break
+    }
+}
+puts "route ECO: $mended delay cells put ahead of registers that the hold repair left"
+report_slack mended
 
 # Legalize the new and resized cells only
 set locked {}

@@ -1,6 +1,8 @@
 # Slow nets on upper layers
 
+# Read the constraints after the parasitics, as in the route ECO
 set ::clock_tree_built 1
+set read_constraints 0
 source flow/scripts/load.tcl
 source flow/scripts/hold.tcl
 
@@ -8,7 +10,6 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set started [clock seconds]
-set_propagated_clock [all_clocks]
 
 # Read the last ECO pass's parasitics
 set input_spef [file rootname $::env(STAGE_INPUT)].spef
@@ -18,6 +19,8 @@ if {![file exists $input_spef]} {
 foreach corner $corners {
     read_spef -corner $corner $input_spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Find the slow nets
 # A result collector net that serves both sides of a weight SRAM runs
@@ -121,7 +124,9 @@ if {[dict size $slow] + [llength $marked] > 0} {
         odb::dbAccessPoint_destroy $point
     }
     set routing [clock seconds]
-    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION)
+    set end_iteration [setting ROUTE_END_ITERATION]
+    set end_arguments [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
+    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$end_arguments
     puts "route layers: detailed route took [expr {[clock seconds] - $routing}] s"
     release_nets $held
 

@@ -1,6 +1,8 @@
 # Route ECO markers
 
+# Read the constraints after the parasitics, as in the route ECO
 set ::clock_tree_built 1
+set read_constraints 0
 source flow/scripts/load.tcl
 source flow/scripts/hold.tcl
 
@@ -8,7 +10,6 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
 set started [clock seconds]
-set_propagated_clock [all_clocks]
 
 # Read the route ECO's markers
 set input_report $reports/[file rootname [file tail $::env(STAGE_INPUT)]]_drc.rpt
@@ -81,6 +82,8 @@ source flow/scripts/extract.tcl
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source flow/scripts/report.tcl
 puts "route markers: [expr {[clock seconds] - $started}] s"
 

@@ -54,4 +54,10 @@ export HOLD_MARGIN = 10
 # A flat 0.25 left M6 unused and M2 full, and the detailed router's first
 # pass ended with 12,338 violations, 4,380 of them M2 end-of-line keep-outs.
 export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.15
+
+# Repair on the routed tile
+# Hold repaired at global route with 10 ps to spare came out at +3.0 ps
+# at FF in sign-off (run R13), short of the 5 ps closure margin, so the
+# routed tile gets the top's route ECO, which repairs on extracted wires.
+export ROUTE_ECO = 1
 export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
