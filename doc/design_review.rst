@@ -630,4 +630,5 @@ constraints.
        Core reset stretch). One register serves, because its fan-out
        needs 1 ns less its clock-to-output, not the 500 ps that the port
        leaves.
-     - top sign-off (slack), bench, reset-X run, mutant draw
+     - bench, coverage, mutant draw and reset-X run, run R21; top
+       sign-off (slack) waits for a top built with it

@@ -273,6 +273,18 @@ Runs
      - tile 37,223 cells, 63.0%, 27.2% SLVT; top 31,252 cells, strip
        39.5%, 10.6% SLVT
      - r20_release_build.rst
+   * - R21
+     - both
+     - ``47131ae`` (comparison), ``0d6951a`` and ``83b6929``
+     - tile: whole sign-off PASS; top: stopped in the global route's
+       repair (see record)
+     - tile +24.1 (sign-off, SS); top -853.2 at the start of that repair
+     - tile 0
+     - tile +10.0 at FF (sign-off)
+     - tile 0; top 0 after 47 extra iterations
+     - tile pass (36 of 100 windows)
+     - tile 37,275 cells, 63.0%
+     - r21_rebuild_causes.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

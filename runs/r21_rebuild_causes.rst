@@ -1,0 +1,172 @@
+Where two builds of release 1.0 part, and the first fixes
+=========================================================
+
+Release 1.0 failed the top's slack and array skew when its build commit
+was rebuilt on a second machine of the same kind (Intel Xeon), which the
+project did not run itself: setup at SS -5.867 ps from ``core_rst_n``
+(R20: +5.879 ps) and 108.5 ps of array skew at SS (R20: 97.9 ps). Run R21
+looks for the stage where the builds part, registers ``core_rst_n``,
+closes the tile inside the new closure margins and starts the top with
+both changes. It ran on this project's machine (AMD EPYC, 15 cores) in
+one session, from commit ``47131ae`` for the comparison and from commits
+``0d6951a`` and ``83b6929`` for the fixes.
+
+Where the builds part
+---------------------
+
+A clone of ``47131ae`` was built stage by stage at the pinned thread
+counts, and each stage's output was compared with the SHA-256 digests of
+the second machine's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Tile
+     - Top
+   * - synthesis, floorplan, power grid, scan, global placement, placement
+     - equal
+     - equal
+   * - clock tree
+     - equal
+     - equal
+   * - global route
+     - database differs; two runs here give the same cells, places and
+       route guides, and differ from each other in the stored order of
+       pin access points only
+     - differs: -20.0 ps of setup at SS (TNS -179.7 ps) and +9.2 ps of
+       hold here, in two runs with the same cells, places and guides;
+       -22.6 ps (TNS -293.9 ps) and +9.7 ps on the second machine
+   * - detailed route to ``final``
+     - ``final.def``, ``final.v``, LEF and the three Liberty views equal
+     - not run to the end here (see below)
+
+``pin_access`` alone, run four times on the tile's clock tree database
+(twice at one thread, twice at ten), wrote the same database each time.
+The top's global route is therefore the first stage whose inputs are
+equal and whose output differs. It repeats on one machine, so neither the
+order of threads nor an unsorted list in the project's scripts explains
+it. The stage's result depends on the processor inside the tools, which
+was not traced further with only one of the two machines to run. The
+Integration document (Build repeatability) states this, and the
+Specification (Closure margins) sets margins that cover the spread seen
+between the two builds (11.7 ps of setup, 10.6 ps of skew).
+
+``core_rst_n`` at its pin
+-------------------------
+
+Commit ``0d6951a`` puts one register at the ``core_rst_n`` pin (Design
+review, LR-21). The bench, coverage, mutant draws and the four-state reset
+run were run again on it:
+
+::
+
+    svu_top   PASS bench 15 of 15, coverage lines 788 of 788, branches 330 of 330
+    svu_tile  PASS bench 14 of 14, coverage lines 376 of 376, branches 126 of 126
+    mutants   top 29 of 30 (20 of 20 control), tile 29 of 30 (20 of 20 control)
+    reset-x   PASS, 1,242 samples, no output unknown, fill_tready at edge 27
+
+The gate-level bench runs with the top's sign-off and was not run on the
+new top.
+
+Tile inside the margins
+-----------------------
+
+With the route ECO switched on for the tile (three passes, layer and
+marker stages), the tile's flow read +1.6 ps of hold at FF after the last
+pass. The second pass's setup sizing had sped up the port paths that the
+first pass's hold repair had delayed (+7.0 to +1.5 ps), and the third
+pass's repair then inserted nothing:
+
+::
+
+    [INFO RSZ-0046] Found 7 endpoints with hold violations.
+        final |       0 |       0 |            0 |    +0.0% |   1.560 |   0.000 | u_chain/chunk_data[98]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst of them, from ``chain_west_data[98]``, had 200 ps of setup
+slack at SS. A trial on that database inserted its two buffers only with
+no setup margin at all, and none at margins of 10, 15 or 20 ps. Commit
+``83b6929`` makes the sizing passes size ahead of the hold repair, and puts
+a delay cell (``HB1xp67_ASAP7_75t_R``) ahead of the data pin of each
+register that the repair leaves short, when the register's own setup
+slack at SS is at least 60 ps. The tile built with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, sign-off
+     - R20
+     - R21
+   * - verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - setup at SS, TT, FF (func)
+     - +11.9, +111.4, +163.6 ps
+     - +24.1, +115.2, +165.9 ps
+   * - hold at SS, TT, FF (func)
+     - +12.5, +8.4, +3.0 ps
+     - +14.6, +11.3, +10.0 ps
+   * - cell area, placed cells
+     - 5,253.6 um2, 37,223
+     - 5,259.4 um2, 37,275
+   * - power at TT in the workload, IR drop
+     - 10.08 mW, 0.30%
+     - 10.08 mW, 0.30%
+   * - DRC markers in stock classes, LVS
+     - 11,853, clean
+     - 11,872, clean
+
+``make margins`` on that report passed, and on a copy whose FF hold was
+set to +3.0 ps it failed (``FAIL svu_tile: hold/func/FF +3.0 ps is short
+of +5.0 ps``).
+
+The top
+-------
+
+The top was started with the RTL of ``0d6951a`` against the tile views of
+the build before the hold fix (``TILE_FROM_FLOW=0``), to reach the routed
+top sooner. Its clock tree stage read +15.3 ps of setup (worst path from
+``lite_rst_n`` to ``u_registers.axil_arready``) and +8.3 ps of hold, and
+estimated the array's spread at 33.9 ps (SS) and 46.2 ps (FF). Its global
+route did not settle: the router needed 47 of its 50 extra iterations and
+63 minutes, against 18 iterations and 13 minutes for ``47131ae``'s top,
+and ended with 759,559 um of wire against 559,250 um, with no overflow
+left. The repair after it started at -853.2 ps of setup (494 endpoints),
+and the run was stopped there. Both tops start the global route with
+overflow of the same size and place (7,348 and 5,514 gcells, most of it on
+M4), and the placed cells spread alike, so the top's global route is
+fragile, not this design alone. It is listed as open.
+
+Clock spread by stage
+---------------------
+
+``make -f flow/level.mk LEVEL=svu_top clock_spread`` measures every
+register and macro clock pin at each built stage, free and gated branches
+apart. On ``47131ae``'s top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (parasitics)
+     - free, SS
+     - gated, SS
+     - all top registers, SS / FF
+     - tile clock pins, SS
+   * - clock tree (placement)
+     - 416.1 to 434.4 ps
+     - 414.3 to 438.6 ps
+     - 24.3 / 33.2 ps
+     - 227.5 to 230.7 ps
+   * - global route (global-route estimate)
+     - 430.4 to 484.0 ps
+     - 428.8 to 513.4 ps
+     - 84.6 / 80.2 ps
+     - 314.8 to 336.9 ps
+
+The leaves move by a median of +20 ps from the clock tree stage to the
+global route. The most moved are the eight tile pins (+84 to +109 ps,
+where sign-off read 220.7 to 230.4 ps on the rebuilt top, so the global
+route's estimate of that long branch is far off) and five gated leaves of
+the result collector and one of the weight feeder (+48 to +81 ps), all
+below one delay cell's net (``clock_delay_net9841``).

@@ -12,6 +12,43 @@ AXI4-Stream result port and the AXI4-Lite registers.
 
 ## Status
 
+**Release 1.0 did not rebuild.** A rebuild of release 1.0's build commit
+(`47131ae`, with `2250dac`'s design and scripts) on a second machine of the
+same kind, which the project did not run itself, failed the top's sign-off
+on slack (setup at SS -5.867 ps, from `core_rst_n`, against R20's +5.879
+ps), and `make skew` failed at 108.5 ps at SS against 100 ps (R20: 97.9
+ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
+(issue 17) removes the causes, and is **not yet made**:
+
+- Closed: the top's global route is the first stage that parts between
+  two machines; it repeats on one machine, so the spread is the tools'
+  and is covered by margins (Integration, Build repeatability). The
+  margins (Specification, Closure margins) are +10 ps of setup and +5 ps
+  of hold at sign-off's count at SS and FF in both modes at both levels,
+  and 85 ps of array skew; `make margins` and `make skew` check them in
+  `make signoff`.
+- Closed: `core_rst_n` is registered at the top's pin (Design review,
+  LR-21), every core-reset edge at the ports is one later (`fill_tready`
+  at edge 27), and the bench (15 of 15 and 14 of 14), coverage (100% at
+  both levels), the mutant draws (top 29 of 30, tile 29 of 30, 20 of 20
+  in control logic) and the four-state reset run passed on it.
+- Closed: the tile's route ECO now repairs hold after sizing and puts a
+  delay cell on each hold miss that the repair leaves. The tile built
+  with it (run R21) signs off (SIGNOFF PASS, 28 checks) with setup +24.1
+  ps at SS and hold +10.0 ps at FF (R20: +11.9 and +3.0), inside the
+  margins.
+- Open: the top has not been built to the end with these changes. Its
+  clock ECO stage (`9_clock_eco`, `flow/svu_top/clock_eco.tcl`) is
+  written but has not yet run on a routed top, so neither the array skew
+  margin nor the top's slack margins are shown. The gate-level bench, the
+  line-up on the final top and the flow-to-sign-off gap on the new top
+  wait for the same build.
+
+The figures below are release 1.0's (run R20) unless a row names another
+source.
+
+### Release 1.0
+
 **Release 1.0 is made**, at commit `2250dac`, tagged `v1.0`. Its build,
 run R20, is one build from a clean checkout (runs/r20_release_build.rst,
 release note doc/release_1.0.rst), and both levels are **signed off** in
@@ -80,8 +117,12 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   signoff` exits with status 2.
 - The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
   worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is 1.067%.
-- Array skew is met by 2.1 ps at SS (97.9 ps against 100 ps); a small
-  change to the top's tree can break it.
+- Array skew was met by 2.1 ps at SS in R20 (97.9 ps against 100 ps),
+  and the rebuild of release 1.0 on a second machine read 108.5 ps. The
+  closure margin of 85 ps waits for the clock ECO stage on a routed top.
+- The top's setup at SS met sign-off by 5.9 ps in R20, and the rebuild
+  missed by 5.9 ps; the closure margin of +10 ps waits for a top built
+  with the registered `core_rst_n`.
 - The tile's port registers were not moved ahead of the mean arrival.
   In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
   tile's own check carries; this was not measured again on R20.
@@ -104,10 +145,12 @@ The RTL was frozen at commit `c60cf16`, after the first full pass of both
 levels. The last changes before it came from run reports: the raw reset
 no longer drives the sequencer's parameter loads (run R07, Design review
 LR-2), and the result port's ready no longer reaches the enable of the
-output register's clock gate (run R11). One change came after the freeze,
-with run R12 as its reason: two-entry register slices at the fill and
-result ports (commit `0fd403f`, Design review LR-11), after which the
-bench, coverage, mutants and the reset run were run again. The outline of both levels, the
+output register's clock gate (run R11). Two changes came after the
+freeze: two-entry register slices at the fill and result ports, with run
+R12 as its reason (commit `0fd403f`, Design review LR-11), and a register
+at the `core_rst_n` pin, with the failed rebuild of release 1.0 as its
+reason (commit `0d6951a`, Design review LR-21). After each the bench,
+coverage, mutants and the reset run were run again. The outline of both levels, the
 tiles' and SRAMs' placement and the south-edge pin order of the fabric
 router are written down in `doc/outline.rst`. From here on an RTL change
 needs a reason from a report, a review or a failing test.
