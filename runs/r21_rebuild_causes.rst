@@ -134,9 +134,15 @@ route did not settle: the router needed 47 of its 50 extra iterations and
 and ended with 759,559 um of wire against 559,250 um, with no overflow
 left. The repair after it started at -853.2 ps of setup (494 endpoints),
 and the run was stopped there. Both tops start the global route with
-overflow of the same size and place (7,348 and 5,514 gcells, most of it on
-M4), and the placed cells spread alike, so the top's global route is
-fragile, not this design alone. It is listed as open.
+overflow of much the same size (7,348 and 5,514, most of it on M4), and
+most of it lies where both have it, over the tiles. Inside the strip the
+new top has 11,179 against 3,437, and 6,106 of them in one 40 um square
+at x 320 to 360 um, y 60 to 90 um, between weight SRAM 5 and tile S3,
+where ``47131ae``'s top has 339. The nets there are repair buffers' nets
+and the gated clock leaves of the result collector. The placed cells of
+the two tops spread alike in 20 um bins, so the hotspot comes from the
+clock tree stage or from the detail of the placement, and it was not
+traced further in this run. The top's global route is listed as open.
 
 Clock spread by stage
 ---------------------
