@@ -1,0 +1,197 @@
+# Clock balance on routed wires
+
+source flow/svu_top/clock_tree.tcl
+
+# Tile insertion and balance settings
+# The tile's own insertion, from its clock pin to the mean of its
+# registers, is as in the clock tree stage. Leaves within the tolerance
+# of the target are left alone.
+set tile_insertion {slow 174.8 fast 113.1}
+set tolerance 4.0
+set delay_cells {BUFx4_ASAP7_75t_SL 24 BUFx2_ASAP7_75t_SL 20}
+
+# Collect the leaves of the core clock
+# A top leaf is a register clock net with its registers' mean latency, a
+# tile leaf the net at a tile's clock pin with the pin's latency plus the
+# tile's insertion. Each entry holds the net, SS and FF latency (ps), its
+# register count, and its earliest and latest register at SS.
+proc clock_leaves {} {
+    global block tile_insertion
+    set latencies [::clock_arrival::latencies {svu_tile fakeram_256x128 fakeram_256x64}]
+    set sums {}
+    dict for {pin corners} [dict get $latencies core_clk] {
+        dict lappend sums [[sta::sta_to_db_pin $pin] getNet] \
+            [list [expr {1e12 * [dict get $corners slow]}] [expr {1e12 * [dict get $corners fast]}]]
+    }
+    set leaves {}
+    dict for {net values} $sums {
+        set slow [lmap value $values {lindex $value 0}]
+        set fast [lmap value $values {lindex $value 1}]
+        lappend leaves [list $net [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] \
+            [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] [llength $slow] \
+            [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "svu_tile"} {
+            continue
+        }
+        set latency [pin_latency [sta_pin $inst core_clk] core_clk]
+        set slow [expr {[dict get $latency slow] + [dict get $tile_insertion slow]}]
+        lappend leaves [list [[$inst findITerm core_clk] getNet] $slow \
+            [expr {[dict get $latency fast] + [dict get $tile_insertion fast]}] 0 $slow $slow]
+    }
+    return $leaves
+}
+
+# Print the spread of the top's registers and of the tile leaves
+proc report_clock {label leaves} {
+    set top_slow {}
+    set top_fast {}
+    set tiles {}
+    foreach leaf $leaves {
+        lassign $leaf net slow fast count low high
+        if {$count > 0} {
+            lappend top_slow $low $high
+            lappend top_fast $fast
+        } else {
+            lappend tiles $slow
+        }
+    }
+    puts [format "clock ECO %s: top registers %.1f to %.1f ps at SS (leaf means at FF %.1f to %.1f), tile leaves %.1f to %.1f ps at SS" \
+        $label [tcl::mathfunc::min {*}$top_slow] [tcl::mathfunc::max {*}$top_slow] \
+        [tcl::mathfunc::min {*}$top_fast] [tcl::mathfunc::max {*}$top_fast] \
+        [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+}
+
+# Choose the target
+# The target is the latest leaf mean, counted by registers, that leaves
+# out the latest 2% of the top's registers, so that a few late leaves do
+# not pull the whole tree up. Those few are sped up by taking out delay
+# cells above them where every leaf below can spare it.
+proc clock_target {leaves} {
+    set weighted {}
+    set total 0
+    foreach leaf $leaves {
+        lassign $leaf net slow fast count
+        set weight [expr {$count > 0 ? $count : 1}]
+        lappend weighted [list $slow $weight]
+        incr total $weight
+    }
+    set seen 0
+    foreach entry [lsort -real -index 0 $weighted] {
+        incr seen [lindex $entry 1]
+        if {$seen >= 0.98 * $total} {
+            return [lindex $entry 0]
+        }
+    }
+    return [lindex [lsort -real -index 0 $weighted] end 0]
+}
+
+# Take out delay cells above late leaves
+# A delay cell goes when every leaf below it lies later than the target
+# by more than the cell's own delay at SS. Cells are taken from the root
+# down, and the leaves below a removed cell count that cell's delay off.
+proc trim_delay {leaves target} {
+    global block tolerance
+    set surplus {}
+    set parents {}
+    foreach leaf $leaves {
+        lassign $leaf net slow
+        set excess [expr {$slow - $target}]
+        while {$net ne "" && [llength [$net getBTerms]] == 0} {
+            if {![dict exists $surplus $net] || $excess < [dict get $surplus $net]} {
+                dict set surplus $net $excess
+            }
+            set parent [parent_net $net]
+            dict set parents $net $parent
+            set net $parent
+        }
+    }
+    set ordered {}
+    dict for {net excess} $surplus {
+        set depth 0
+        for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
+            incr depth
+        }
+        lappend ordered [list $depth $net]
+    }
+    set removed {}
+    set taken 0
+    foreach entry [lsort -integer -index 0 $ordered] {
+        set net [lindex $entry 1]
+        set above 0.0
+        for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
+            if {[dict exists $removed $up]} {
+                set above [expr {$above + [dict get $removed $up]}]
+            }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(HB|BUFx2_)} $master] || ![string match clock_delay* [$driver getName]]} {
+            continue
+        }
+        set input [sta_pin $driver A]
+        set output [sta_pin $driver Y]
+        set delay [expr {[dict get [pin_latency $output core_clk] slow] - [dict get [pin_latency $input core_clk] slow]}]
+        if {[dict get $surplus $net] - $above < $delay + $tolerance} {
+            continue
+        }
+        set upstream [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $driver} {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        dict set removed $net $delay
+        incr taken
+    }
+    return $taken
+}
+
+# Drive late leaves harder
+# A top leaf later than the target by more than the tolerance gets the
+# next stronger buffer as its driver. Sizing keeps the leaf's net, whose
+# wire the route ECO then lays again.
+set stronger_clock {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+proc speed_late {leaves target} {
+    global stronger_clock tolerance
+    set count 0
+    foreach leaf $leaves {
+        lassign $leaf net slow fast registers
+        if {$registers == 0 || $slow <= $target + $tolerance} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![dict exists $stronger_clock $master]} {
+            continue
+        }
+        replace_cell [get_cells -of_objects [sta_pin $driver Y]] [dict get $stronger_clock $master]
+        incr count
+    }
+    return $count
+}
+
+# Balance the core clock
+# Rounds measure again, since the new cells' delays are estimates.
+set leaves [clock_leaves]
+report_clock routed $leaves
+set target [clock_target $leaves]
+puts [format "clock ECO: target %.1f ps at SS" $target]
+puts "clock ECO: [trim_delay $leaves $target] delay cells taken out"
+set leaves [clock_leaves]
+puts "clock ECO: [speed_late $leaves $target] late leaves driven harder"
+for {set round 0} {$round < 3} {incr round} {
+    set leaves [clock_leaves]
+    report_clock "round $round" $leaves
+    set lifted [balance [lmap leaf $leaves {lrange $leaf 0 1}] [expr {$target - $tolerance}]]
+    puts "clock ECO: round $round: delay added on $lifted nets"
+    if {$lifted == 0} {
+        break
+    }
+}
+report_clock balanced [clock_leaves]
