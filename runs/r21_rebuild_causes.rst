@@ -169,6 +169,11 @@ apart. On ``47131ae``'s top:
      - 428.8 to 513.4 ps
      - 84.6 / 80.2 ps
      - 314.8 to 336.9 ps
+   * - detailed route (the stage's SPEF)
+     - 399.3 to 453.6 ps
+     - 407.5 to 482.1 ps
+     - 82.8 / 65.7 ps
+     - 219.6 to 231.4 ps
 
 The leaves move by a median of +20 ps from the clock tree stage to the
 global route. The most moved are the eight tile pins (+84 to +109 ps,
@@ -176,3 +181,15 @@ where sign-off read 220.7 to 230.4 ps on the rebuilt top, so the global
 route's estimate of that long branch is far off) and five gated leaves of
 the result collector and one of the weight feeder (+48 to +81 ps), all
 below one delay cell's net (``clock_delay_net9841``).
+
+On the detailed route the median leaf came 7.2 ps earlier than the clock
+tree stage's estimate, and the spread grew at the late end only. Eight
+leaves with 68 registers lie beyond 450 ps at SS, every one of them below
+the same delay cell's net: the four leaves of
+``u_result_collector.g_tile[4].g_word[4]``'s clock gate (+50.7 to +51.2
+ps against the clock tree stage), one of ``g_tile[7].g_word[11]`` (+39.4
+ps), one of ``u_weight_feeder.g_word[1]`` (+27.3 ps) and two more. With the
+tiles' own registers (their pins at 219.6 to 231.4 ps plus the tile's
+insertion of 174.8 ps, give or take 13 ps), the array spans about 100 ps
+at SS on the flow's parasitics before any ECO pass. The route ECO's passes
+and the layer stage were not run on this top.
