@@ -193,3 +193,40 @@ tiles' own registers (their pins at 219.6 to 231.4 ps plus the tile's
 insertion of 174.8 ps, give or take 13 ps), the array spans about 100 ps
 at SS on the flow's parasitics before any ECO pass. The route ECO's passes
 and the layer stage were not run on this top.
+
+Clock ECO trial
+---------------
+
+``flow/svu_top/clock_eco.tcl`` (commit ``c7b4756``) was tried once on
+that detailed route, as a route ECO pass of its own (``ECO_PASS=clock``),
+ahead of the other passes and the layer stage rather than after them. Its
+measures on the route's SPEF, with new cells' wires counted as ideal:
+
+::
+
+    clock ECO routed: top registers 399.3 to 482.1 ps at SS (leaf means at FF 251.2 to 314.4), tile leaves 394.4 to 406.2 ps at SS
+    clock ECO: target 441.2 ps at SS
+    clock ECO: 2 delay cells taken out
+    clock ECO: 2 late leaves driven harder
+    clock ECO round 0: top registers 396.8 to 459.6 ps at SS (leaf means at FF 239.1 to 302.7), tile leaves 394.4 to 406.2 ps at SS
+    clock ECO: round 0: delay added on 147 nets
+    clock ECO round 1: top registers 380.0 to 447.0 ps at SS (leaf means at FF 240.7 to 296.6), tile leaves 383.7 to 416.2 ps at SS
+    clock ECO: round 1: delay added on 110 nets
+    clock ECO round 2: top registers 383.7 to 454.2 ps at SS (leaf means at FF 229.1 to 291.1), tile leaves 418.9 to 430.6 ps at SS
+    clock ECO: round 2: delay added on 111 nets
+    clock ECO balanced: top registers 408.1 to 458.1 ps at SS (leaf means at FF 251.0 to 291.1), tile leaves 430.6 to 439.4 ps at SS
+    route ECO: 729 cells added, 7 resized or moved, 0 swapped in place
+    route ECO: 1187 nets to reroute (0 rebuilt by the resizer) over 7612 um of half-perimeter, 101 s into the stage
+
+Taking out the delay cells and driving the late leaves harder brought the
+latest register from 482.1 to 459.6 ps on the estimate, which is the part
+that works. The three balancing rounds then added delay on 368 nets, each
+round reading the last round's cells on ideal wires, so the tiles'
+branch overshot from about 400 to 430 ps. The reroute of the 1,187
+touched nets did not settle: the detailed router still had 38 markers in
+its eleventh iteration, 57 minutes into the stage and at 35 GB, and the
+trial was stopped there. No routed or extracted figure of the balanced
+tree exists, so the array skew after the ECO is not known. The balancing
+must touch far fewer nets (delay only at the points that the late leaves
+need, in one round measured on extracted wires) before the stage can go
+into the flow.

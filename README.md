@@ -37,12 +37,17 @@ ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
   with it (run R21) signs off (SIGNOFF PASS, 28 checks) with setup +24.1
   ps at SS and hold +10.0 ps at FF (R20: +11.9 and +3.0), inside the
   margins.
-- Open: the top has not been built to the end with these changes. Its
-  clock ECO stage (`9_clock_eco`, `flow/svu_top/clock_eco.tcl`) is
-  written but has not yet run on a routed top, so neither the array skew
-  margin nor the top's slack margins are shown. The gate-level bench, the
-  line-up on the final top and the flow-to-sign-off gap on the new top
-  wait for the same build.
+- Open: the top has not been built to the end with these changes. The
+  new top's global route needed 47 extra iterations and left the repair
+  at -853.2 ps, and the run was stopped (runs/r21_rebuild_causes.rst).
+  The clock ECO stage (`9_clock_eco`, `flow/svu_top/clock_eco.tcl`) ran
+  once as a trial on release 1.0's routed top: it brought the latest
+  register from 482.1 to 459.6 ps on its own estimate, but its balancing
+  touched 1,187 nets, whose reroute did not settle, so it is not yet fit
+  for the flow (with the script present, `make` runs it after the layer
+  stage). Neither the array skew margin nor the top's slack margins are
+  shown. The gate-level bench, the line-up on the final top and the
+  flow-to-sign-off gap on the new top wait for a top built to the end.
 
 The figures below are release 1.0's (run R20) unless a row names another
 source.
