@@ -229,4 +229,5 @@ trial was stopped there. No routed or extracted figure of the balanced
 tree exists, so the array skew after the ECO is not known. The balancing
 must touch far fewer nets (delay only at the points that the late leaves
 need, in one round measured on extracted wires) before the stage can go
-into the flow.
+into the flow. Until then the script is kept out of the flow as
+``flow/svu_top/clock_eco_trial.tcl``.

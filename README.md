@@ -44,8 +44,9 @@ ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
   once as a trial on release 1.0's routed top: it brought the latest
   register from 482.1 to 459.6 ps on its own estimate, but its balancing
   touched 1,187 nets, whose reroute did not settle, so it is not yet fit
-  for the flow (with the script present, `make` runs it after the layer
-  stage). Neither the array skew margin nor the top's slack margins are
+  for the flow. It is kept out of it as
+  `flow/svu_top/clock_eco_trial.tcl`; the stage runs after the layer
+  stage once the script is named `flow/svu_top/clock_eco.tcl`. Neither the array skew margin nor the top's slack margins are
   shown. The gate-level bench, the line-up on the final top and the
   flow-to-sign-off gap on the new top wait for a top built to the end.
 
