@@ -44,7 +44,11 @@ the second machine's build.
 ``pin_access`` alone, run four times on the tile's clock tree database
 (twice at one thread, twice at ten), wrote the same database each time.
 The top's global route is therefore the first stage whose inputs are
-equal and whose output differs. It repeats on one machine, so neither the
+equal and whose output differs. The clock tree stage is not exact either:
+three later runs of the new top's clock tree stage from one placed
+database, two of them side by side on a loaded machine, gave the same
+cells and places, but ``optimize_mirroring`` flipped 2 to 4 of the 44,000
+instances differently (13,264 or 13,266 mirrored). It repeats on one machine, so neither the
 order of threads nor an unsorted list in the project's scripts explains
 it. The stage's result depends on the processor inside the tools, which
 was not traced further with only one of the two machines to run. The

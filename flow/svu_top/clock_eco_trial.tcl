@@ -93,38 +93,12 @@ proc clock_target {leaves} {
 # down, and the leaves below a removed cell count that cell's delay off.
 proc trim_delay {leaves target} {
     global block tolerance
-    set surplus {}
-    set parents {}
-    foreach leaf $leaves {
-        lassign $leaf net slow
-        set excess [expr {$slow - $target}]
-        while {$net ne "" && [llength [$net getBTerms]] == 0} {
-            if {![dict exists $surplus $net] || $excess < [dict get $surplus $net]} {
-                dict set surplus $net $excess
-            }
-            set parent [parent_net $net]
-            dict set parents $net $parent
-            set net $parent
-        }
-    }
-    set ordered {}
-    dict for {net excess} $surplus {
-        set depth 0
-        for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
-            incr depth
-        }
-        lappend ordered [list $depth $net]
-    }
+    lassign [tree_minimum [lmap leaf $leaves {list [lindex $leaf 0] [expr {[lindex $leaf 1] - $target}]}]] \
+        surplus parents ordered
     set removed {}
     set taken 0
-    foreach entry [lsort -integer -index 0 $ordered] {
-        set net [lindex $entry 1]
-        set above 0.0
-        for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
-            if {[dict exists $removed $up]} {
-                set above [expr {$above + [dict get $removed $up]}]
-            }
-        }
+    foreach net $ordered {
+        set above [taken_above $net $parents $removed]
         set driver [[$net getFirstOutput] getInst]
         set master [[$driver getMaster] getName]
         if {![regexp {^(HB|BUFx2_)} $master] || ![string match clock_delay* [$driver getName]]} {

@@ -102,19 +102,18 @@ proc parent_net {net} {
     return [[$driver findITerm $terminal] getNet]
 }
 
-# Delay branches up to a target latency
-# Each leaf is a net and its latency at the slow corner. Every net of the
-# tree takes the smallest gap of the leaves below it, less what its
-# ancestors already took, so common delay goes as high as it can.
-proc balance {leaves target} {
-    set gaps {}
+# Take the smallest value of the leaves below each net of the tree
+# Each leaf is a net and a value. The result holds that smallest value
+# and the parent of every net above a leaf, and those nets from the root
+# down.
+proc tree_minimum {leaves} {
+    set least {}
     set parents {}
     foreach leaf $leaves {
-        lassign $leaf net latency
-        set gap [expr {$target - $latency}]
+        lassign $leaf net value
         while {$net ne "" && [llength [$net getBTerms]] == 0} {
-            if {![dict exists $gaps $net] || $gap < [dict get $gaps $net]} {
-                dict set gaps $net $gap
+            if {![dict exists $least $net] || $value < [dict get $least $net]} {
+                dict set least $net $value
             }
             set parent [parent_net $net]
             dict set parents $net $parent
@@ -122,29 +121,40 @@ proc balance {leaves target} {
         }
     }
     set ordered {}
-    dict for {net gap} $gaps {
+    dict for {net value} $least {
         set depth 0
         for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
             incr depth
         }
         lappend ordered [list $depth $net]
     }
-    set added {}
-    set total 0.0
-    foreach entry [lsort -integer -index 0 $ordered] {
-        set net [lindex $entry 1]
-        set above 0.0
-        for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
-            if {[dict exists $added $up]} {
-                set above [expr {$above + [dict get $added $up]}]
-            }
+    return [list $least $parents [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]]
+}
+
+# Sum what the nets above a net already took
+proc taken_above {net parents taken} {
+    set above 0.0
+    for {set up [dict get $parents $net]} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
+        if {[dict exists $taken $up]} {
+            set above [expr {$above + [dict get $taken $up]}]
         }
-        set gap [expr {[dict get $gaps $net] - $above}]
+    }
+    return $above
+}
+
+# Delay branches up to a target latency
+# Each leaf is a net and its latency at the slow corner. Every net of the
+# tree takes the smallest gap of the leaves below it, less what its
+# ancestors already took, so common delay goes as high as it can.
+proc balance {leaves target} {
+    lassign [tree_minimum [lmap leaf $leaves {list [lindex $leaf 0] [expr {$target - [lindex $leaf 1]}]}]] \
+        gaps parents ordered
+    set added {}
+    foreach net $ordered {
+        set gap [expr {[dict get $gaps $net] - [taken_above $net $parents $added]}]
         if {$gap > 10.0} {
             lassign [branch_input $net] driver terminal
-            set delay [delay_input $driver $terminal $gap]
-            dict set added $net $delay
-            set total [expr {$total + $delay}]
+            dict set added $net [delay_input $driver $terminal $gap]
         }
     }
     return [dict size $added]
