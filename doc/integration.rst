@@ -361,7 +361,10 @@ compared with that rebuild's SHA-256 digests:
   gave the same cells, places and route guides, and their files still
   differed.
 * The top's synthesis and every database up to the clock tree stage are
-  equal byte for byte.
+  equal byte for byte. Later runs of the clock tree stage here, some side
+  by side on a loaded machine, gave the same cells and places each time,
+  but its last step, ``optimize_mirroring``, flipped a few instances
+  differently (2 to 4 of about 44,000).
 * The top's global route stage is the first whose inputs are equal and
   whose output differs. Run twice here from the same clock tree database,
   it gave the same cells, places and route guides both times and -20.0 ps
