@@ -121,7 +121,9 @@ slack at SS is at least 60 ps. The tile built with it:
      - 11,853, clean
      - 11,872, clean
 
-``make margins`` on that report passed, and on a copy whose FF hold was
+``tile_routed_r21.png`` shows this routed and filled tile, drawn by
+``scripts/layout_picture.py`` from its final DEF. ``make margins`` on
+that report passed, and on a copy whose FF hold was
 set to +3.0 ps it failed (``FAIL svu_tile: hold/func/FF +3.0 ps is short
 of +5.0 ps``).
 
