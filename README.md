@@ -125,10 +125,12 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is 1.067%.
 - Array skew was met by 2.1 ps at SS in R20 (97.9 ps against 100 ps),
   and the rebuild of release 1.0 on a second machine read 108.5 ps. The
-  closure margin of 85 ps waits for the clock ECO stage on a routed top.
+  closure margin of 85 ps waits for the clock ECO stage on a routed top
+  (`array_skew_margin` in `signoff/pending`).
 - The top's setup at SS met sign-off by 5.9 ps in R20, and the rebuild
   missed by 5.9 ps; the closure margin of +10 ps waits for a top built
-  with the registered `core_rst_n`.
+  with the registered `core_rst_n` (`top_slack_margin` in
+  `signoff/pending`).
 - The tile's port registers were not moved ahead of the mean arrival.
   In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
   tile's own check carries; this was not measured again on R20.
