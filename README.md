@@ -197,9 +197,9 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `83b6929` (the registered
-`core_rst_n` and the closure margins) with an empty home folder passed
-all eleven steps in 19 minutes, beside a layout run of the top. The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `4899ab8` (the registered
+`core_rst_n`, the closure margins and their pending rows) with an empty
+home folder passed all eleven steps in 18 minutes. The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
