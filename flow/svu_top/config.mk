@@ -55,7 +55,15 @@ export CTS_ARGS =
 export HOLD_MARGIN = 10
 
 # Routing, fill and GDS
-export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.15 M7:0.15
+# Capacity held back on each layer for the detailed router
+# Over an SRAM only M5 to M7 are free, so M6 is the one horizontal layer
+# that crosses the SRAM pairs at the column boundaries, and no pin of a
+# cell, SRAM or tile lies on it. With 0.15 held back there, the global
+# route of the top built from RTL 0d6951a needed 30 extra passes and
+# 671,920 um of wire from one clock tree database, and the repair after
+# it started at -581 ps; with 0.05 on M6 the same database routed in 11
+# passes and 540,372 um (runs/r22_top_route.rst).
+export ROUTING_ADJUSTMENT = M2:0.5 M3:0.35 M4:0.2 M5:0.15 M6:0.05 M7:0.15
 # The router ends after 24 passes, and the route ECO stage then repairs
 # hold and setup on the routed database and routes again only the nets
 # that it touched, holding every other wire. Runs R07 and R11 ended with

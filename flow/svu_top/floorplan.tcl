@@ -128,6 +128,40 @@ foreach inst [$block getInsts] {
     $blockage setSoft
 }
 
+# Keep logic out of the channels between the backs of two SRAMs
+# Each pair of weight SRAMs at a column boundary stands back to back with
+# the pin edges facing away, and over an SRAM only M5 to M7 are free. A
+# cell in the 10 um channel between their backs reaches anything only
+# across an SRAM, where M6 is the one horizontal layer. In run R21 the
+# placer put 553 to 861 cells into each of these channels, the result
+# collector's twelve word gates of tile 3 among them, whose gated clocks
+# then crossed weight SRAM 5 on M6 (runs/r22_top_route.rst): the
+# global route needed 46 extra passes and 36% more wire than for release
+# 1.0's top. A soft blockage keeps the placer's cells out, as along the
+# pin edges.
+set backs {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend backs [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set backs [lsort -integer -index 0 $backs]
+foreach west [lrange $backs 0 end-1] east [lrange $backs 1 end] {
+    set west [lindex $west 1]
+    set east [lindex $east 1]
+    if {[$west getOrient] ne "R0" || [$east getOrient] ne "MY"} {
+        continue
+    }
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] \
+        [expr {min([$west_box yMin], [$east_box yMin])}] [$east_box xMin] \
+        [expr {max([$west_box yMax], [$east_box yMax])}]]
+    $blockage setSoft
+    puts [format "soft blockage between the backs of %s and %s: %.3f um wide" \
+        [$west getName] [$east getName] [expr {double([$east_box xMin] - [$west_box xMax]) / $micron}]]
+}
+
 # Place the ports on the south edge
 # The order follows the data flow from west to east: scan, the fill
 # stream into the SRAMs, the core clock and reset, the result stream from
