@@ -177,7 +177,7 @@ endef
 # Write a mode's SDC as the sign-off configuration lists its files
 # The budgets count from the mean clock arrival, so they are read on the
 # extracted database and written out with their reference pins.
-mode_sdc = $(shell python3 -c 'import sys, tomllib; print(*[" ".join(mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2]])' signoff/$(1).toml $(2))
+mode_sdc = $(shell scripts/mode_sdc.py $(1) $(2))
 define handoff_sdc
 	$(call handoff_session,$(1),flow/scripts/handoff_sdc.tcl,$(HANDOFF)/$(1)_$(2).sdc,HANDOFF_MODE=$(2) HANDOFF_SDC="$(call mode_sdc,$(1),$(2))" HANDOFF_SPEF=$(HANDOFF)/$(1)_slow.spef CORNERS="slow fast" $(3))
 endef

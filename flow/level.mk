@@ -346,10 +346,11 @@ clock_spread:
 # The final database is timed once on the last route stage's SPEF and once
 # on sign-off's, with the func mode's constraints, into
 # reports/gap_flow.txt and reports/gap_signoff.txt.
-GAP_SDC = $(shell python3 -c 'import sys, tomllib; print(*[" ".join(mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == "func"])' signoff/$(LEVEL).toml)
+GAP_SDC = $(shell scripts/mode_sdc.py $(LEVEL) func)
 .PHONY: parasitics_gap
 parasitics_gap: $(BUILD)/final.odb
 	@test -f $(SIGNOFF_PARASITICS)/SS.spef || { echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
+	@test -n "$(GAP_SDC)" || { echo "no func mode SDC in signoff/$(LEVEL).toml"; exit 1; }
 	$(call openroad,$(BUILD)/final.odb,flow/scripts/parasitics_gap.tcl,$(BUILD)/reports/gap_flow.txt,GAP_PARASITICS=$(ROUTED_SIGNALS:.odb=.spef) GAP_SDC="$(GAP_SDC)" GAP_REPORT=$(BUILD)/reports/gap_flow.txt)
 	$(call openroad,$(BUILD)/final.odb,flow/scripts/parasitics_gap.tcl,$(BUILD)/reports/gap_signoff.txt,GAP_PARASITICS="slow=$(SIGNOFF_PARASITICS)/SS.spef fast=$(SIGNOFF_PARASITICS)/FF.spef" GAP_SDC="$(GAP_SDC)" GAP_REPORT=$(BUILD)/reports/gap_signoff.txt)
 
