@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
 # across an SRAM, where M6 is the one horizontal layer. In run R21 the
 # placer put 553 to 861 cells into each of these channels, the result
 # collector's twelve word gates of tile 3 among them, whose gated clocks
-# then crossed weight SRAM 5 on M6 (runs/r22_top_route.rst): the
+# then crossed weight SRAM 5 on M6 (runs/r21_rebuild_causes.rst): the
 # global route needed 46 extra passes and 36% more wire than for release
 # 1.0's top. A soft blockage keeps the placer's cells out, as along the
 # pin edges.
