@@ -8,6 +8,8 @@ source flow/svu_top/clock_tree.tcl
 # of the target are left alone.
 set tile_insertion {slow 174.8 fast 113.1}
 set tolerance 4.0
+set window 60.0
+set tile_spread 26.0
 set delay_cells {BUFx4_ASAP7_75t_SL 24 BUFx2_ASAP7_75t_SL 20}
 
 # Collect the leaves of the core clock
@@ -150,8 +152,31 @@ proc speed_late {leaves target} {
     return $count
 }
 
+# Lift the early leaves
+# Only leaves whose earliest register lies more than the window before
+# the latest register at SS get delay, up to the window's floor; a tile
+# leaf counts its mean less half its own register spread. Every other
+# leaf keeps its wire. In run R21 lifting every leaf to near the latest
+# added delay on 368 nets, and the reroute of 1,187 nets did not settle.
+proc lift_early {leaves} {
+    global window tile_spread
+    set highest 0.0
+    set lows {}
+    foreach leaf $leaves {
+        lassign $leaf net slow fast count low high
+        if {$count == 0} {
+            set low [expr {$slow - $tile_spread / 2}]
+            set high [expr {$slow + $tile_spread / 2}]
+        }
+        set highest [expr {max($highest, $high)}]
+        lappend lows [list $net $low]
+    }
+    set floor [expr {$highest - $window}]
+    puts [format "clock ECO: latest register %.1f ps at SS, floor %.1f ps" $highest $floor]
+    return [balance $lows $floor]
+}
+
 # Balance the core clock
-# Rounds measure again, since the new cells' delays are estimates.
 set leaves [clock_leaves]
 report_clock routed $leaves
 set target [clock_target $leaves]
@@ -159,13 +184,7 @@ puts [format "clock ECO: target %.1f ps at SS" $target]
 puts "clock ECO: [trim_delay $leaves $target] delay cells taken out"
 set leaves [clock_leaves]
 puts "clock ECO: [speed_late $leaves $target] late leaves driven harder"
-for {set round 0} {$round < 3} {incr round} {
-    set leaves [clock_leaves]
-    report_clock "round $round" $leaves
-    set lifted [balance [lmap leaf $leaves {lrange $leaf 0 1}] [expr {$target - $tolerance}]]
-    puts "clock ECO: round $round: delay added on $lifted nets"
-    if {$lifted == 0} {
-        break
-    }
-}
+set leaves [clock_leaves]
+report_clock trimmed $leaves
+puts "clock ECO: delay added on [lift_early $leaves] nets"
 report_clock balanced [clock_leaves]
