@@ -632,3 +632,22 @@ constraints.
        leaves.
      - bench, coverage, mutant draw and reset-X run, run R21; top
        sign-off (slack) waits for a top built with it
+   * - LR-22
+     - The top built from RTL ``0d6951a`` (run R21) needed 47 extra passes
+       of the global router and 759,559 um of wire, and the repair after
+       it started at -853.2 ps. The placer had put 553 to 861 cells into
+       each of the three 10 um channels between the backs of paired
+       weight SRAMs, among them the root buffers of the result
+       collector's twelve gated clocks for tile 3, whose registers stood
+       across weight SRAM 5. The SRAMs obstruct M1 to M4, so M6 is the
+       only horizontal layer over them, and the stage held 15% of it
+       back.
+     - high
+     - A soft placement blockage covers each channel between SRAM backs
+       (Specification, SRAM placement), and the top's global route holds
+       5% of M6 back, a layer with no pins on it. The same RTL's top then
+       routed globally in 11 extra passes and 540,372 um, and read +2.6 ps
+       of setup at SS after the stage's repair (release 1.0's build on
+       this machine: 18 passes, 559,250 um, -20.0 ps).
+     - the global route's congestion report and timing, run R22
+       (runs/r22_top_route.rst)

@@ -943,8 +943,11 @@ wires 72 nm from wide metal such as SRAM 0's obstruction, so the abutted
 pair left one router marker (Design review, LR-13). A corridor of 5 um
 beside each SRAM's pin edge is kept free of placed logic by a soft
 blockage, where only repair buffers may go, so that the pins' wires can
-leave the edge (run R14). A global route of the placed top reached every SRAM pin with no
-overflow. The feeder registers should sit under the south-edge pins of the
+leave the edge (run R14). The 10 um channel between the backs of each
+pair of weight SRAMs at a column boundary is kept free of placed logic
+the same way: a cell there reaches its nets only across an SRAM, where
+M6 is the one horizontal layer (Design review, LR-22; run R22). A global
+route of the placed top reached every SRAM pin with no overflow. The feeder registers should sit under the south-edge pins of the
 tile that they drive; the first placement shares some of them between
 tiles, which the routed timing shows (``runs/r04_placement.rst``). The top's
 clock tree reaches the north row on M7 over the south row.
