@@ -119,3 +119,183 @@ clock tree stage read +18.8 ps of setup and +8.9 ps of hold. Its worst
 setup path after the global route runs from the result collector's
 ``beat_index[1]`` to ``output_data[137]``. The stage took 864 s (47131ae:
 1,697 s on this machine).
+
+The top to GDS
+--------------
+
+The flow then ran on to ``final`` without the clock ECO stage (its script
+is still kept out of the flow). The flow's own count at SS (extracted
+parasitics, propagated clocks, 5% derates) and at both corners for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - setup at SS
+     - hold
+     - time
+   * - ``9_route`` (0 markers after four passes)
+     - +22.6 ps
+     - -6.5 ps
+     - 3,595 s
+   * - ``9_route_eco``, ``9_route_eco2``, ``9_route_eco3``
+     - +23.8, +24.5, +24.4 ps
+     - -14.1, +5.8, +10.0 ps
+     - 688, 434 and 188 s
+   * - ``9_route_layers``, ``9_route_markers``
+     - +24.4, +25.5 ps
+     - +10.0, +10.0 ps
+     - 413 and 96 s (0 markers)
+
+For comparison, release 1.0's build R20 read +10.2 ps after
+``9_route`` and +17.2 ps after the layer stage, and the rebuild of
+``47131ae`` on a second machine -5.1 ps and +3.7 ps. The routed top has
+31,805 cells without taps, 6.1% of them SLVT (R20: 31,252 and 10.6%).
+The final floorplan check fails on the strip's utilization alone (39.6%
+against 52%, listed in ``signoff/pending``).
+
+Clock spread and array skew
+---------------------------
+
+``make -f flow/level.mk LEVEL=svu_top clock_spread`` on the routed
+stages (the stage's own SPEF), top registers at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - free leaves
+     - gated leaves
+     - tile clock pins
+   * - ``9_route``
+     - 422.1 to 447.5 ps
+     - 412.7 to 465.6 ps
+     - 220.6 to 236.2 ps
+   * - ``9_route_markers``
+     - 435.3 to 460.6 ps
+     - 423.8 to 498.3 ps
+     - 228.7 to 244.4 ps
+
+After the detailed route the top's registers spanned 53.0 ps at SS
+(47131ae's top: 82.8 ps). The first route ECO pass then split ten clock
+leaves whose registers saw more than 50 ps of clock slew, each by a
+``BUFx4`` ahead of the far registers, and those registers came out to 33
+ps later: the seven latest leaves (479.2 to 498.3 ps) are all behind a
+``clock_split`` buffer. Eight of the ten split leaves belong to the
+result collector's words for tile 3. Each of those words keeps its bit 0
+at x 282 to 288 um, beside the output multiplexer's bit-0 logic in
+column 2, and its other 31 bits at x 344 to 369 um under tile S3, so
+each word's gated clock leaf spans 60 um and more.
+
+``make skew`` on the final top with sign-off's parasitics:
+
+::
+
+    top                      6130 registers  min 423.8  max 498.3  skew  74.5 ps
+    array                   49010 registers  min 389.3  max 498.3  skew 109.0 ps
+    tile clock pins      8 pins  min 229.8  max 245.7  window 15.9 ps
+    FAIL array-wide register skew 109.0 ps exceeds 100.0 ps
+    fast corner: array 64.0 ps, tile clock pin window 15.1 ps, PASS
+
+The array skew at SS **fails** the limit of 100 ps (R20: 97.9 ps; the
+rebuild of ``47131ae``: 108.5 ps), and with it the closure margin of 85
+ps. Each tile's registers span 26.3 ps at SS, and the tiles' earliest
+register (389.3 ps) lies 34.5 ps before the top's earliest, so the split
+leaves' 33 ps alone take the array past the limit.
+
+Clock ECO trial on this top
+---------------------------
+
+The reworked trial script (``flow/svu_top/clock_eco_trial.tcl``, which
+lifts only leaves more than 60 ps before the latest register) ran as the
+clock pass of the route ECO on a copy of this top's
+``9_route_layers.odb``, in a session of its own at four threads, beside
+the top's sign-off. On the layer stage's SPEF it read the top registers
+at 423.8 to 498.3 ps and the tile leaves at 403.5 to 419.2 ps. It took
+out one delay cell, drove 12 late leaves harder and put delay on 11
+nets; 56 nets were routed again in 1,253 s, leaving 1 marker on 2 nets.
+Its own estimate after the edits was 417.6 to 489.9 ps for the top
+registers. Measured again on its extracted SPEF by ``clock_spread.tcl``:
+
+::
+
+    core_clk all   6130 slow  420.3  489.6  spread 69.2
+    tile pins         8 slow  258.6  316.3  spread 57.7
+
+The latest register came 8.7 ps earlier, but the delay put ahead of the
+tile pins overshot, by up to 80 ps on one tile, because the new cells'
+nets had no wire in the estimate. The tile clock pin window of 57.7 ps
+is far past its limit of 30 ps, so the trial is worse than no ECO and
+was not taken into the flow. The delay of a lift must be measured on the
+rerouted, extracted wires before a second one is added; that is not
+built yet.
+
+Sign-off of the top
+-------------------
+
+The tile's sign-off is R21's (SIGNOFF PASS, 28 checks), on the same tile
+database. ``make pin-order`` wrote a pin order equal to the committed
+``doc/pin_order_svu_top.csv``. The top's whole run at 10 threads (52
+minutes, DRC the last at 3,124 s) passed every check but one:
+
+::
+
+    SIGNOFF FAIL svu_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+    FAIL  record       13 of 15 items passed
+            fail setup_slack_ns: 0.028152, recorded as 0.005879 (within 0.02)
+            fail wire_length_um: 4.8419e+05, recorded as 4.9666e+05 (within 9.93e+03)
+
+``runs/signoff.csv`` held R20's figures, and R22's top differs from them
+beyond the command's tolerance in setup slack (+28.2 ps against +5.9 ps)
+and wire (484,187 um against 496,662 um). The run's other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R20
+     - R22
+   * - setup at SS, TT, FF (func)
+     - +5.9, +113.2, +159.4 ps
+     - +28.2, +156.1, +228.8 ps (worst from ``result_tready``)
+   * - hold at SS, TT, FF (func)
+     - +11.0, +15.7, +9.9 ps
+     - +10.9, +15.3, +10.0 ps
+   * - scan_shift setup at SS
+     - +5,945.2 ps
+     - +5,950.3 ps
+   * - worst signal slew, clock slew at TT
+     - 223.8 ps, 46.5 ps
+     - 233.6 ps at SS, 49.6 ps
+   * - port-register skew
+     - 18.0 ps
+     - 12.9 ps
+   * - static drop, VDD and VSS
+     - 1.067%, 1.922%
+     - 0.960%, 1.934% (13.5 mV), worst at activation SRAM 0
+   * - power at TT in the workload
+     - 148.6 mW
+     - 148.7 mW
+   * - placed cells, synthesised cells
+     - 31,252, 20,907
+     - 31,805, 20,869
+   * - DRC markers in stock classes, LVS
+     - 183,967, clean
+     - 183,776, clean
+   * - gate-level bench (synthesised and final netlists)
+     - 22 of 22
+     - 22 of 22
+   * - mutants (the command's draw)
+     - 28 of 30, 20 of 20 control
+     - 28 of 30, 20 of 20 control
+
+``make margins`` on this report and R21's tile report passed: the top
+reads setup +28.2 ps at SS and +228.8 ps at FF and hold +10.9 ps at SS
+and +10.0 ps at FF in both modes, against +10 and +5 ps.
+
+The project's own checks on this top: ``make lineup`` passed (1,538 nets
+pin to pin, 17 tie-offs), ``make check-outline`` passed at both levels,
+``make scan-shift`` passed (tile 4 chains; top 49,120 of 49,120 scan
+flops on 35 chains, 492 s), the final floorplan check failed on the
+strip's utilization alone (39.6%), and ``make skew`` failed at SS as
+above.
