@@ -285,6 +285,17 @@ Runs
      - tile pass (36 of 100 windows)
      - tile 37,275 cells, 63.0%
      - r21_rebuild_causes.rst
+   * - R22
+     - top
+     - ``57187fd`` (flow inputs), R21's tile
+     - GDS; sign-off all but ``record`` (R20's figures)
+     - +28.2 (sign-off, SS)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0 after 11 extra iterations
+     - pass (stock classes 183,776)
+     - 31,805 cells, strip 39.6%, 6.1% SLVT; array skew 109.0 ps at SS
+     - r22_top_route.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

@@ -299,3 +299,6 @@ pin to pin, 17 tie-offs), ``make check-outline`` passed at both levels,
 flops on 35 chains, 492 s), the final floorplan check failed on the
 strip's utilization alone (39.6%), and ``make skew`` failed at SS as
 above.
+
+``top_routed_r22.png`` is this top after routing, drawn by
+``scripts/layout_picture.py`` from its final DEF.
