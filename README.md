@@ -37,18 +37,32 @@ ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
   with it (run R21) signs off (SIGNOFF PASS, 28 checks) with setup +24.1
   ps at SS and hold +10.0 ps at FF (R20: +11.9 and +3.0), inside the
   margins.
-- Open: the top has not been built to the end with these changes. The
-  new top's global route needed 47 extra iterations and left the repair
-  at -853.2 ps, and the run was stopped (runs/r21_rebuild_causes.rst).
-  The clock ECO stage (`9_clock_eco`, `flow/svu_top/clock_eco.tcl`) ran
-  once as a trial on release 1.0's routed top: it brought the latest
-  register from 482.1 to 459.6 ps on its own estimate, but its balancing
-  touched 1,187 nets, whose reroute did not settle, so it is not yet fit
-  for the flow. It is kept out of it as
-  `flow/svu_top/clock_eco_trial.tcl`; the stage runs after the layer
-  stage once the script is named `flow/svu_top/clock_eco.tcl`. Neither the array skew margin nor the top's slack margins are
-  shown. The gate-level bench, the line-up on the final top and the
-  flow-to-sign-off gap on the new top wait for a top built to the end.
+- Closed: the top's global route settles again. Soft placement blockages
+  keep logic out of the channels between the backs of paired SRAMs, and
+  the global route holds 5% of M6 back instead of 15% (Design review,
+  LR-22). The top built from the registered `core_rst_n` and R21's tile
+  (run R22, flow inputs of commit `57187fd`) routed globally in 11 extra passes and
+  540,372 um (release 1.0's top: 18 and 559,250 um) and reached GDS.
+  Its sign-off passed every check but `record`, whose recorded figures
+  were R20's (setup +28.2 ps at SS against the recorded +5.9 ps, wire
+  484,187 um against 496,662 um). RECORDLINE `make margins` passed at
+  both levels: top setup +28.2 ps at SS and +228.8 ps at FF, hold +10.9
+  ps at SS and +10.0 ps at FF (runs/r22_top_route.rst).
+- **Open: array skew.** `make skew` on R22's top read **109.0 ps at SS**
+  against the limit of 100 ps and the margin of 85 ps (FF 64.0 ps, tile
+  clock pin window 15.9 ps). After the detailed route the top's
+  registers spanned 53.0 ps; the first route ECO pass then split ten
+  clock leaves for clock slew, and the registers behind the new buffers
+  came out up to 33 ps later (latest 498.3 ps). Eight of the ten leaves
+  are the result collector's words for tile 3, whose bit 0 sits 60 um
+  from the other 31 bits. The clock ECO (`flow/svu_top/clock_eco_trial.tcl`),
+  run once on this top, took the latest register 8.7 ps earlier but
+  overshot the delay ahead of the tiles (tile clock pin window 57.7 ps),
+  so it stays out of the flow. Listed in `signoff/pending` (`array_skew`,
+  `array_skew_margin`).
+- Not made: release 1.0.1 itself (a clean rebuild with `--record`, the
+  hand-off, `--release` at both levels, the tag). R22 is a working
+  build, not a clean-checkout build.
 
 The figures below are release 1.0's (run R20) unless a row names another
 source.
@@ -123,14 +137,15 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   signoff` exits with status 2.
 - The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
   worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is 1.067%.
-- Array skew was met by 2.1 ps at SS in R20 (97.9 ps against 100 ps),
-  and the rebuild of release 1.0 on a second machine read 108.5 ps. The
-  closure margin of 85 ps waits for the clock ECO stage on a routed top
-  (`array_skew_margin` in `signoff/pending`).
+  R22's top read 1.934% (13.5 mV) as its worst drop.
+- Array skew was met by 2.1 ps at SS in R20 (97.9 ps against 100 ps);
+  the rebuild of release 1.0 on a second machine read 108.5 ps and run
+  R22's top 109.0 ps, a miss of the limit, with the closure margin of 85
+  ps not shown either (`array_skew` and `array_skew_margin` in
+  `signoff/pending`; see Status).
 - The top's setup at SS met sign-off by 5.9 ps in R20, and the rebuild
-  missed by 5.9 ps; the closure margin of +10 ps waits for a top built
-  with the registered `core_rst_n` (`top_slack_margin` in
-  `signoff/pending`).
+  missed by 5.9 ps; R22's top, with the registered `core_rst_n`, met it
+  by 28.2 ps, inside the closure margin. That top is not yet a release.
 - The tile's port registers were not moved ahead of the mean arrival.
   In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
   tile's own check carries; this was not measured again on R20.
