@@ -302,3 +302,58 @@ above.
 
 ``top_routed_r22.png`` is this top after routing, drawn by
 ``scripts/layout_picture.py`` from its final DEF.
+
+Flat timing and the record
+--------------------------
+
+``make flat-timing`` on R22's final netlists and sign-off parasitics
+passed all four runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - setup WNS
+     - hold WNS
+   * - SS, func
+     - +42.7 ps (R20: +31.2)
+     - +2.4 ps (R20: +2.6), feedthrough of tile S2 into the result
+       collector
+   * - SS, scan_shift
+     - +5,946.3 ps
+     - +31.4 ps
+   * - FF, func
+     - +213.1 ps
+     - +10.0 ps
+   * - FF, scan_shift
+     - +6,433.7 ps
+     - +10.0 ps
+
+Tile-to-tile paths: hold at least +183.6 ps at SS and +82.7 ps at FF.
+
+The top's sign-off then ran again, whole, with ``--record`` (10 threads,
+57 minutes, beside the flat timing):
+
+::
+
+    SIGNOFF PASS svu_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+It wrote R22's top figures to ``runs/signoff.csv`` (setup 0.028152 ns,
+hold 0.010005 ns, wire 484,187 um, 20,869 synthesised cells, 148.749 mW,
+4,671.2 um2 of cells, 32,742 timed endpoints); the tile's rows stay
+R20's, which R21's tile sign-off met within the command's tolerance.
+Its 90 figures equal the first run's but the RTL simulation time (6.8
+against 6.6 s). R22 is a working build, not
+the clean-checkout build of a release.
+
+Flow against sign-off
+---------------------
+
+``make -f flow/level.mk LEVEL=svu_top parasitics_gap`` timed the final
+database in OpenROAD once on the marker stage's SPEF and once on
+sign-off's, with the func mode's constraints: setup at SS +25.5 and
++25.7 ps, at FF +228.7 and +228.8 ps; hold at SS +10.3 and +10.9 ps, at
+FF +10.0 and +10.0 ps. The parasitics therefore part by 0.6 ps at most;
+sign-off's own count of setup at SS (+28.2 ps) lies 2.5 ps above
+OpenROAD's on the same SPEF. The worst setup paths start at
+``result_tready``; ``lite_rst_n`` follows at +51.2 ps.

@@ -45,9 +45,14 @@ ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
   540,372 um (release 1.0's top: 18 and 559,250 um) and reached GDS.
   Its sign-off passed every check but `record`, whose recorded figures
   were R20's (setup +28.2 ps at SS against the recorded +5.9 ps, wire
-  484,187 um against 496,662 um). RECORDLINE `make margins` passed at
+  484,187 um against 496,662 um). Run again with `--record`, which wrote
+  R22's top figures to `runs/signoff.csv`, it read **SIGNOFF PASS** (30
+  checks). `make margins` passed at
   both levels: top setup +28.2 ps at SS and +228.8 ps at FF, hold +10.9
-  ps at SS and +10.0 ps at FF (runs/r22_top_route.rst).
+  ps at SS and +10.0 ps at FF. Flat timing (four runs), the line-up,
+  scan shift (49,120 of 49,120 flops), the outline check and the
+  gate-level bench (22 of 22, in sign-off) passed on it
+  (runs/r22_top_route.rst, picture runs/top_routed_r22.png).
 - **Open: array skew.** `make skew` on R22's top read **109.0 ps at SS**
   against the limit of 100 ps and the margin of 85 ps (FF 64.0 ps, tile
   clock pin window 15.9 ps). After the detailed route the top's
