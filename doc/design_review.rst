@@ -637,11 +637,10 @@ constraints.
        of the global router and 759,559 um of wire, and the repair after
        it started at -853.2 ps. The placer had put 553 to 861 cells into
        each of the three 10 um channels between the backs of paired
-       weight SRAMs, among them the root buffers of the result
-       collector's twelve gated clocks for tile 3, whose registers stood
-       across weight SRAM 5. The SRAMs obstruct M1 to M4, so M6 is the
-       only horizontal layer over them, and the stage held 15% of it
-       back.
+       weight SRAMs, and the root nets of the result collector's twelve
+       gated clocks for tile 3 had pins on both sides of weight SRAM 5.
+       The SRAMs obstruct M1 to M4, so M6 is the only horizontal layer
+       over them, and the stage held 15% of it back.
      - high
      - A soft placement blockage covers each channel between SRAM backs
        (Specification, SRAM placement), and the top's global route holds

@@ -7,8 +7,8 @@ the repair after it started at -853.2 ps (r21_rebuild_causes.rst). Run
 R22 finds the cause, changes the floorplan and the router's settings,
 and builds the top again with the tile of run R21 (its views from the
 flow, ``TILE_FROM_FLOW=1``). It ran on this project's machine (AMD EPYC,
-15 cores) at the pinned thread counts, from the working tree of the
-commit that adds this record.
+15 cores) at the pinned thread counts, with the flow inputs of commit
+``57187fd``; later commits change documents, records and one comment.
 
 How the overflow was read
 -------------------------
@@ -21,8 +21,7 @@ The congestion report lists two kinds:
 - 832 gcells over the south tiles, each with an overflow of 200, on the
   two nets of the tile clock branch (``core_clk_tiles`` and
   ``core_clk_tiles_right``). They are the same in every top built so
-  far, including release 1.0's, and the router moves these nets off the
-  tiles in its first extra passes.
+  far, including release 1.0's.
 - The rest, whose overflow the table sums from the report's entries.
 
 .. list-table::
@@ -32,7 +31,7 @@ The congestion report lists two kinds:
      - total overflow of the first pass (GRT-0096)
      - report's overflow outside the tile branch
      - extra iterations, wire after the global route
-   * - ``47131ae`` (release 1.0's build)
+   * - ``47131ae`` (release 1.0's build commit, built here in R21)
      - 5,514
      - 3,846
      - 18, 559,250 um
@@ -58,25 +57,28 @@ the flow; their script is the stage's ``global_route`` call with
 Cause 1: logic between the backs of two SRAMs
 ---------------------------------------------
 
-In R21's top the twelve gated clocks of the result collector's words for
-tile 3 each had their root buffer west of weight SRAM 5 (x 314 to 319
-um) and registers east of it (x 342 um). Each crossed the SRAM on M6,
-where the report counts 200 of overflow in each of 29 gcells. The buffers
-stood in the 10 um channel between the backs of weight SRAMs 4 and 5,
-whose pin edges face away from each other. The placed databases held 553
+In R21's top the root nets of all twelve gated clocks of the result
+collector's words for tile 3 had pins on both sides of weight SRAM 5.
+For word 8, read in full, the root buffer stood at x 318.6 um, in the 10
+um channel between the backs of weight SRAMs 4 and 5, whose pin edges
+face away from each other, and two of its four loads at x 342 um; its
+route crossed the SRAM on M6, where the report counts 200 of overflow in
+each of 29 gcells. The placed databases held 553
 to 861 cells in each of the three channels between SRAM backs (47131ae's
 top: 624 to 1,111), and no cell in a channel reaches its nets without
 crossing an SRAM. The floorplan (``flow/svu_top/floorplan.tcl``) now puts
 a soft placement blockage over each of these channels, as it already did
-along the SRAMs' pin edges. The global placer keeps its cells out of
-soft blockages: the 5 um corridors along the pin edges held 15 and 28
-cells in R21 (repair and clock buffers, which may go there).
+along the SRAMs' pin edges. The global placer keeps most cells out of
+soft blockages: the 5 um corridors along the pin edges of weight SRAM 5
+and weight SRAM 3 held 15 and 28 cells in R21, against 553 to 861 in the
+channels.
 
-With the blockages the gated clocks of the result collector no longer
-cross an SRAM, and the first pass's overflow outside the tile branch fell
+With the blockages no net of the result collector's gated clocks is left
+among the first pass's gcells with an overflow over 50, and its overflow
+outside the tile branch fell
 from 5,621 to 4,554. The router still needed 30 extra passes, 671,920 um
 of wire, and the repair after it started at -581.1 ps (338 endpoints),
-so that run was stopped after the repair's first iteration.
+so that run was stopped during that repair.
 
 Cause 2: one horizontal layer over the SRAMs
 --------------------------------------------

@@ -133,9 +133,9 @@ foreach inst [$block getInsts] {
 # the pin edges facing away, and over an SRAM only M5 to M7 are free. A
 # cell in the 10 um channel between their backs reaches anything only
 # across an SRAM, where M6 is the one horizontal layer. In run R21 the
-# placer put 553 to 861 cells into each of these channels, among them the
-# root buffers of the result collector's twelve gated clocks for tile 3,
-# which then crossed weight SRAM 5 on M6: the global route needed 47
+# placer put 553 to 861 cells into each of these channels, and the root
+# nets of the result collector's twelve gated clocks for tile 3 crossed
+# weight SRAM 5 on M6: the global route needed 47
 # extra passes and 36% more wire than release 1.0's top
 # (runs/r22_top_route.rst). A soft blockage keeps the placer's cells out,
 # as along the pin edges.
