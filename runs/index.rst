@@ -288,7 +288,8 @@ Runs
    * - R22
      - top
      - ``57187fd`` (flow inputs), R21's tile
-     - GDS; sign-off all but ``record`` (R20's figures)
+     - GDS; SIGNOFF PASS with ``--record`` (a first run failed only
+       ``record``, against R20's figures)
      - +28.2 (sign-off, SS)
      - 0
      - +10.0 at FF (sign-off)
