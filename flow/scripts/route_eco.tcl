@@ -152,7 +152,14 @@ if {"clock" in $moves} {
 # SRAM's end. In R15 one such leaf ran 120 um down and back, and its
 # registers saw 228 ps of clock slew at TT against 60 ps. The registers
 # across the macro from the leaf's driver, or else the farther half, get
-# a clock buffer of their own at their center.
+# a driver of their own at their center.
+# In R22 that driver was a BUFx4 put after the leaf's buffer, and the
+# registers behind it came out up to 33 ps later than the rest of the
+# top's registers, which took the array skew to 109 ps at SS. A leaf
+# driven by a buffer now gives its far registers a copy of that buffer,
+# fed from the buffer's own input net, so that they keep their count of
+# stages; where every register is far, the buffer itself moves to their
+# center. A leaf driven straight by a clock gate still gets a BUFx4.
 proc crosses_macro {macros x1 y1 x2 y2} {
     foreach box $macros {
         lassign $box left bottom right top
@@ -243,13 +250,50 @@ foreach net [expr {"split" in $moves ? [$block getNets] : {}}] {
         lappend pins $pin
     }
     set count [llength $far]
-    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
-        -location $location -buffer_name clock_split -net_name clock_split_net
-    puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
-        [$net getName] $count [llength $sinks] $slew]
-    if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
-        error "route ECO: the buffer of [$net getName] did not take its registers"
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    set location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]]
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    set input [expr {[string match BUF* [$driver_master getName]] ? [$driver_inst findITerm A] : "NULL"}]
+    if {$input ne "NULL" && $count == [llength $sinks]} {
+        # Every register is far: move the leaf's buffer to them
+        # The legalization below puts it on a free site, and both of its
+        # nets are routed again as their pins moved.
+        $driver_inst setLocation $center_x $center_y
+        puts [format "route ECO: split %s, its %s moved to its %d registers, %.0f ps of clock slew" \
+            [$net getName] [$driver_master getName] $count $slew]
+    } elseif {$input ne "NULL"} {
+        # Copy the leaf's buffer onto its input net
+        set index 0
+        while {[$block findInst clock_copy$index] ne "NULL" || [$block findNet clock_copy_net$index] ne "NULL"} {
+            incr index
+        }
+        set copy [odb::dbInst_create $block $driver_master clock_copy$index]
+        set copy_net [odb::dbNet_create $block clock_copy_net$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach register $far {
+            set iterm [sta::sta_to_db_pin [lindex $register 0]]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $center_x $center_y
+        $copy setPlacementStatus PLACED
+        puts [format "route ECO: split %s, %d of %d registers on a copy of its %s, %.0f ps of clock slew" \
+            [$net getName] $count [llength $sinks] [$driver_master getName] $slew]
+        if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
+            error "route ECO: the copy of [$net getName]'s buffer did not take its registers"
+        }
+    } else {
+        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+            -location $location -buffer_name clock_split -net_name clock_split_net
+        puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
+            [$net getName] $count [llength $sinks] $slew]
+        if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
+            error "route ECO: the buffer of [$net getName] did not take its registers"
+        }
     }
     incr split
 }
@@ -454,14 +498,15 @@ for {set round 0} {"hold" in $moves && $round < 3} {incr round} {
 puts "route ECO: $mended delay cells put ahead of registers that the hold repair left"
 report_slack mended
 
-# Legalize the new and resized cells only
+# Legalize the new, resized and moved cells only
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
         continue
     }
-    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    if {[lrange [dict get $cells $name] 0 2] eq [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
