@@ -158,8 +158,10 @@ if {"clock" in $moves} {
 # top's registers, which took the array skew to 109 ps at SS. A leaf
 # driven by a buffer now gives its far registers a copy of that buffer,
 # fed from the buffer's own input net, so that they keep their count of
-# stages; where every register is far, the buffer itself moves to their
-# center. A leaf driven straight by a clock gate still gets a BUFx4.
+# stages; where every register is far, the buffer itself moves to the
+# largest group of them. Far registers on the two sides of the driver
+# form a group each. A leaf driven straight by a clock gate still gets a
+# BUFx4 for each group.
 proc crosses_macro {macros x1 y1 x2 y2} {
     foreach box $macros {
         lassign $box left bottom right top
@@ -237,62 +239,78 @@ foreach net [expr {"split" in $moves ? [$block getNets] : {}}] {
         set far [lmap index [lrange $order [expr {[llength $registers] / 2}] end] {lindex $registers $index}]
     }
 
-    # Buffer them at their center
-    # Pass the pins as objects, since a list of names with escaped
-    # brackets finds none.
-    set sum_x 0
-    set sum_y 0
-    set pins {}
+    # Group the far registers by their side of the driver
+    # A driver in the channel between two SRAMs has far registers on both
+    # sides, and a group on each side gets a driver of its own.
+    set groups {}
     foreach register $far {
-        lassign $register pin x y
-        incr sum_x $x
-        incr sum_y $y
-        lappend pins $pin
+        dict lappend groups [expr {[lindex $register 1] < $x0 ? "left" : "right"}] $register
     }
-    set count [llength $far]
-    set center_x [expr {$sum_x / $count}]
-    set center_y [expr {$sum_y / $count}]
-    set location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]]
     set driver_inst [$driver getInst]
     set driver_master [$driver_inst getMaster]
     set input [expr {[string match BUF* [$driver_master getName]] ? [$driver_inst findITerm A] : "NULL"}]
-    if {$input ne "NULL" && $count == [llength $sinks]} {
-        # Every register is far: move the leaf's buffer to them
-        # The legalization below puts it on a free site, and both of its
-        # nets are routed again as their pins moved.
-        $driver_inst setLocation $center_x $center_y
-        puts [format "route ECO: split %s, its %s moved to its %d registers, %.0f ps of clock slew" \
-            [$net getName] [$driver_master getName] $count $slew]
-    } elseif {$input ne "NULL"} {
-        # Copy the leaf's buffer onto its input net
-        set index 0
-        while {[$block findInst clock_copy$index] ne "NULL" || [$block findNet clock_copy_net$index] ne "NULL"} {
-            incr index
+
+    # Where no register is near, the largest group takes the leaf's buffer
+    # itself. The legalization below puts a moved or new cell on a free
+    # site, and the nets of its pins are routed again.
+    set moved ""
+    if {$input ne "NULL" && [llength $far] == [llength $sinks]} {
+        set sizes [lmap {side group} $groups {list $side [llength $group]}]
+        set moved [lindex [lsort -integer -decreasing -index 1 $sizes] 0 0]
+    }
+
+    # Give each group its driver at the group's center
+    # Pass the pins as objects, since a list of names with escaped
+    # brackets finds none.
+    dict for {side group} $groups {
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach register $group {
+            lassign $register pin x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins $pin
         }
-        set copy [odb::dbInst_create $block $driver_master clock_copy$index]
-        set copy_net [odb::dbNet_create $block clock_copy_net$index]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [$input getNet]
-        [$copy findITerm Y] connect $copy_net
-        foreach register $far {
-            set iterm [sta::sta_to_db_pin [lindex $register 0]]
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation $center_x $center_y
-        $copy setPlacementStatus PLACED
-        puts [format "route ECO: split %s, %d of %d registers on a copy of its %s, %.0f ps of clock slew" \
-            [$net getName] $count [llength $sinks] [$driver_master getName] $slew]
-        if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
-            error "route ECO: the copy of [$net getName]'s buffer did not take its registers"
-        }
-    } else {
-        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
-            -location $location -buffer_name clock_split -net_name clock_split_net
-        puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
-            [$net getName] $count [llength $sinks] $slew]
-        if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
-            error "route ECO: the buffer of [$net getName] did not take its registers"
+        set count [llength $group]
+        set center_x [expr {$sum_x / $count}]
+        set center_y [expr {$sum_y / $count}]
+        if {$side eq $moved} {
+            $driver_inst setLocation $center_x $center_y
+            puts [format "route ECO: split %s, its %s moved to its %d registers on the %s, %.0f ps of clock slew" \
+                [$net getName] [$driver_master getName] $count $side $slew]
+        } elseif {$input ne "NULL"} {
+            # Copy the leaf's buffer onto its input net
+            set index 0
+            while {[$block findInst clock_copy$index] ne "NULL" || [$block findNet clock_copy_net$index] ne "NULL"} {
+                incr index
+            }
+            set copy [odb::dbInst_create $block $driver_master clock_copy$index]
+            set copy_net [odb::dbNet_create $block clock_copy_net$index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [$input getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach register $group {
+                set iterm [sta::sta_to_db_pin [lindex $register 0]]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $center_x $center_y
+            $copy setPlacementStatus PLACED
+            puts [format "route ECO: split %s, %d of %d registers on the %s on a copy of its %s, %.0f ps of clock slew" \
+                [$net getName] $count [llength $sinks] $side [$driver_master getName] $slew]
+            if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
+                error "route ECO: the copy of [$net getName]'s buffer did not take its registers"
+            }
+        } else {
+            insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+                -location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]] \
+                -buffer_name clock_split -net_name clock_split_net
+            puts [format "route ECO: split %s, %d of %d registers on the %s behind a buffer, %.0f ps of clock slew" \
+                [$net getName] $count [llength $sinks] $side $slew]
+            if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
+                error "route ECO: the buffer of [$net getName] did not take its registers"
+            }
         }
     }
     incr split
