@@ -152,16 +152,7 @@ if {"clock" in $moves} {
 # SRAM's end. In R15 one such leaf ran 120 um down and back, and its
 # registers saw 228 ps of clock slew at TT against 60 ps. The registers
 # across the macro from the leaf's driver, or else the farther half, get
-# a driver of their own at their center.
-# In R22 that driver was a BUFx4 put after the leaf's buffer, and the
-# registers behind it came out up to 33 ps later than the rest of the
-# top's registers, which took the array skew to 109 ps at SS. A leaf
-# driven by a buffer now gives its far registers a copy of that buffer,
-# fed from the buffer's own input net, so that they keep their count of
-# stages; where every register is far, the buffer itself moves to the
-# largest group of them. Far registers on the two sides of the driver
-# form a group each. A leaf driven straight by a clock gate still gets a
-# BUFx4 for each group.
+# a clock buffer of their own at their center.
 proc crosses_macro {macros x1 y1 x2 y2} {
     foreach box $macros {
         lassign $box left bottom right top
@@ -239,79 +230,26 @@ foreach net [expr {"split" in $moves ? [$block getNets] : {}}] {
         set far [lmap index [lrange $order [expr {[llength $registers] / 2}] end] {lindex $registers $index}]
     }
 
-    # Group the far registers by their side of the driver
-    # A driver in the channel between two SRAMs has far registers on both
-    # sides, and a group on each side gets a driver of its own.
-    set groups {}
-    foreach register $far {
-        dict lappend groups [expr {[lindex $register 1] < $x0 ? "left" : "right"}] $register
-    }
-    set driver_inst [$driver getInst]
-    set driver_master [$driver_inst getMaster]
-    set input [expr {[string match BUF* [$driver_master getName]] ? [$driver_inst findITerm A] : "NULL"}]
-
-    # Where no register is near, the largest group takes the leaf's buffer
-    # itself. The legalization below puts a moved or new cell on a free
-    # site, and the nets of its pins are routed again.
-    set moved ""
-    if {$input ne "NULL" && [llength $far] == [llength $sinks]} {
-        set sizes [lmap {side group} $groups {list $side [llength $group]}]
-        set moved [lindex [lsort -integer -decreasing -index 1 $sizes] 0 0]
-    }
-
-    # Give each group its driver at the group's center
+    # Buffer them at their center
     # Pass the pins as objects, since a list of names with escaped
     # brackets finds none.
-    dict for {side group} $groups {
-        set sum_x 0
-        set sum_y 0
-        set pins {}
-        foreach register $group {
-            lassign $register pin x y
-            incr sum_x $x
-            incr sum_y $y
-            lappend pins $pin
-        }
-        set count [llength $group]
-        set center_x [expr {$sum_x / $count}]
-        set center_y [expr {$sum_y / $count}]
-        if {$side eq $moved} {
-            $driver_inst setLocation $center_x $center_y
-            puts [format "route ECO: split %s, its %s moved to its %d registers on the %s, %.0f ps of clock slew" \
-                [$net getName] [$driver_master getName] $count $side $slew]
-        } elseif {$input ne "NULL"} {
-            # Copy the leaf's buffer onto its input net
-            set index 0
-            while {[$block findInst clock_copy$index] ne "NULL" || [$block findNet clock_copy_net$index] ne "NULL"} {
-                incr index
-            }
-            set copy [odb::dbInst_create $block $driver_master clock_copy$index]
-            set copy_net [odb::dbNet_create $block clock_copy_net$index]
-            $copy_net setSigType CLOCK
-            [$copy findITerm A] connect [$input getNet]
-            [$copy findITerm Y] connect $copy_net
-            foreach register $group {
-                set iterm [sta::sta_to_db_pin [lindex $register 0]]
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            $copy setLocation $center_x $center_y
-            $copy setPlacementStatus PLACED
-            puts [format "route ECO: split %s, %d of %d registers on the %s on a copy of its %s, %.0f ps of clock slew" \
-                [$net getName] $count [llength $sinks] $side [$driver_master getName] $slew]
-            if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
-                error "route ECO: the copy of [$net getName]'s buffer did not take its registers"
-            }
-        } else {
-            insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
-                -location [list [ord::dbu_to_microns $center_x] [ord::dbu_to_microns $center_y]] \
-                -buffer_name clock_split -net_name clock_split_net
-            puts [format "route ECO: split %s, %d of %d registers on the %s behind a buffer, %.0f ps of clock slew" \
-                [$net getName] $count [llength $sinks] $side $slew]
-            if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
-                error "route ECO: the buffer of [$net getName] did not take its registers"
-            }
-        }
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach register $far {
+        lassign $register pin x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins $pin
+    }
+    set count [llength $far]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+        -location $location -buffer_name clock_split -net_name clock_split_net
+    puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
+        [$net getName] $count [llength $sinks] $slew]
+    if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
+        error "route ECO: the buffer of [$net getName] did not take its registers"
     }
     incr split
 }
@@ -516,15 +454,14 @@ for {set round 0} {"hold" in $moves && $round < 3} {incr round} {
 puts "route ECO: $mended delay cells put ahead of registers that the hold repair left"
 report_slack mended
 
-# Legalize the new, resized and moved cells only
+# Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
         continue
     }
-    set box [$inst getBBox]
-    if {[lrange [dict get $cells $name] 0 2] eq [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]} {
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
