@@ -133,6 +133,16 @@ foreach net [$block getNets] {
     }
 }
 
+# Balance the clock tree
+# The level's script swaps cells in place, before the global route opens
+# for the edits: a cell swapped while it is open loses its nets' wires
+# (on R22's routed top the clock pass found all 13 nets of the tile
+# branch without wires after its trial swaps), and the nets would be
+# routed again on wires that the choice was not timed on.
+if {"clock" in $moves} {
+    source $::env(CLOCK_ECO_SCRIPT)
+}
+
 # Open the global route for the edits
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -141,11 +151,6 @@ foreach adjustment $::env(ROUTING_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $value
 }
 global_route -start_incremental
-
-# Balance the clock tree
-if {"clock" in $moves} {
-    source $::env(CLOCK_ECO_SCRIPT)
-}
 
 # Split slow clock leaves
 # A leaf whose registers lie on both sides of an SRAM is routed around the
@@ -472,7 +477,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# List a master's pin and obstruction shapes
+# List a master's pin and obstruction shapes on routing and cut layers
+# The kit's threshold-voltage twins differ only in their implant
+# obstructions (SLVTN against RVTN, for example), which the router does
+# not read.
 proc master_shapes {master} {
     set shapes {}
     foreach mterm [$master getMTerms] {
@@ -483,7 +491,9 @@ proc master_shapes {master} {
         }
     }
     foreach box [$master getObstructions] {
-        lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     return [lsort $shapes]
 }
