@@ -559,51 +559,61 @@ foreach net [$block getNets] {
 puts [format "route ECO: %d nets to reroute (%d rebuilt by the resizer) over %.0f um of half-perimeter, %d s into the stage" \
     [llength $touched] $rebuilt [expr {$spread / 1000.0}] [expr {[clock seconds] - $started}]]
 
-# Remove the touched nets' wires
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Route the touched nets again
+# A pass that touched no net, as the clock pass does when it only swaps
+# threshold voltages and finds no hold to repair, writes an empty marker
+# report, since the router stops with an error on an empty list.
+if {[llength $touched] == 0} {
+    set channel [open $reports/${stage}_drc.rpt w]
+    close $channel
+    puts "route ECO: no net to route again"
+} else {
+    # Remove the touched nets' wires
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-}
 
-# Put every other net's wire and guides aside
-# The global router destroys the wire of each net that it routes again,
-# and it takes more nets than were touched. The detailed router rewrites
-# every attached wire. Detached ahead of the repair, the wires did not
-# survive the detailed router, so the resizer must see them in place.
-set held [detach_nets [$block getNets]]
+    # Put every other net's wire and guides aside
+    # The global router destroys the wire of each net that it routes again,
+    # and it takes more nets than were touched. The detailed router rewrites
+    # every attached wire. Detached ahead of the repair, the wires did not
+    # survive the detailed router, so the resizer must see them in place.
+    set held [detach_nets [$block getNets]]
 
-# Route the touched nets globally
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
-foreach net $touched {
-    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
-        error "route ECO: [$net getName] has no route guides"
+    # Route the touched nets globally
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
+    foreach net $touched {
+        if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+            error "route ECO: [$net getName] has no route guides"
+        }
     }
+
+    # Hold every other net as special wiring
+    hold_nets $held
+    puts "route ECO: [expr {[llength $held] / 3}] nets held as special wiring"
+
+    # Drop the stored access points
+    # The router crashes writing its own access points over stored ones when
+    # most pins are on special nets.
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+
+    # Route the touched nets
+    # A marker that the router leaves against a held net is left to the next
+    # stage, which routes the marked nets again in a session of its own. A
+    # second detailed_route in this session lost the pin access of a net
+    # released from the held wiring (DRT-0215, DRT-0218).
+    set end_iteration [setting ROUTE_END_ITERATION]
+    set end_arguments [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
+    set routing [clock seconds]
+    file delete $reports/${stage}_drc.rpt
+    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$end_arguments
+    puts "route ECO: detailed route took [expr {[clock seconds] - $routing}] s"
+    release_nets $held
 }
-
-# Hold every other net as special wiring
-hold_nets $held
-puts "route ECO: [expr {[llength $held] / 3}] nets held as special wiring"
-
-# Drop the stored access points
-# The router crashes writing its own access points over stored ones when
-# most pins are on special nets.
-foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-}
-
-# Route the touched nets
-# A marker that the router leaves against a held net is left to the next
-# stage, which routes the marked nets again in a session of its own. A
-# second detailed_route in this session lost the pin access of a net
-# released from the held wiring (DRT-0215, DRT-0218).
-set end_iteration [setting ROUTE_END_ITERATION]
-set end_arguments [expr {$end_iteration eq "" ? {} : [list -droute_end_iter $end_iteration]}]
-set routing [clock seconds]
-file delete $reports/${stage}_drc.rpt
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$end_arguments
-puts "route ECO: detailed route took [expr {[clock seconds] - $routing}] s"
-release_nets $held
 
 # Count what is left
 set unrouted {}
