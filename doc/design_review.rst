@@ -650,3 +650,32 @@ constraints.
        this machine: 18 passes, 559,250 um, -20.0 ps).
      - the global route's congestion report and timing, run R22
        (runs/r22_top_route.rst)
+   * - LR-23
+     - Run R22's top failed the array skew: ``make skew`` read 109.0 ps
+       at SS against 100 ps. Two causes add up. The route ECO's leaf
+       split put a BUFx4 after the buffer of ten slow clock leaves, and
+       the registers behind it came out up to 33 ps later than the rest
+       (latest 498.3 ps). And the clock tree stage balances the tiles
+       against the top's registers on estimated wires, while routed, the
+       top's deep register tree comes out later than the tile branch:
+       after the clock tree stage the top's registers had a mean of
+       411.0 ps at SS and the tile clock pins 228.5 ps, on sign-off's
+       parasitics 444.4 and 238.5 ps, so the tiles' earliest register lay
+       34.5 ps before the top's earliest.
+     - high
+     - A clock ECO after the last reroute sets the threshold voltage of
+       the tile branch's four levels of buffers, each of the 81 choices
+       timed on the routed wires (Specification, Clock trees). A swap
+       keeps every pin shape, so the route ECO now runs the level's clock
+       script before it opens the global route for edits (a swap while it
+       is open lost the nets' wires) and counts a cell whose routing and
+       cut shapes are unchanged as swapped in place. On R22's routed top
+       (run R23) it kept RVT at the root, LVT in the middle and at the
+       sides, routed no net again, and ``make skew`` read 74.5 ps at SS
+       and 70.6 ps at FF, the tiles now inside the top's span. A copy of
+       the leaf's buffer for the far registers, fed from that buffer's
+       input net, was tried first and dropped: the nets above the copies
+       were routed again with their new far loads, and whole subtrees of
+       the result collector came out at 505 to 537 ps. The BUFx4 split
+       stays, and its 33 ps now bound the top's own span.
+     - ``make skew`` and top sign-off, run R23 (runs/r23_clock_eco.rst)

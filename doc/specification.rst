@@ -1084,6 +1084,17 @@ a clock leaf whose registers lie across an SRAM from its driver gives those
 registers a buffer of their own on their side, because the leaf's wire
 would otherwise run around the SRAM's end (Design review, LR-18).
 
+The clock tree stage balances the tiles against the top's registers on
+estimated wires, and routed, the top's deep register tree comes out later
+than the tile branch (Design review, LR-23). After the last reroute, a
+clock ECO therefore sets the threshold voltage of the tile branch's four
+levels of buffers (root, middle, sides, leaves, all SLVT as built): each
+of the 81 choices of SLVT, LVT or RVT is timed on the routed wires'
+extracted parasitics at SS and FF, and the one with the smallest array
+skew over both corners is kept, with the tile clock pin window within
+30 ps. A swap keeps every pin shape, so no net is routed again and the
+parasitics that timed the choice still hold.
+
 Scan
 ----
 

@@ -668,6 +668,25 @@ four-state reset run and the model tests. Not run on this build: the model
 tests (``make model``) outside CI, and any DRC window beyond the
 command's sample.
 
+Run R23, the clock ECO on R22's routed top
+------------------------------------------
+
+On run R23 (R22's stages up to the layer stage, then ``9_clock_eco`` and
+the later stages at commit ``b0fb6ae``; runs/r23_clock_eco.rst) these
+were run: the top's whole sign-off without ``--record`` (SIGNOFF PASS, 31
+checks, including the bench, coverage, mutants and gate-level runs, and
+``record`` against R22's figures), ``make margins``, the skew run, flat
+timing, the line-up, the outline check, the top's final floorplan check
+and the scan shift simulation. The scan shift simulation of the top
+failed once: Verilator's hierarchical build compiled the tile model's
+precompiled header while that model's root header was still being
+written, and the bench was not built; run again unchanged it passed
+(49,120 of 49,120 flops). That is a race in the simulator's build, and a
+run of ``make scan-shift`` can fail on it again. Not run on R23: the
+tile's flow and sign-off (R21's stand for the same tile database),
+``parasitics_gap``, the hand-off and ``--release``. CI was not run on
+R23's commits.
+
 Open
 ----
 

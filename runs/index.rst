@@ -297,6 +297,19 @@ Runs
      - pass (stock classes 183,776)
      - 31,805 cells, strip 39.6%, 6.1% SLVT; array skew 109.0 ps at SS
      - r22_top_route.rst
+   * - R23
+     - top
+     - ``b0fb6ae`` (clock ECO and later stages), R22's stages up to the
+       layer stage, R21's tile
+     - GDS; SIGNOFF PASS (without ``--record``; ``record`` passed
+       against R22's figures)
+     - +28.1 (sign-off, SS)
+     - 0
+     - +10.0 at FF (sign-off)
+     - as R22
+     - pass (stock classes 183,776)
+     - 31,805 cells, strip 39.6%; array skew 74.5 ps at SS, 70.6 ps at FF
+     - r23_clock_eco.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

@@ -53,21 +53,32 @@ ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
   scan shift (49,120 of 49,120 flops), the outline check and the
   gate-level bench (22 of 22, in sign-off) passed on it
   (runs/r22_top_route.rst, picture runs/top_routed_r22.png).
-- **Open: array skew.** `make skew` on R22's top read **109.0 ps at SS**
-  against the limit of 100 ps and the margin of 85 ps (FF 64.0 ps, tile
-  clock pin window 15.9 ps). After the detailed route the top's
-  registers spanned 53.0 ps; the first route ECO pass then split ten
-  clock leaves for clock slew, and the registers behind the new buffers
-  came out up to 33 ps later (latest 498.3 ps). Eight of the ten leaves
-  are the result collector's words for tile 3, whose bit 0 sits 60 um
-  from the other 31 bits. The clock ECO (`flow/svu_top/clock_eco_trial.tcl`),
-  run once on this top, took the latest register 8.7 ps earlier but
-  overshot the delay ahead of the tiles (tile clock pin window 57.7 ps),
-  so it stays out of the flow. Listed in `signoff/pending` (`array_skew`,
-  `array_skew_margin`).
-- Not made: release 1.0.1 itself (a clean rebuild with `--record`, the
-  hand-off, `--release` at both levels, the tag). R22 is a working
-  build, not a clean-checkout build.
+- Closed on a working build: **array skew.** R22's top read 109.0 ps at
+  SS in `make skew` (limit 100 ps, margin 85 ps): the route ECO's leaf
+  splits made ten leaves' registers up to 33 ps later, and the tiles'
+  earliest register lay 34.5 ps before the top's earliest, because the
+  clock tree stage balances on estimated wires and the routed top tree
+  comes out later than the tile branch (Design review, LR-23). A clock
+  ECO stage after the last reroute (`9_clock_eco`,
+  `flow/svu_top/clock_eco.tcl`) times all 81 choices of SLVT, LVT or RVT
+  for the tile branch's four buffer levels on the routed wires and keeps
+  the best; a swap keeps every pin shape, so no net is routed again. Run
+  on R22's routed top (run R23, flow inputs of `b0fb6ae`), it kept RVT at
+  the root and LVT in the middle and at the sides, and `make skew` read
+  **74.5 ps at SS and 70.6 ps at FF** (tile clock pin window 15.6 ps).
+  R23's top signs off (**SIGNOFF PASS**, 31 checks; setup +28.1 ps at SS,
+  hold +13.3 ps at SS and +10.0 ps at FF), `make margins` passes, and the
+  four flat timing runs pass (runs/r23_clock_eco.rst). A copy of the
+  leaf's buffer instead of the split's BUFx4 was tried first and dropped:
+  whole subtrees of the result collector came out at 505 to 537 ps at SS
+  (before: 432 to 466 ps).
+- In progress: **release 1.0.1** (issue 17). Its build, run R24, is a
+  clean clone of `b0fb6ae` with an empty build folder; its flows started
+  in this session (the tile rebuilt equal to R21's: the same final
+  netlist, and the same DEF apart from its date line), and `make signoff
+  SIGNOFF_ARGS=--record`, the hand-off, `--release` at both levels and
+  the tag are not yet run. R22 and R23 are working builds, not
+  clean-checkout builds.
 
 The figures below are release 1.0's (run R20) unless a row names another
 source.
@@ -145,9 +156,12 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   R22's top read 1.934% (13.5 mV) as its worst drop.
 - Array skew was met by 2.1 ps at SS in R20 (97.9 ps against 100 ps);
   the rebuild of release 1.0 on a second machine read 108.5 ps and run
-  R22's top 109.0 ps, a miss of the limit, with the closure margin of 85
-  ps not shown either (`array_skew` and `array_skew_margin` in
-  `signoff/pending`; see Status).
+  R22's top 109.0 ps. With the clock ECO, R23's top reads 74.5 ps at SS
+  and 70.6 ps at FF, inside the closure margin of 85 ps; it is a working
+  build on R22's route, and the release build R24 has not reached its
+  clock ECO yet. At SS the top's own registers now set the array's skew
+  (74.5 ps), and the ten leaves behind the route ECO's split buffers are
+  its latest.
 - The top's setup at SS met sign-off by 5.9 ps in R20, and the rebuild
   missed by 5.9 ps; R22's top, with the registered `core_rst_n`, met it
   by 28.2 ps, inside the closure margin. That top is not yet a release.
@@ -239,7 +253,12 @@ nets that it touched; the last passes size cells rather than add nets,
 since the resizer reads a net that it makes as an ideal wire. A last route
 stage (`9_route_layers`) routes again, on M5 to M7 and with every other
 net held, the nets whose loads still see over 225 ps and the register
-clock leaves over 50 ps at SS or FF. A stage after it (`9_power_eco`)
+clock leaves over 50 ps at SS or FF. The top's clock ECO (`9_clock_eco`,
+`flow/svu_top/clock_eco.tcl`) then sets the threshold voltage of the
+tile branch's buffers by the array skew that each choice gives on the
+routed wires, swapping cells in place and routing no net again
+(Specification, Clock trees), and `9_route_markers` routes again the nets
+of any marker left. A stage after it (`9_power_eco`)
 adds VSS lines on M8 and M9 along the die's lower and left edges and
 beside each VSS bundle of the mesh, with no signal routed again (Design
 review, LR-20). `make scan-shift`,
