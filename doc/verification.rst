@@ -676,16 +676,15 @@ the later stages at commit ``b0fb6ae``; runs/r23_clock_eco.rst) these
 were run: the top's whole sign-off without ``--record`` (SIGNOFF PASS, 31
 checks, including the bench, coverage, mutants and gate-level runs, and
 ``record`` against R22's figures), ``make margins``, the skew run, flat
-timing, the line-up, the outline check, the top's final floorplan check
-and the scan shift simulation. The scan shift simulation of the top
+timing, the line-up, the outline check, the top's final floorplan check,
+``parasitics_gap`` and the scan shift simulation. The scan shift simulation of the top
 failed once: Verilator's hierarchical build compiled the tile model's
 precompiled header while that model's root header was still being
 written, and the bench was not built; run again unchanged it passed
 (49,120 of 49,120 flops). That is a race in the simulator's build, and a
 run of ``make scan-shift`` can fail on it again. Not run on R23: the
 tile's flow and sign-off (R21's stand for the same tile database),
-``parasitics_gap``, the hand-off and ``--release``. CI was not run on
-R23's commits.
+the hand-off and ``--release``. CI was not run on R23's commits.
 
 Open
 ----

@@ -235,6 +235,12 @@ Own checks
   seen once here, not a finding on the layout; it is listed in
   ``doc/verification.rst``.
 
-Not run on R23: ``parasitics_gap``, the tile's sign-off (R21's report
+* ``parasitics_gap``: on the final database, the flow's SPEF (of
+  ``9_route_markers``) and sign-off's SPEF read the same worst setup path
+  at SS, ``result_tready`` to ``u_result_collector.u_slice.out_data[27]``,
+  at +25.4 and +25.6 ps; sign-off's own count is +28.1 ps, so the flow's
+  last stage is 2.7 ps the more pessimistic (R22: +25.5 against +28.2).
+
+Not run on R23: the tile's sign-off (R21's report
 stands for the same tile database), the hand-off views, and
 ``--release``. R23 is not a release; the release build is run R24.
