@@ -231,9 +231,10 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `0bfef6e` (run R22's floorplan and
-route settings, its records and the corrected blockage comment) with an
-empty home folder passed all eleven steps in 17 minutes (04:15 to 04:32). The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `d93e9ea` (the clock ECO stage
+and run R23's records) with an empty home folder passed all eleven steps
+in 34 minutes (08:39 to 09:13), run at low priority beside the release
+build's detailed route; on an idle machine commit `0bfef6e` took 17. The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
