@@ -310,6 +310,18 @@ Runs
      - pass (stock classes 183,776)
      - 31,805 cells, strip 39.6%; array skew 74.5 ps at SS, 70.6 ps at FF
      - r23_clock_eco.rst
+   * - R24
+     - both
+     - ``b0fb6ae`` (flows; a clean clone, fast-forwarded before the
+       stages that read each change)
+     - GDS at both levels; sign-off not yet run
+     - top +26.2 (flow, SS)
+     - 0
+     - top +10.0 (flow, both corners)
+     - 0
+     -
+     - clock ECO predicts 72.7 ps at SS and 65.0 ps at FF
+     - r24_release_build.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

@@ -73,12 +73,14 @@ ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
   whole subtrees of the result collector came out at 505 to 537 ps at SS
   (before: 432 to 466 ps).
 - In progress: **release 1.0.1** (issue 17). Its build, run R24, is a
-  clean clone of `b0fb6ae` with an empty build folder; its flows started
-  in this session (the tile rebuilt equal to R21's: the same final
-  netlist, and the same DEF apart from its date line), and `make signoff
-  SIGNOFF_ARGS=--record`, the hand-off, `--release` at both levels and
-  the tag are not yet run. R22 and R23 are working builds, not
-  clean-checkout builds.
+  clean clone with an empty build folder whose flows reached GDS at both
+  levels with the flow inputs of `b0fb6ae` (runs/r24_release_build.rst):
+  the tile equal to R21's (the same final netlist, the same DEF apart
+  from its date line), the top's clock ECO predicting 72.7 ps of array
+  skew at SS and 65.0 ps at FF, the flow's last count +26.2 ps of setup
+  and +10.0 ps of hold. `make signoff SIGNOFF_ARGS=--record`, the
+  hand-off, `--release` at both levels and the tag are not yet run. R22
+  and R23 are working builds, not clean-checkout builds.
 
 The figures below are release 1.0's (run R20) unless a row names another
 source.
