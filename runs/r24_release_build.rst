@@ -38,9 +38,11 @@ to placement (``6_place.odb``) have the same SHA-256 as R22's; from the
 clock tree stage on they differ (``7_cts.odb``), as the clock tree
 stage's last step has done before on a loaded machine (Integration,
 Build repeatability). The flow's own counts at SS: detailed route +24.3
-ps (R22 +22.6); first ECO pass -12.1 ps setup and -20.4 ps hold before
-the second pass repaired them, as in earlier builds; after the layer
-stage +25.6 ps setup, +10.0 ps hold at both corners.
+ps (R22 +22.6); the first ECO pass ended at -12.1 ps of setup and -20.4 ps
+of hold on its rerouted wires (R22: +23.8 and -14.1 ps), the second at
++25.3 and +12.2 ps, the third at +25.3 ps and +10.0 ps of hold at FF;
+after the layer stage +25.6 ps of setup and +10.0 ps of hold at both
+corners.
 
 The first ECO pass split nine slow clock leaves (R22: ten), seven of
 them the result collector's words for tile 3, and the second two more.
