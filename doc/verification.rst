@@ -684,7 +684,8 @@ written, and the bench was not built; run again unchanged it passed
 (49,120 of 49,120 flops). That is a race in the simulator's build, and a
 run of ``make scan-shift`` can fail on it again. Not run on R23: the
 tile's flow and sign-off (R21's stand for the same tile database),
-the hand-off and ``--release``. CI was not run on R23's commits.
+the hand-off and ``--release``. CI passed on a clean clone of
+``d93e9ea`` (R23's flow and records) with an empty home, 11 of 11 steps.
 
 Open
 ----

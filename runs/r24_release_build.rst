@@ -62,3 +62,8 @@ As built, this top would have failed the array skew as R22 did (108.3
 ps predicted at SS). ``9_route_markers`` found no marker (setup +26.2
 ps, hold +10.0 ps). The array skew on sign-off's parasitics is not yet
 measured.
+
+``top_routed_r24.png`` is this top after routing, drawn by
+``scripts/layout_picture.py`` from its final DEF. R23's layout is R22's
+with four buffers swapped in place, so ``top_routed_r22.png`` stands for
+it.

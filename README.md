@@ -160,8 +160,9 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   the rebuild of release 1.0 on a second machine read 108.5 ps and run
   R22's top 109.0 ps. With the clock ECO, R23's top reads 74.5 ps at SS
   and 70.6 ps at FF, inside the closure margin of 85 ps; it is a working
-  build on R22's route, and the release build R24 has not reached its
-  clock ECO yet. At SS the top's own registers now set the array's skew
+  build on R22's route. The release build R24's clock ECO predicts 72.7
+  ps at SS and 65.0 ps at FF, not yet measured on sign-off's parasitics.
+  At SS the top's own registers now set the array's skew
   (74.5 ps), and the ten leaves behind the route ECO's split buffers are
   its latest.
 - The top's setup at SS met sign-off by 5.9 ps in R20, and the rebuild
