@@ -51,7 +51,8 @@ and its units act on that register's output, so every edge below comes one
 sampled low until the unit is ready again. Take as edge 0
 the ``core_clk`` edge that first samples ``core_rst_n`` high after the
 reset. ``fill_tready`` stays low until edge 27 and rises at edge 27 if
-``lite_rst_n`` is high. A read of ``STATUS`` whose address handshake is at
+``lite_rst_n`` is high and the Fill port's hold-off for a start does not
+apply. A read of ``STATUS`` whose address handshake is at
 a ``lite_clk`` edge up to edge 23 shows ``CORE_READY`` 0, and one whose
 address handshake is at edge 25 or later shows 1. A start whose later
 handshake of address and data is at edge 23 or earlier is refused, and one
@@ -123,11 +124,12 @@ Fill port
      - last beat of a packet
 
 A packet is the run of beats up to and including the beat with
-``fill_tlast`` high. The fill unit latches ``FILL_TARGET`` and
-``FILL_ADDR`` in the cycle before the first beat of every packet can be
-accepted, so a register write during a packet affects only the next
-packet, and only if its response came before that packet's first beat was
-offered. There is no ``tkeep``, and
+``fill_tlast`` high. It is open from the handshake of its first beat to the
+handshake of its last beat. The fill unit takes ``FILL_TARGET`` and
+``FILL_ADDR`` for a packet when its first beat is offered, and keeps them
+while that beat waits, also through a lite reset, so a register write
+during a packet affects only the next packet, and only if its response came
+before that packet's first beat was offered. There is no ``tkeep``, and
 every beat is written in full.
 
 .. list-table:: Fill targets
@@ -155,13 +157,18 @@ every beat is written in full.
      - beats are accepted and discarded
      - one beat per cycle
 
-While a product runs, ``fill_tready`` stays low for a packet whose target
-is the weight image or the activation buffer that the product reads, until
-the product ends. A packet to the other buffer proceeds. A packet that has
-begun is never held off by a later start, because a start is refused only
-on its own conditions (see ``CONTROL``); a product that starts during a
-fill packet to its own buffer or to the weights therefore reads undefined
-data, and software must not start one then.
+From the write response of an accepted start until the product ends,
+``fill_tready`` stays low for a packet whose first beat has not been
+accepted and whose target is the weight image or the activation buffer that
+the product reads. If no packet is open and the target that the next first
+beat would take names one of these memories, ``fill_tready`` already falls
+at the ``core_clk`` edge before the write response. A packet to the other
+buffer proceeds. A product started after the handshake of a packet's last
+beat reads the packet's data, because the product waits for the fill unit
+(see Start). A packet that has begun is never held off by a later start,
+because a start is refused only on its own conditions (see ``CONTROL``), so
+a product that starts during a fill packet to its own buffer or to the
+weights reads undefined data, and software must not start one then.
 
 The fill port is registered by a two-entry register slice, so the input
 pins reach only register inputs and ``fill_tready`` comes from a register.
@@ -353,6 +360,13 @@ been consumed, and every tile is idle. ``DONE`` is then set, and
 ``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated before ``BUSY`` falls.
 At start the core copies ``COLUMNS``, ``STREAM_ROWS`` and ``ACT_SELECT``,
 and the product uses only these copies.
+
+A product begins at the fourth ``core_clk`` edge after the later of the
+start's address and data handshakes. If the fill unit then still holds
+beats for the weight image or for the buffer that the product reads, the
+product begins instead at the edge at which the last word of those beats is
+written (see Fill port for these edges), and ``BUSY`` reads 1 while it
+waits. A core reset during the wait drops the product like a running one.
 
 Weight image
 ------------

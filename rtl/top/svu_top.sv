@@ -60,6 +60,7 @@ module svu_top (
 
     // Registers seen by the core
     logic        lite_active;
+    logic        start_accept;
     logic        start_pulse;
     logic [5:0]  column_segments;
     logic [8:0]  stream_rows;
@@ -75,6 +76,8 @@ module svu_top (
     logic            buffer;
     logic            weights_in_use;
     logic [1:0]      buffers_in_use;
+    logic            weights_filling;
+    logic [1:0]      buffers_filling;
     logic [3:0]      control_start;
     logic [3:0][5:0] control_segments;
     logic [3:0][8:0] control_rows;
@@ -156,6 +159,7 @@ module svu_top (
         .axil_rresp     (axil_rresp),
         .irq            (irq),
         .lite_active    (lite_active),
+        .start_accept   (start_accept),
         .start_pulse    (start_pulse),
         .column_segments(column_segments),
         .stream_rows    (stream_rows),
@@ -176,6 +180,7 @@ module svu_top (
         .core_reset      (core_reset),
         .core_ready      (core_ready),
         .both_reset      (both_reset),
+        .start_accept    (start_accept),
         .start_pulse     (start_pulse),
         .column_segments (column_segments),
         .stream_rows     (stream_rows),
@@ -183,6 +188,8 @@ module svu_top (
         .results_sent    (results_sent),
         .weights_done    (weights_done),
         .activations_done(activations_done),
+        .weights_filling (weights_filling),
+        .buffers_filling (buffers_filling),
         .start           (start),
         .product_end     (product_end),
         .segments        (segments),
@@ -216,6 +223,8 @@ module svu_top (
         .fill_address      (fill_address),
         .weights_in_use    (weights_in_use),
         .buffers_in_use    (buffers_in_use),
+        .weights_filling   (weights_filling),
+        .buffers_filling   (buffers_filling),
         .weight_write      (fill_weight_write),
         .weight_address    (fill_weight_address),
         .weight_data       (fill_weight_data),

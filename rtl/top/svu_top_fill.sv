@@ -18,6 +18,8 @@ module svu_top_fill (
     input  logic [7:0]   fill_address,
     input  logic         weights_in_use,
     input  logic [1:0]   buffers_in_use,
+    output logic         weights_filling,
+    output logic [1:0]   buffers_filling,
 
     output logic [2:0]   weight_write,
     output logic [7:0]   weight_address,
@@ -37,8 +39,10 @@ module svu_top_fill (
     // Port state
     logic         port_open;
     logic         port_discarding;
+    logic         first_waiting;
     logic [1:0]   first_target;
     logic [7:0]   first_address;
+    logic [1:0]   hold_target;
 
     // Port decision for the next cycle
     logic         port_handshake;
@@ -54,6 +58,12 @@ module svu_top_fill (
     logic                  stream_discard;
     logic [1:0]            stream_target;
     logic [7:0]            stream_address;
+    logic                  spare_valid;
+    logic [SIDE+255:0]     spare_data;
+    logic                  spare_discard;
+    logic [1:0]            spare_target;
+    logic [1:0]            stream_memory;
+    logic [1:0]            spare_memory;
 
     // Packet state
     logic         packet_open;
@@ -105,17 +115,31 @@ module svu_top_fill (
         end
     end
 
+    // Note a first beat that waits at the port
+    always_ff @(posedge core_clk) begin
+        if (both_reset) begin
+            first_waiting <= 1'b0;
+        end else begin
+            first_waiting <= fill_tvalid && !fill_tready && !port_open;
+        end
+    end
+
     // Latch the registers for a first beat
     // The copy lags the registers by one cycle, like the ready that is
     // decided from them, so a first beat always carries the target that
-    // admitted it. A later write changes only the next packet.
+    // admitted it. A first beat that waits keeps the copy taken at the edge
+    // that first saw it, through a lite reset too, and the hold follows the
+    // copy, so later writes change only the next packet.
     always_ff @(posedge core_clk) begin
-        first_target <= fill_target;
-        first_address <= fill_address;
+        if (!first_waiting) begin
+            first_target <= fill_target;
+            first_address <= fill_address;
+        end
     end
 
     // Hold a new packet aimed at memory that the product reads
-    assign held_next = !port_open_next && ((fill_target == WEIGHTS && weights_in_use) || (fill_target == 2'd1 && buffers_in_use[0]) || (fill_target == 2'd2 && buffers_in_use[1]));
+    assign hold_target = first_waiting ? first_target : fill_target;
+    assign held_next = !port_open_next && ((hold_target == WEIGHTS && weights_in_use) || (hold_target == 2'd1 && buffers_in_use[0]) || (hold_target == 2'd2 && buffers_in_use[1]));
     assign port_admit = core_ready && lite_active && !held_next;
 
     // Register the port
@@ -135,7 +159,9 @@ module svu_top_fill (
         .out_valid(stream_valid),
         .out_ready(stream_ready),
         .out_data (stream_data),
-        .out_last (stream_last)
+        .out_last (stream_last),
+        .spare_valid(spare_valid),
+        .spare_data (spare_data)
     );
 
     assign {stream_discard, stream_target, stream_address} = stream_data[SIDE+255:256];
@@ -235,5 +261,17 @@ module svu_top_fill (
             stream_ready <= words_left_next == 2'd0;
         end
     end
+
+    // Report beats still to be written, by memory
+    // The spare entry continues the output entry's packet unless the output
+    // entry ends it. A discarded beat or one without a target writes nothing.
+    assign spare_discard = spare_data[SIDE+255];
+    assign spare_target = stream_last ? spare_data[SIDE+254:SIDE+253] : beat_target;
+    assign stream_memory = stream_valid && !stream_discard ? beat_target : NONE;
+    assign spare_memory = spare_valid && !spare_discard ? spare_target : NONE;
+
+    assign weights_filling = stream_memory == WEIGHTS || spare_memory == WEIGHTS;
+    assign buffers_filling[0] = stream_memory == 2'd1 || spare_memory == 2'd1 || (words_left != 2'd0 && word_buffer == 2'd1);
+    assign buffers_filling[1] = stream_memory == 2'd2 || spare_memory == 2'd2 || (words_left != 2'd0 && word_buffer == 2'd2);
 
 endmodule

@@ -14,8 +14,10 @@ module svu_top_memory_port (
 
     // Register the access
     // A write takes the port from a read in the same cycle, and the read then
-    // returns the old word at the write address. Only a product started on
-    // memory that a fill packet is still writing can meet this.
+    // returns the old word at the write address. The sequencer holds a start
+    // until the fill unit has written every beat that it holds for the
+    // product's memories, so only a product started during an open packet
+    // to them can meet this.
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             chip_enable <= 1'b0;

@@ -24,6 +24,7 @@ module svu_top_registers (
     output logic        irq,
 
     output logic        lite_active,
+    output logic        start_accept,
     output logic        start_pulse,
     output logic [5:0]  column_segments,
     output logic [8:0]  stream_rows,
@@ -108,7 +109,6 @@ module svu_top_registers (
     logic columns_legal;
     logic rows_legal;
     logic start_request;
-    logic start_accept;
     logic start_illegal;
     logic status_clear;
     logic core_done;

@@ -156,7 +156,9 @@ module svu_top_result_collector (
         .out_valid(result_tvalid),
         .out_ready(result_tready),
         .out_data (port_data),
-        .out_last (result_tlast)
+        .out_last (result_tlast),
+        .spare_valid(),
+        .spare_data ()
     );
 
     assign {port_terminating, result_tdata} = port_data;

@@ -7,6 +7,7 @@ module svu_top_sequencer (
     input  logic            core_ready,
     input  logic            both_reset,
 
+    input  logic            start_accept,
     input  logic            start_pulse,
     input  logic [5:0]      column_segments,
     input  logic [8:0]      stream_rows,
@@ -15,6 +16,8 @@ module svu_top_sequencer (
     input  logic            results_sent,
     input  logic            weights_done,
     input  logic            activations_done,
+    input  logic            weights_filling,
+    input  logic [1:0]      buffers_filling,
 
     output logic            start,
     output logic            product_end,
@@ -38,7 +41,10 @@ module svu_top_sequencer (
     logic        start_sample;
     logic        start_previous;
     logic        active;
+    logic        waiting;
     logic        start_load;
+    logic        start_buffer;
+    logic        memory_filling;
     logic        results_complete;
     logic [1:0]  end_hold;
     logic [31:0] cycle_count;
@@ -62,7 +68,13 @@ module svu_top_sequencer (
     // input off the long enable nets to the columns' registers (Design
     // review, LR-2).
     assign start_load = start_sample && !start_previous && core_ready && !core_busy;
-    assign start = start_load && core_rst_n;
+
+    // Wait for beats still on their way to the product's memories
+    // Beats of a packet that closed before the start can still wait in the
+    // fill unit, and a read that meets their write returns the old word.
+    assign start_buffer = waiting ? buffer : act_select;
+    assign memory_filling = weights_filling || buffers_filling[start_buffer];
+    assign start = (start_load || waiting) && core_rst_n && !memory_filling;
 
     // End the product once every unit is done
     assign product_end = active && results_complete && weights_done && activations_done;
@@ -73,18 +85,23 @@ module svu_top_sequencer (
     always_ff @(posedge core_clk) begin
         if (core_reset) begin
             active <= 1'b0;
+            waiting <= 1'b0;
             end_hold <= 2'd0;
         end else if (start) begin
             active <= 1'b1;
-        end else if (product_end || (active && !core_rst_n)) begin
+            waiting <= 1'b0;
+        end else if (start_load && core_rst_n) begin
+            waiting <= 1'b1;
+        end else if (product_end || ((active || waiting) && !core_rst_n)) begin
             active <= 1'b0;
+            waiting <= 1'b0;
             end_hold <= 2'd2;
         end else if (end_hold != 2'd0) begin
             end_hold <= end_hold - 2'd1;
         end
     end
 
-    assign core_busy = active || end_hold != 2'd0;
+    assign core_busy = active || waiting || end_hold != 2'd0;
 
     // Note the last result beat
     always_ff @(posedge core_clk) begin
@@ -105,9 +122,12 @@ module svu_top_sequencer (
     end
 
     // Guard the memories that the product reads
-    assign weights_in_use = core_busy || start;
-    assign buffers_in_use[0] = (core_busy && !buffer) || (start && !act_select);
-    assign buffers_in_use[1] = (core_busy && buffer) || (start && act_select);
+    // The guard starts with the lite domain's decision, since the core takes
+    // the start two cycles later and a first beat offered in between would
+    // otherwise be accepted.
+    assign weights_in_use = core_busy || start_accept || start_pulse;
+    assign buffers_in_use[0] = (core_busy && !buffer) || ((start_accept || start_pulse) && !act_select);
+    assign buffers_in_use[1] = (core_busy && buffer) || ((start_accept || start_pulse) && act_select);
 
     // Start the south tiles, each from its own registers
     // Keep stops synthesis from merging the equal registers of the columns.
@@ -129,6 +149,8 @@ module svu_top_sequencer (
     end
 
     // Count the cycles of the product
+    // A start that waits for the fill unit keeps the count at 1 until the
+    // product begins.
     always_ff @(posedge core_clk) begin
         if (start_load) begin
             cycle_count <= 32'd1;
@@ -166,7 +188,7 @@ module svu_top_sequencer (
             abort_toggle <= 1'b0;
         end else if (product_end) begin
             done_toggle <= !done_toggle;
-        end else if (active && !core_rst_n) begin
+        end else if ((active || waiting) && !core_rst_n) begin
             abort_toggle <= !abort_toggle;
         end
     end

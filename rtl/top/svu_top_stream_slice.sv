@@ -15,12 +15,13 @@ module svu_top_stream_slice #(
     output logic             out_valid,
     input  logic             out_ready,
     output logic [WIDTH-1:0] out_data,
-    output logic             out_last
-);
+    output logic             out_last,
 
     // Spare entry, filled only while the output stalls
-    logic             spare_valid;
-    logic [WIDTH-1:0] spare_data;
+    output logic             spare_valid,
+    output logic [WIDTH-1:0] spare_data
+);
+
     logic             spare_last;
 
     logic push;
