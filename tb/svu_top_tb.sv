@@ -243,28 +243,103 @@ module svu_top_tb;
     // Edges since the first core edge that samples core_rst_n high
     // The Interface document fixes the rise of fill_tready at the 27th such edge, one more than the units
     // alone give because of the pin register. The reset stretch inside the unit is seen at the ports only
-    // through this delay.
+    // through this delay. The count goes one edge further, to where edge 27 is judged.
     localparam int READY_EDGES = 27;
-    int release_edges = READY_EDGES + 1;
+    int release_edges = READY_EDGES + 2;
     int releases_timed = 0;
+    int releases_held = 0;
 
     always @(posedge core_clk) begin
         if (!core_rst_n)
             release_edges <= -1;
-        else if (release_edges <= READY_EDGES)
+        else if (release_edges <= READY_EDGES + 1)
             release_edges <= release_edges + 1;
     end
 
+    // Writes and registers as seen at the AXI4-Lite port
+    logic [7:0] written_address;
+    logic [31:0] written_data;
+    logic [3:0] written_strobe;
+    logic [1:0] fill_target_seen = WEIGHTS;
+    logic act_select_seen = 1'b0;
+    logic response_before = 1'b0;
+
+    // Start answered OKAY since the last release
+    logic start_answered = 1'b0;
+    int hold_edge;
+    logic hold_buffer;
+
+    // Fill packet open at the port
+    logic fill_open = 1'b0;
+
+    // Port state at edge 27
+    logic ready_at_edge;
+    logic lite_at_edge;
+    logic open_at_edge;
+    logic [1:0] target_at_edge;
+    logic held;
+
     // Check the rise of fill_tready after each release
+    // A start answered OKAY holds fill_tready low from the core edge before its write response when no
+    // packet is open and FILL_TARGET names the weight image or the buffer that the start copied. Such a
+    // response can rise as late as edge 28, so edge 27 is sampled and then judged at edge 28.
     always @(negedge core_clk) begin
         if (release_edges >= 0 && release_edges < READY_EDGES && fill_tready)
             fail($sformatf("fill_tready rose %0d core edges after the release of core_rst_n, expected %0d",
                            release_edges, READY_EDGES));
-        if (release_edges == READY_EDGES && !lite_reset_delayed[0]) begin
-            if (!fill_tready)
+
+        // Sample edge 27 ahead of the updates below
+        if (release_edges == READY_EDGES) begin
+            ready_at_edge = fill_tready;
+            lite_at_edge = !lite_reset_delayed[0];
+            open_at_edge = fill_open;
+            target_at_edge = fill_target_seen;
+        end
+
+        // Follow the registers and note an accepted start
+        if (lite_in_reset) begin
+            fill_target_seen = WEIGHTS;
+            act_select_seen = 1'b0;
+        end else if (axil_bvalid && !response_before && axil_bresp == OKAY) begin
+            if (written_address[7:2] == FILL_TARGET[7:2] && written_strobe[0])
+                fill_target_seen = written_data[1:0];
+            if (written_address[7:2] == ACT_SELECT[7:2] && written_strobe[0])
+                act_select_seen = written_data[0];
+            if (written_address[7:2] == CONTROL[7:2] && written_strobe[0] && written_data[0]) begin
+                start_answered = 1'b1;
+                hold_edge = release_edges - 1;
+                hold_buffer = act_select_seen;
+            end
+        end
+        response_before = axil_bvalid;
+
+        // Forget a start that the reset dropped
+        if (release_edges == -1)
+            start_answered = 1'b0;
+
+        // Judge edge 27
+        if (release_edges == READY_EDGES + 1 && lite_at_edge) begin
+            held = start_answered && !open_at_edge
+                   && (target_at_edge == WEIGHTS || target_at_edge == BUFFER0 + hold_buffer);
+            if (held && ready_at_edge)
+                fail($sformatf("fill_tready high at edge %0d, held low from edge %0d by the START answered at edge %0d",
+                               READY_EDGES, hold_edge, hold_edge + 1));
+            if (!held && !ready_at_edge)
                 fail($sformatf("fill_tready still low %0d core edges after the release of core_rst_n", READY_EDGES));
+            if (held) begin
+                note($sformatf("fill_tready held low at edge %0d by the start answered at edge %0d", READY_EDGES,
+                               hold_edge + 1));
+                releases_held++;
+            end
             releases_timed++;
         end
+
+        // Open a packet at its first handshake and close it at its last
+        // Only both resets together forget an open packet.
+        if (!core_rst_n && !lite_rst_n)
+            fill_open = 1'b0;
+        else if (fill_tvalid && fill_tready)
+            fill_open = !fill_tlast;
     end
 
     // Core cycle at the drive point after edge 0 of the last release and after the last reset's edge
@@ -318,10 +393,15 @@ module svu_top_tb;
             end
             if (axil_arvalid && axil_arready)
                 read_taken_edge = lite_edges + 1;
-            if (axil_awvalid && axil_awready)
+            if (axil_awvalid && axil_awready) begin
                 address_taken_edge = lite_edges + 1;
-            if (axil_wvalid && axil_wready)
+                written_address = axil_awaddr;
+            end
+            if (axil_wvalid && axil_wready) begin
                 data_taken_edge = lite_edges + 1;
+                written_data = axil_wdata;
+                written_strobe = axil_wstrb;
+            end
         end
         read_valid_before = axil_rvalid;
         write_valid_before = axil_bvalid;
@@ -1494,7 +1574,10 @@ module svu_top_tb;
         // Make sure every release above was timed
         if (releases_timed < 5)
             fail($sformatf("only %0d releases of core_rst_n were timed, expected 5", releases_timed));
-        note($sformatf("fill_tready rose %0d core edges after each of %0d releases", READY_EDGES, releases_timed));
+        if (releases_held == 0)
+            fail("no START held fill_tready low at a release, so that case went unchecked");
+        note($sformatf("fill_tready rose %0d core edges after %0d releases and was held low by a START after %0d",
+                       READY_EDGES, releases_timed - releases_held, releases_held));
     endtask
 
     // Send a fill packet and assert a lite reset after some of its beats
