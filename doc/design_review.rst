@@ -679,3 +679,65 @@ constraints.
        the result collector came out at 505 to 537 ps. The BUFx4 split
        stays, and its 33 ps now bound the top's own span.
      - ``make skew`` and top sign-off, run R23 (runs/r23_clock_eco.rst)
+
+Faults of the fill and start path
+---------------------------------
+
+Three faults of the top's fill unit and sequencer were found after the
+freeze, each with input that the Interface allows. All three changed the
+RTL in ``rtl/top`` (fill unit, sequencer, registers and the stream slice),
+and the top was laid out again with the tile's views as they were (run
+R25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by
+   * - FS-1
+     - An activation packet of 64 beats from word 4, whose last beat wraps
+       onto words 0 to 3, then a start whose handshakes come 0 to 4 core
+       edges after the last beat's handshake. All 12 result beats carry
+       the sums of the old words 0 to 3. Up to two beats can still wait in
+       the port's register slice and one in the fill unit, each taking
+       four cycles for its words, while the activation feeder reads words
+       0 and 1 in the product's first cycles, and a read that meets a
+       write returns the old word. A weight beat behind activation beats
+       waits the same way.
+     - high
+     - The sequencer holds a start, with ``BUSY`` at 1, while the fill
+       unit still holds beats for the weight image or the product's
+       buffer. The fill unit reports them by memory from the slice's two
+       entries and the words still to write. A start with nothing to wait
+       for keeps its latency (Interface, Start).
+     - bench ``fill_start``
+   * - FS-2
+     - A start decided at lite edge w, then the first beat of a new
+       weight image offered at core edge w+1 or w+2. It is accepted and
+       written under the running product, which reads a mix of two images
+       and never ends. A packet to the product's buffer gives wrong sums.
+       The hold read the sequencer's in-use flags, which rise only once
+       the core has taken the start, about two core cycles after the
+       decision.
+     - high
+     - The in-use flags also follow the lite domain's decision
+       (``start_accept``) and its start pulse, with ``ACT_SELECT`` as the
+       start copies it. The port's ready therefore falls at the core edge
+       before the write response (Interface, Fill port).
+     - bench ``fill_start``; ``core_reset`` checks the ready's rise
+       against the hold
+   * - FS-3
+     - A first beat that waits behind a running product took
+       ``FILL_TARGET`` and ``FILL_ADDR`` as they stood when it was finally
+       accepted. A write of ``FILL_TARGET`` while it waited sent it to the
+       new target at once, under the product, and a lite reset while it
+       waited sent it to the weight image at row 0.
+     - high
+     - The fill unit keeps the copy of both registers taken at the edge
+       that first saw the first beat while that beat waits, through a lite
+       reset too, and decides the hold from the copy.
+     - bench ``fill_start``

@@ -75,7 +75,7 @@ TILE_FROM_FLOW ?= 1
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 ifeq ($(LEVEL)$(TILE_FROM_FLOW),svu_top1)
 $(TILE).lef $(TILE)_slow.lib $(TILE)_fast.lib $(TILE)_typical.lib: FORCE
-	$(if $(DRY_RUN),@echo ")env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
+	$(if $(DRY_RUN),@echo ")env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" \
 	$(if $(DRY_RUN),make,$(MAKE)) --no-print-directory -f flow/level.mk LEVEL=svu_tile abstract$(if $(DRY_RUN),")
 endif
 
