@@ -71,10 +71,10 @@ fill packet, the fill unit discards every beat up to and including the next
 beat with ``fill_tlast`` once it is ready again, and writes none of them.
 If it cuts a result packet, the collector sends one terminating beat once
 it is ready again, with ``result_tdata`` all zero and ``result_tlast``
-high. Beats that the port has accepted but that still wait in the fill
-port's register slice at the reset's edge are dropped and never written, whether
-or not their packet is cut, so you must fill again every memory that a
-packet written just before a core reset was meant to change. The bits that
+high. Beats that the port has accepted but that the fill unit has not
+finished writing at the reset's edge can be written in whole, in part or not
+at all, whether or not their packet is cut, so you must fill again every
+memory that a packet written just before a core reset was meant to change. The bits that
 record an open packet are cleared only when both resets are asserted
 together. Such a reset, at power-up or when a lite reset overlaps a core
 reset, forgets a cut packet, so the fill source and the result sink must be
