@@ -74,11 +74,12 @@ it is ready again, with ``result_tdata`` all zero and ``result_tlast``
 high. Beats that the port has accepted but that the fill unit has not
 finished writing at the reset's edge can be written in whole, in part or not
 at all, whether or not their packet is cut, so you must fill again every
-memory that a packet written just before a core reset was meant to change. The bits that
-record an open packet are cleared only when both resets are asserted
-together. Such a reset, at power-up or when a lite reset overlaps a core
-reset, forgets a cut packet, so the fill source and the result sink must be
-reset with the unit.
+memory that a packet written just before a core reset was meant to change.
+The bits that record an open packet are cleared only when both resets are
+asserted together for at least four ``lite_clk`` cycles, as at power-up.
+After a shorter overlap they may or may not be cleared. Such a reset, at
+power-up or when a lite reset overlaps a core reset, forgets a cut packet,
+so the fill source and the result sink must be reset with the unit.
 
 **Lite reset alone.** An assertion of ``lite_rst_n`` returns every register
 to its reset value and clears ``irq``. ``axil_bresp`` and ``axil_rresp`` are
