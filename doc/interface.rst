@@ -339,7 +339,7 @@ checked in this order:
    * - ``COLUMNS`` is not a multiple of 32 from 32 to 1,024, or
        ``STREAM_ROWS`` is not from 1 to 256
      - SLVERR
-     - ``STATUS.ERROR`` is set, nothing starts
+     - ``STATUS.ERROR`` is set at the decision, nothing starts
    * - otherwise
      - OKAY
      - the product starts once

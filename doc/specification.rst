@@ -599,7 +599,7 @@ crossing registers. The tiles see only ``core_clk``.
      - 8 ps plus the hold time
 
 An event that crosses from the core domain to the lite domain (done,
-aborted, error) sets a sticky status bit, which holds until software clears
+aborted) sets a sticky status bit, which holds until software clears
 it. A strobe from the lite domain (start) is turned into a single core-cycle
 pulse by a rising-edge detector in the core domain, so a product starts
 exactly once. The core-ready flag is registered into the lite domain. Busy
