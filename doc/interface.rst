@@ -350,8 +350,8 @@ one of ``DONE`` and ``ABORTED``. A core reset that catches it before the
 product begins drops it like a running product. ``BUSY`` falls,
 ``ABORTED`` is set, and no result is sent. A product ends when its last result beat has
 been accepted, every weight word and activation chunk of the product has
-been consumed, and every tile is idle. ``DONE`` is then set, and
-``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated before ``BUSY`` falls.
+been consumed, and every tile is idle. ``DONE`` is set, and
+``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated, before ``BUSY`` falls.
 At start the core copies ``COLUMNS``, ``STREAM_ROWS`` and ``ACT_SELECT``,
 and the product uses only these copies.
 
