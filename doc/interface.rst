@@ -355,6 +355,21 @@ been consumed, and every tile is idle. ``DONE`` is set, and
 At start the core copies ``COLUMNS``, ``STREAM_ROWS`` and ``ACT_SELECT``,
 and the product uses only these copies.
 
+Take as edge 0 the ``core_clk`` edge of the last result beat's handshake.
+A read of ``STATUS`` whose address handshake is at a ``lite_clk`` edge up
+to edge 1 shows ``BUSY`` 1 and ``DONE`` not yet set, and one whose address
+handshake is at edge 3 or later shows ``BUSY`` 0 and ``DONE`` 1. At edge 2
+the read sees the flags at the ``lite_clk`` edge that follows edge 4, where
+they change. The unit shows ``BUSY`` 1 and ``DONE`` not yet set there, and
+a simulation without delays shows ``BUSY`` 0 and ``DONE`` 1. For a product
+that a core reset drops, take the reset's edge (see Clocks and resets) as
+edge 0. A read whose address handshake is at edge -1 or earlier then shows
+``BUSY`` 1 and ``ABORTED`` not yet set, and one at edge 1 or later shows
+``BUSY`` 0 and ``ABORTED`` 1. At edge 0 the read sees the flags at the
+``lite_clk`` edge that follows edge 2, where they change. The unit shows
+``BUSY`` 1 and ``ABORTED`` not yet set there, and a simulation without
+delays shows ``BUSY`` 0 and ``ABORTED`` 1.
+
 Weight image
 ------------
 
