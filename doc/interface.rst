@@ -246,7 +246,8 @@ write. An access to an address that is not in the map completes with SLVERR,
 writes nothing and reads 0.
 
 The ``irq`` output is high while any bit of ``STATUS[10:8]`` is set whose
-enable in ``IRQ_ENABLE`` is set. It is registered on ``lite_clk``.
+enable in ``IRQ_ENABLE`` is set. It is registered on ``lite_clk``, so it
+follows ``STATUS`` and ``IRQ_ENABLE`` by one ``lite_clk`` cycle.
 
 Registers
 ---------
