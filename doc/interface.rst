@@ -309,9 +309,9 @@ Registers
      - ``LAST_CYCLES``
      - R
      - 0
-     - ``core_clk`` cycles of the last completed product, from the cycle
-       in which the core accepted the start to the cycle of the last
-       result beat's handshake, both counted.
+     - ``core_clk`` cycles of the last completed product, from the fourth
+       ``core_clk`` edge after the later of the start's address and data
+       handshakes to the last result beat's handshake, both counted.
    * - 0x24
      - ``PRODUCT_COUNT``
      - R
