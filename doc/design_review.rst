@@ -271,14 +271,16 @@ stretch and the rates of the credits and the activation feeder.
        loaded, as the RTL does.
      - every product of the bench
    * - RV-7
-     - The 380-cycle bound holds for the benchmark's fixed seed (357 cycles
-       in the model), but 1 of 50 seeds takes 387 cycles with the one-item
-       decoder.
+     - The 380-cycle limit holds for the benchmark's fixed seed (364 cycles
+       at the ports, 357 in the model), but with the one-item decoder 21 of
+       seeds 0 to 999 (2.1%) exceed it at the ports, at worst 393 cycles
+       (seed 36). The model puts 6 of the same seeds over 380.
      - low
      - No design change yet. The target is the fixed-seed workload, and the
        README says so. A decoder that takes a bitmap and the next weight in
-       one cycle gives no seed over 380 in the model.
-     - workload (``FIGURE matvec_cycles``), model report
+       one cycle gives none of seeds 1 to 50 over 380 in the model.
+     - workload (``FIGURE matvec_cycles``), ``scripts/throughput_sweep.py``
+       on the RTL of ``e867b5c``, model report
    * - RV-8
      - SRAM origins 3.000 um above the core edge put their M4 pins 0.024 um
        off the top's M4 tracks.

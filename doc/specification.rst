@@ -687,21 +687,26 @@ over 1,000 seeds), and the lane that owns it sets the length of the product.
    * - total
      - 377
 
-The first entry and the chain fill overlap in part, and the queue hides a
-bitmap now and then, so the sum is an upper bound. It leaves 3 cycles of
-margin, so the budget holds for a workload whose densest row holds up to
-284 nonzeros. The benchmark's densest row holds 274, but the densest row
-exceeds 284 in 23% of 1,000 seeds.
+The table is an estimate and not a bound. The first entry and the chain
+fill overlap in part, and the queue hides a bitmap now and then, but the
+critical lane's conflict and window stalls are not held to 10% of its row.
+At the ports, 21 of the benchmark matrices of seeds 0 to 999 (2.1%) take
+more than 380 cycles, and the slowest, seed 36, takes 393. These figures
+come from ``scripts/throughput_sweep.py``, which runs the testbench's
+workload test on each seed's matrix with the RTL of commit ``e867b5c``.
+The performance model puts 6 of the same 1,000 seeds over 380 cycles. On
+one seed the ports count from 13 fewer to 19 more cycles than the model,
+and 6 more at the median.
 
 The performance model (``python3 -m model.report``) gives 357 cycles for
 the benchmark at seed 2024, whose densest row holds 274 nonzeros. It leaves
 out the cycle of the result port's register slice. The critical lane stalls
 for 40 cycles (12.7% of its issue span): 16 on conflicts, 9 on the window
 and 15 with an empty queue. The conflict and window stalls stay within the
-10% of the budget. Over 50 seeds the product takes 352 to 387 cycles with a
-median of 361.5. One seed exceeds 380 (seed 36, 387 cycles, whose densest
-row holds 291 nonzeros and whose critical lane stalls for 13.4% of its
-span). These figures are for the tile's decoder of one item a cycle. A
+10% of the budget. Over seeds 1 to 50 the model gives 352 to 387 cycles
+with a median of 361.5. One seed exceeds 380 (seed 36, 387 cycles, whose
+densest row holds 291 nonzeros and whose critical lane stalls for 13.4% of
+its span). These figures are for the tile's decoder of one item a cycle. A
 32-byte stream buffer gains nothing on the benchmark.
 
 .. list-table:: Decoder rate against throughput (performance model)

@@ -120,7 +120,7 @@ of commit `0fd403f`, which R20 builds.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle, and 387 for one of 50 other seeds | bench `workload`, R20; the model's figures from `make model-report` (Design review, RV-7) |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle; at the ports 21 of seeds 0 to 999 (2.1%) exceed 380, at worst 393 (seed 36) | bench `workload`, R20; the model's figures from `make model-report`; the seeds from `scripts/throughput_sweep.py` on the RTL of `e867b5c` (Design review, RV-7) |
 | Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R20 |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R20 |
 | Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R20 |
@@ -171,8 +171,10 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 - The tile's port registers were not moved ahead of the mean arrival.
   In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
   tile's own check carries; this was not measured again on R20.
-- One seed in 50 of the benchmark's random matrix exceeds 380 cycles in
-  the model with the decoder as built (Design review, RV-7).
+- 21 of 1,000 seeds (0 to 999) of the benchmark's random matrix exceed
+  380 cycles at the ports with the decoder as built, at worst 393 cycles
+  (seed 36), measured by `scripts/throughput_sweep.py` on the RTL of
+  `e867b5c` (Design review, RV-7).
 - DRC is checked on a sample of windows at both levels. The top's
   markers in the stock classes, which the command does not judge, rose
   from 115,435 (R17) to 165,613 (R18) and 183,967 (R19 and R20); 81,056
