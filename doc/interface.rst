@@ -72,14 +72,15 @@ fill packet, the fill unit discards every beat up to and including the next
 beat with ``fill_tlast`` once it is ready again, and writes none of them.
 If it cuts a result packet, the collector sends one terminating beat once
 it is ready again, with ``result_tdata`` all zero and ``result_tlast``
-high. Beats that the port has accepted but that still wait in the fill
-port's register slice at the reset's edge are dropped and never written, whether
-or not their packet is cut, so you must fill again every memory that a
-packet written just before a core reset was meant to change. The bits that
-record an open packet are cleared only when both resets are asserted
-together. Such a reset, at power-up or when a lite reset overlaps a core
-reset, forgets a cut packet, so the fill source and the result sink must be
-reset with the unit.
+high. Beats that the port has accepted but that the fill unit has not
+finished writing at the reset's edge can be written in whole, in part or not
+at all, whether or not their packet is cut, so you must fill again every
+memory that a packet written just before a core reset was meant to change.
+The bits that record an open packet are cleared only when both resets are
+asserted together for at least four ``lite_clk`` cycles, as at power-up.
+After a shorter overlap they may or may not be cleared. Such a reset, at
+power-up or when a lite reset overlaps a core reset, forgets a cut packet,
+so the fill source and the result sink must be reset with the unit.
 
 **Lite reset alone.** An assertion of ``lite_rst_n`` returns every register
 to its reset value and clears ``irq``. ``axil_bresp`` and ``axil_rresp`` are
@@ -252,7 +253,8 @@ write. An access to an address that is not in the map completes with SLVERR,
 writes nothing and reads 0.
 
 The ``irq`` output is high while any bit of ``STATUS[10:8]`` is set whose
-enable in ``IRQ_ENABLE`` is set. It is registered on ``lite_clk``.
+enable in ``IRQ_ENABLE`` is set. It is registered on ``lite_clk``, so it
+follows ``STATUS`` and ``IRQ_ENABLE`` by one ``lite_clk`` cycle.
 
 Registers
 ---------
@@ -314,9 +316,11 @@ Registers
      - ``LAST_CYCLES``
      - R
      - 0
-     - ``core_clk`` cycles of the last completed product, from the cycle
-       in which the core accepted the start to the cycle of the last
-       result beat's handshake, both counted.
+     - ``core_clk`` cycles of the last completed product, from the edge
+       at which it began (see Start) to the last result beat's handshake,
+       both counted. Without a wait for the fill unit, it begins at the
+       fourth ``core_clk`` edge after the later of the start's address and
+       data handshakes.
    * - 0x24
      - ``PRODUCT_COUNT``
      - R
@@ -345,7 +349,7 @@ checked in this order:
    * - ``COLUMNS`` is not a multiple of 32 from 32 to 1,024, or
        ``STREAM_ROWS`` is not from 1 to 256
      - SLVERR
-     - ``STATUS.ERROR`` is set, nothing starts
+     - ``STATUS.ERROR`` is set at the decision, nothing starts
    * - otherwise
      - OKAY
      - the product starts once
@@ -356,8 +360,8 @@ one of ``DONE`` and ``ABORTED``. A core reset that catches it before the
 product begins drops it like a running product. ``BUSY`` falls,
 ``ABORTED`` is set, and no result is sent. A product ends when its last result beat has
 been accepted, every weight word and activation chunk of the product has
-been consumed, and every tile is idle. ``DONE`` is then set, and
-``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated before ``BUSY`` falls.
+been consumed, and every tile is idle. ``DONE`` is set, and
+``PRODUCT_COUNT`` and ``LAST_CYCLES`` are updated, before ``BUSY`` falls.
 At start the core copies ``COLUMNS``, ``STREAM_ROWS`` and ``ACT_SELECT``,
 and the product uses only these copies.
 
@@ -366,7 +370,22 @@ start's address and data handshakes. If the fill unit then still holds
 beats for the weight image or for the buffer that the product reads, the
 product begins instead at the edge at which the last word of those beats is
 written (see Fill port for these edges), and ``BUSY`` reads 1 while it
-waits. A core reset during the wait drops the product like a running one.
+waits.
+
+Take as edge 0 the ``core_clk`` edge of the last result beat's handshake.
+A read of ``STATUS`` whose address handshake is at a ``lite_clk`` edge up
+to edge 1 shows ``BUSY`` 1 and ``DONE`` not yet set, and one whose address
+handshake is at edge 3 or later shows ``BUSY`` 0 and ``DONE`` 1. At edge 2
+the read sees the flags at the ``lite_clk`` edge that follows edge 4, where
+they change. The unit shows ``BUSY`` 1 and ``DONE`` not yet set there, and
+a simulation without delays shows ``BUSY`` 0 and ``DONE`` 1. For a product
+that a core reset drops, take the reset's edge (see Clocks and resets) as
+edge 0. A read whose address handshake is at edge -1 or earlier then shows
+``BUSY`` 1 and ``ABORTED`` not yet set, and one at edge 1 or later shows
+``BUSY`` 0 and ``ABORTED`` 1. At edge 0 the read sees the flags at the
+``lite_clk`` edge that follows edge 2, where they change. The unit shows
+``BUSY`` 1 and ``ABORTED`` not yet set there, and a simulation without
+delays shows ``BUSY`` 0 and ``ABORTED`` 1.
 
 Weight image
 ------------
