@@ -35,6 +35,9 @@ module svu_axil_master (
     // Response delay in lite cycles, set by the test
     int response_delay;
 
+    // Case in progress, named in a failure
+    string label;
+
     // Protocol counters
     int address_count;
     int data_count;
@@ -62,6 +65,7 @@ module svu_axil_master (
         read_cycle = 0;
         response_cycle = 0;
         response_delay = 0;
+        label = "";
         address_count = 0;
         data_count = 0;
         response_count = 0;
@@ -75,7 +79,7 @@ module svu_axil_master (
     end
 
     task automatic fail(input string reason);
-        $display("BENCH FAIL axil: %s (core cycle %0d)", reason, core_cycle);
+        $display("BENCH FAIL axil%s: %s (core cycle %0d)", label == "" ? "" : {", ", label}, reason, core_cycle);
         $fatal(1, "axil: %s", reason);
     endtask
 

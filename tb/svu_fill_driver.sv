@@ -15,6 +15,9 @@ module svu_fill_driver (
     // Percentage of cycles without a beat, set by the test
     int gap_percent;
 
+    // Case in progress, named in a failure
+    string label;
+
     // Cycles of the first and last handshakes of the last call
     longint first_cycle;
     longint last_cycle;
@@ -25,13 +28,14 @@ module svu_fill_driver (
         fill_tdata = '0;
         fill_tlast = 1'b0;
         gap_percent = 0;
+        label = "";
         first_cycle = 0;
         last_cycle = 0;
         accepted_count = 0;
     end
 
     task automatic fail(input string reason);
-        $display("BENCH FAIL fill: %s (core cycle %0d)", reason, core_cycle);
+        $display("BENCH FAIL fill%s: %s (core cycle %0d)", label == "" ? "" : {", ", label}, reason, core_cycle);
         $fatal(1, "fill: %s", reason);
     endtask
 

@@ -14,6 +14,9 @@ module svu_result_monitor (
     // Percentage of cycles with tready low, set by the test
     int stall_percent;
 
+    // Case in progress, named in a failure
+    string label;
+
     // Hold tready low while set, or once a packet has this many beats
     logic hold;
     int stop_after;
@@ -37,6 +40,7 @@ module svu_result_monitor (
 
     initial begin
         stall_percent = 0;
+        label = "";
         hold = 1'b0;
         stop_after = -1;
         result_tready = 1'b0;
@@ -52,7 +56,7 @@ module svu_result_monitor (
     end
 
     task automatic fail(input string reason);
-        $display("BENCH FAIL result: %s (core cycle %0d)", reason, core_cycle);
+        $display("BENCH FAIL result%s: %s (core cycle %0d)", label == "" ? "" : {", ", label}, reason, core_cycle);
         $fatal(1, "result: %s", reason);
     endtask
 
