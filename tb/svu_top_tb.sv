@@ -194,14 +194,27 @@ module svu_top_tb;
         core_cycle <= core_cycle + 1;
 
     // Report a failure and stop
+    string case_label = "";
+
     task automatic fail(input string reason);
-        $display("BENCH FAIL %s: %s (core cycle %0d)", test_name, reason, core_cycle);
+        $display("BENCH FAIL %s%s: %s (core cycle %0d)", test_name, case_label == "" ? "" : {", ", case_label}, reason,
+                 core_cycle);
         $fatal(1, "%s", reason);
     endtask
 
     // Report progress
     task automatic note(input string message);
         $display("[%0d] %s: %s", core_cycle, test_name, message);
+    endtask
+
+    // Name the case in progress in every failure message
+    task automatic label_case(input string label);
+        case_label = label;
+        u_result.label = label;
+        u_fill.label = label;
+        u_axil.label = label;
+        if (label != "")
+            note(label);
     endtask
 
     // Stop a run that hangs
@@ -748,6 +761,7 @@ module svu_top_tb;
     int compute_rows;
     int compute_buffer;
     int compute_product;
+    bit compute_queued = 1'b1;
 
     initial begin
         forever begin
@@ -755,8 +769,9 @@ module svu_top_tb;
             compute_expected(compute_columns, compute_rows, compute_buffer);
             if (compute_product >= 0)
                 cross_check(compute_product);
-            for (int b = 0; b < BEATS; b++)
-                u_result.expect_beat(expected_beats[b], b == BEATS - 1);
+            if (compute_queued)
+                for (int b = 0; b < BEATS; b++)
+                    u_result.expect_beat(expected_beats[b], b == BEATS - 1);
             compute_request = 1'b0;
         end
     end
@@ -811,6 +826,9 @@ module svu_top_tb;
         end while (status[BUSY]);
     endtask
 
+    // Cycles by which LAST_CYCLES may fall short of the time from the start handshake
+    int start_slack = 20;
+
     // Finish a product and check its status, counts and time
     task automatic finish_product(input bit clear_done, output longint cycles);
         logic [31:0] status;
@@ -823,7 +841,7 @@ module svu_top_tb;
         count_model++;
         expect_register(PRODUCT_COUNT, count_model, 32'hFFFF_FFFF);
         read_register(LAST_CYCLES, last_cycles);
-        if (last_cycles < BEATS || longint'(last_cycles) > cycles || longint'(last_cycles) + 20 < cycles)
+        if (last_cycles < BEATS || longint'(last_cycles) > cycles || longint'(last_cycles) + start_slack < cycles)
             fail($sformatf("LAST_CYCLES %0d against %0d cycles from the start handshake", last_cycles, cycles));
         note($sformatf("product done: %0d cycles from the start handshake, LAST_CYCLES %0d", cycles, last_cycles));
         if (clear_done) begin
@@ -1740,6 +1758,418 @@ module svu_top_tb;
         run_product(case_columns, case_rows, 1, 1, cycles);
     endtask
 
+    // Fill and start cases
+    // +part=NAME runs one group of cases and +spacing=N one spacing or offset, to trace a failure.
+    string fill_start_part;
+    int fill_start_spacing;
+
+    function automatic bit part_selected(input string part);
+        return fill_start_part == "all" || fill_start_part == part;
+    endfunction
+
+    function automatic bit spacing_selected(input int spacing);
+        return fill_start_spacing < 0 || fill_start_spacing == spacing;
+    endfunction
+
+    // Product whose activations each buffer holds
+    int vector_version [2];
+
+    // Sums of a product from the memory models, not queued
+    task automatic product_sums(input int columns, input int stream_rows, input int buffer,
+                                output logic [255:0] sums [BEATS]);
+        compute_queued = 1'b0;
+        expect_product(columns, stream_rows, buffer, -1);
+        compute_queued = 1'b1;
+        sums = expected_beats;
+    endtask
+
+    // Packets recorded in the memory models, served in one process so that the code exists once
+    // The beats from record_first on must change the sums of the product that reads them, or a product that
+    // missed them would pass.
+    logic record_request = 1'b0;
+    logic [255:0] record_beats[$];
+    int record_target;
+    int record_address;
+    int record_first;
+    int record_columns;
+    int record_buffer;
+
+    initial begin
+        logic [255:0] old_sums [BEATS];
+        logic [255:0] new_sums [BEATS];
+        int changed;
+        forever begin
+            wait (record_request);
+            for (int k = 0; k < record_first; k++)
+                apply_beat(record_target, record_address, k, record_beats[k]);
+            product_sums(record_columns, case_rows, record_buffer, old_sums);
+            for (int k = record_first; k < record_beats.size(); k++)
+                apply_beat(record_target, record_address, k, record_beats[k]);
+            product_sums(record_columns, case_rows, record_buffer, new_sums);
+            changed = 0;
+            for (int b = 0; b < BEATS; b++)
+                if (new_sums[b] != old_sums[b])
+                    changed++;
+            if (changed == 0)
+                fail($sformatf("bench error: beats %0d on of a packet to target %0d leave the sums on buffer %0d alone",
+                               record_first, record_target, record_buffer));
+            record_request = 1'b0;
+        end
+    end
+
+    task automatic record_packet(input int target, input int address, input logic [255:0] beats[$], input int first,
+                                 input int columns, input int buffer);
+        record_beats = beats;
+        record_target = target;
+        record_address = address;
+        record_first = first;
+        record_columns = columns;
+        record_buffer = buffer;
+        record_request = 1'b1;
+        wait (!record_request);
+    endtask
+
+    // Beats that rewrite image row 0 with the bits of every byte reversed
+    // Row 0 holds bytes 0 and 1 of each lane's first bitmap. A reversed bitmap byte keeps its number of
+    // weights and moves each weight within its chunk, so the image stays valid and its matrix changes.
+    task automatic mirrored_row_beats(output logic [255:0] beats[$]);
+        logic [767:0] row;
+        for (int i = 0; i < 96; i++)
+            row[8 * i +: 8] = {<<{image_model[0][8 * i +: 8]}};
+        beats.delete();
+        for (int part = 0; part < 3; part++)
+            beats.push_back(row[256 * part +: 256]);
+    endtask
+
+    // Beats of the next product's activations for a buffer, from a word address
+    task automatic next_vector_beats(input int buffer, input int address, input int count,
+                                     output logic [255:0] beats[$]);
+        vector_version[buffer] = (vector_version[buffer] + 1) % case_products;
+        case_vector_beats(vector_version[buffer], address, beats);
+        while (beats.size() > count)
+            void'(beats.pop_back());
+    endtask
+
+    // Fills that a start follows
+    // The activation packet from word 4 ends with a beat on words 0 to 3. The weight packet rewrites row 0.
+    // The last shape sends 16 activation beats to buffer 1 and a one-beat weight packet on row 0 right behind
+    // them, so that the slice takes the whole weight packet while activation beats still wait ahead of it.
+    localparam int SHAPE_ACTIVATIONS = 0;
+    localparam int SHAPE_WEIGHTS = 1;
+    localparam int SHAPE_BEHIND = 2;
+    localparam int LEAD_BEATS = 16;
+    localparam int LAST_SPACING = 8;
+
+    string shape_names [3] = '{"activation packet", "weight packet", "weight packet behind activation beats"};
+    string shape_parts [3] = '{"activations", "weights", "behind"};
+    logic [255:0] lead_beats[$];
+    logic [255:0] shape_beats[$];
+    int shape_target;
+    int shape_address;
+    longint shape_time [2];
+
+    // Set FILL_TARGET and FILL_ADDR for the first packet of a shape
+    task automatic aim_shape(input int shape);
+        shape_target = shape == SHAPE_ACTIVATIONS ? BUFFER0 : WEIGHTS;
+        shape_address = shape == SHAPE_ACTIVATIONS ? 4 : 0;
+        write_register(FILL_TARGET, shape == SHAPE_BEHIND ? BUFFER1 : shape_target);
+        write_register(FILL_ADDR, shape_address);
+    endtask
+
+    // Make the packets of a shape and record them
+    task automatic prepare_shape(input int shape);
+        lead_beats.delete();
+        if (shape == SHAPE_BEHIND)
+            next_vector_beats(1, 0, LEAD_BEATS, lead_beats);
+        if (shape == SHAPE_ACTIVATIONS) begin
+            next_vector_beats(0, 4, 64, shape_beats);
+            record_packet(BUFFER0, 4, shape_beats, 63, case_columns, 0);
+        end else begin
+            mirrored_row_beats(shape_beats);
+            if (shape == SHAPE_BEHIND)
+                shape_beats = shape_beats[0:0];
+            record_packet(WEIGHTS, 0, shape_beats, 0, case_columns, 0);
+        end
+    endtask
+
+    // Send the packets of a shape from the current drive point
+    task automatic send_shape();
+        longint lead_end;
+        longint aimed;
+        if (lead_beats.size() == 0) begin
+            send_beats(shape_target, shape_address, shape_beats, 0, shape_beats.size(), 0, 1'b1, 1'b0);
+        end else begin
+            fork
+                begin
+                    send_beats(BUFFER1, 0, lead_beats, 0, lead_beats.size(), 0, 1'b1, 1'b1);
+                    lead_end = u_fill.last_cycle;
+                    send_beats(shape_target, shape_address, shape_beats, 0, shape_beats.size(), 0, 1'b1, 1'b0);
+                end
+                begin
+
+                    // Aim the weight packet once the lead packet has begun
+                    core_step();
+                    while (u_fill.accepted_count == 0)
+                        core_step();
+                    write_register(FILL_TARGET, shape_target);
+                    write_register(FILL_ADDR, shape_address);
+                    aimed = u_axil.response_cycle;
+                end
+            join
+            if (aimed > lead_end)
+                fail($sformatf("bench error: FILL_ADDR answered at %0d, after the lead packet ended at %0d", aimed,
+                               lead_end));
+        end
+    endtask
+
+    // Write START with both handshakes two core edges after a drive point that follows a lite edge
+    task automatic start_now();
+        logic [1:0] response;
+        logic [31:0] status;
+        if (!lite_clk || u_axil.request)
+            fail("bench error: START is not written from a lite drive point with the bus idle");
+        u_axil.write(CONTROL, 32'h1, 4'hF, 0, response);
+        if (response != OKAY)
+            fail($sformatf("start answered %0d", response));
+        if (u_axil.address_cycle != u_axil.data_cycle)
+            fail("bench error: the START address and data handshakes fell apart");
+        start_cycle = u_axil.data_cycle;
+        read_register(STATUS, status);
+        if (!status[BUSY])
+            fail($sformatf("BUSY is 0 right after an accepted start (STATUS 0x%08h)", status));
+    endtask
+
+    // Time a shape from its first offer to its last handshake, from either lite phase
+    task automatic time_shape(input int shape);
+        longint first_drive;
+        for (int phase = 0; phase < 2; phase++) begin
+            aim_shape(shape);
+            prepare_shape(shape);
+            core_step();
+            if (lite_clk != 1'(phase))
+                core_step();
+            first_drive = core_cycle;
+            send_shape();
+            shape_time[phase] = u_fill.last_cycle - first_drive;
+        end
+        note($sformatf("%s: last beat taken %0d and %0d core edges after the first offer", shape_names[shape],
+                       shape_time[0], shape_time[1]));
+    endtask
+
+    // Start a product a given number of core edges after the last beat of a shape
+    task automatic start_after_shape(input int shape, input int spacing);
+        longint first_drive;
+        longint start_edge;
+        longint cycles;
+        int phase;
+        label_case($sformatf("%s, start %0d core edges after its last beat", shape_names[shape], spacing));
+        aim_shape(shape);
+        prepare_shape(shape);
+        expect_product(case_columns, case_rows, 0, shape == SHAPE_ACTIVATIONS ? vector_version[0] : -1);
+        packets_wanted = u_result.packet_count + 1;
+
+        // Offer the first beat in the lite phase that puts the start handshake on a lite edge
+        if ((shape_time[1] + spacing) % 2 == 0)
+            phase = 1;
+        else if ((shape_time[0] + spacing) % 2 == 1)
+            phase = 0;
+        else
+            fail("bench error: no lite phase puts the start handshake on a lite edge");
+        core_step();
+        if (lite_clk != 1'(phase))
+            core_step();
+        first_drive = core_cycle;
+        start_edge = first_drive + shape_time[phase] + spacing;
+        fork
+            send_shape();
+            begin
+                while (core_cycle < start_edge - 2)
+                    core_step();
+                start_now();
+            end
+        join
+        if (start_cycle - u_fill.last_cycle != spacing)
+            fail($sformatf("bench error: the start came %0d core edges after the last beat (edges %0d and %0d)",
+                           start_cycle - u_fill.last_cycle, u_fill.last_cycle, start_cycle));
+        finish_product(1'b1, cycles);
+    endtask
+
+    // Start after each spacing from the last beat of a shape
+    task automatic starts_after_shape(input int shape);
+        label_case({shape_names[shape], " timing"});
+        program_product(case_columns, case_rows, 0);
+        time_shape(shape);
+        for (int spacing = 0; spacing <= LAST_SPACING; spacing++)
+            if (spacing_selected(spacing))
+                start_after_shape(shape, spacing);
+    endtask
+
+    // Packets offered after a start decision
+    localparam int OFFER_WEIGHTS = 0;
+    localparam int OFFER_OWN = 1;
+    localparam int OFFER_OTHER = 2;
+    localparam int LAST_OFFSET = 4;
+    localparam int OFFER_COLUMNS = 256;
+
+    string offer_names [3] = '{"weight packet", "packet to the product's buffer", "packet to the other buffer"};
+    string offer_parts [3] = '{"offer_weights", "offer_own", "offer_other"};
+
+    // Offer a packet some core edges after the decision of a start and check that it waits for the product or not
+    // The response of a start rises at the first lite edge after its handshakes, which the response check
+    // enforces, so the decision is four core edges after the lite drive point that writes START.
+    task automatic offer_after_start(input int kind, input int buffer, input int offset);
+        logic [255:0] beats[$];
+        int target;
+        int packet_buffer;
+        longint decision;
+        longint cycles;
+        label_case($sformatf("%s offered %0d core edges after the start decision, product on buffer %0d",
+                             offer_names[kind], offset, buffer));
+        program_product(OFFER_COLUMNS, case_rows, buffer);
+        expect_product(OFFER_COLUMNS, case_rows, buffer, -1);
+        packets_wanted = u_result.packet_count + 1;
+
+        // Make the packet and record it
+        packet_buffer = kind == OFFER_OTHER ? 1 - buffer : buffer;
+        if (kind == OFFER_WEIGHTS) begin
+            target = WEIGHTS;
+            mirrored_row_beats(beats);
+        end else begin
+            target = BUFFER0 + packet_buffer;
+            next_vector_beats(packet_buffer, 0, OFFER_COLUMNS / 16, beats);
+        end
+        record_packet(target, 0, beats, 0, OFFER_COLUMNS, packet_buffer);
+        write_register(FILL_TARGET, target);
+        write_register(FILL_ADDR, 0);
+
+        // Start, and offer the first beat in the cycle after core edge decision + offset
+        lite_step();
+        decision = core_cycle + 4;
+        fork
+            start_now();
+            begin
+                while (core_cycle < decision + offset)
+                    core_step();
+                send_beats(target, 0, beats, 0, beats.size(), 0, 1'b1, 1'b0);
+            end
+        join
+        if (start_cycle + 2 != decision)
+            fail($sformatf("bench error: the start handshake at %0d does not give the decision at %0d", start_cycle,
+                           decision));
+
+        // Check when the packet was taken
+        if (kind != OFFER_OTHER && u_result.packet_count < packets_wanted)
+            fail($sformatf("first beat taken at edge %0d, %0d edges after the decision, while the product ran",
+                           u_fill.first_cycle, u_fill.first_cycle - decision));
+        finish_product(1'b1, cycles);
+        if (kind != OFFER_OTHER && u_fill.first_cycle <= u_result.last_beat_cycle)
+            fail($sformatf("first beat taken at edge %0d, the product's last result beat at edge %0d",
+                           u_fill.first_cycle, u_result.last_beat_cycle));
+        if (kind == OFFER_OTHER && u_fill.last_cycle >= u_result.last_beat_cycle)
+            fail($sformatf("last beat taken only at edge %0d, the product's last result beat at edge %0d",
+                           u_fill.last_cycle, u_result.last_beat_cycle));
+        note($sformatf("beats taken at edges %0d to %0d, decision at %0d, last result beat at %0d", u_fill.first_cycle,
+                       u_fill.last_cycle, decision, u_result.last_beat_cycle));
+    endtask
+
+    // Offer each kind of packet at each offset, with each product checking the packets before it
+    task automatic offers_after_start();
+        longint cycles;
+        for (int offset = 0; offset <= LAST_OFFSET; offset++)
+            if (spacing_selected(offset))
+                for (int kind = OFFER_WEIGHTS; kind <= OFFER_OTHER; kind++)
+                    if (part_selected(offer_parts[kind]))
+                        offer_after_start(kind, offset % 2, offset);
+        label_case("packets offered after a start decision, read back");
+        for (int buffer = 0; buffer < 2; buffer++)
+            run_product(OFFER_COLUMNS, case_rows, buffer, -1, cycles);
+    endtask
+
+    // Check that the first beat of a packet still waits
+    task automatic expect_waiting(input string moment);
+        if (u_fill.accepted_count != 0)
+            fail($sformatf("the waiting first beat was taken at edge %0d, %s, while the product ran",
+                           u_fill.first_cycle, moment));
+    endtask
+
+    // Offer a packet that waits for a running product, then rewrite the fill registers or reset the lite domain
+    // Result beats are held back, so the product cannot end while the first beat waits.
+    task automatic wait_first_beat(input bit lite_reset);
+        logic [255:0] beats[$];
+        int address;
+        longint cycles;
+        label_case(lite_reset ? "first beat waiting through a lite reset"
+                              : "first beat waiting while FILL_TARGET and FILL_ADDR change");
+        address = lite_reset ? 64 : 0;
+        program_product(case_columns, case_rows, 0);
+        u_result.hold = 1'b1;
+        start_product(case_columns, case_rows, 0, -1);
+        write_register(FILL_TARGET, BUFFER0);
+        write_register(FILL_ADDR, address);
+        next_vector_beats(0, address, 16, beats);
+        record_packet(BUFFER0, address, beats, 0, case_columns, 0);
+        fork
+            send_beats(BUFFER0, address, beats, 0, beats.size(), 0, 1'b1, 1'b0);
+            begin
+                core_wait(20);
+                expect_waiting("before the change");
+                if (lite_reset) begin
+                    note("lite reset for four lite cycles");
+                    lite_step();
+                    lite_rst_n = 1'b0;
+                    lite_wait(4);
+                    lite_rst_n = 1'b1;
+                end else begin
+                    note("FILL_TARGET to buffer 1 and FILL_ADDR to word 128");
+                    write_register(FILL_TARGET, BUFFER1);
+                    write_register(FILL_ADDR, 128);
+                end
+                core_wait(40);
+                expect_waiting("after the change");
+                u_result.hold = 1'b0;
+                wait_results();
+            end
+        join
+        if (u_fill.first_cycle <= u_result.last_beat_cycle)
+            fail($sformatf("first beat taken at edge %0d, the product's last result beat at edge %0d",
+                           u_fill.first_cycle, u_result.last_beat_cycle));
+        note($sformatf("packet taken at edges %0d to %0d, after the product ended at %0d", u_fill.first_cycle,
+                       u_fill.last_cycle, u_result.last_beat_cycle));
+        finish_product(1'b1, cycles);
+
+        // Read the packet back from buffer 0, over the weights, and buffer 1 as it was
+        for (int buffer = 0; buffer < 2; buffer++)
+            run_product(case_columns, case_rows, buffer, -1, cycles);
+    endtask
+
+    // A start right after a fill, a fill right after a start, and a first beat that waits
+    task automatic test_fill_start();
+        if (!$value$plusargs("part=%s", fill_start_part))
+            fill_start_part = "all";
+        if (!$value$plusargs("spacing=%d", fill_start_spacing))
+            fill_start_spacing = -1;
+
+        // Let a start wait for beats that the fill unit holds
+        // LAST_CYCLES counts from the core's start, which such beats can delay by up to a 16-beat packet.
+        start_slack = 100;
+
+        load_case("workload");
+        fill_case_weights(0, 0);
+        fill_case_vectors(0, 0, 0, 0);
+        fill_case_vectors(1, 1, 0, 0);
+        vector_version = '{0, 1};
+
+        for (int shape = SHAPE_ACTIVATIONS; shape <= SHAPE_BEHIND; shape++)
+            if (part_selected(shape_parts[shape]))
+                starts_after_shape(shape);
+        if (part_selected("offer_weights") || part_selected("offer_own") || part_selected("offer_other"))
+            offers_after_start();
+        for (int lite_reset = 0; lite_reset < 2; lite_reset++)
+            if (part_selected(lite_reset ? "lite_reset" : "rewrite"))
+                wait_first_beat(lite_reset);
+        label_case("");
+    endtask
+
     // Run the selected test
     initial begin
         core_rst_n = 1'b0;
@@ -1749,7 +2179,7 @@ module svu_top_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-            watchdog_cycles = 15000;
+            watchdog_cycles = test_name == "fill_start" ? 40000 : 15000;
         void'($urandom(seed));
         $display("[0] %s: seed %0d, watchdog %0d core cycles", test_name, seed, watchdog_cycles);
         power_up();
@@ -1765,6 +2195,7 @@ module svu_top_tb;
             "back_to_back": test_back_to_back();
             "illegal_start": test_illegal_start();
             "cut_short": test_cut_short();
+            "fill_start": test_fill_start();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (u_result.pending() != 0)
