@@ -416,5 +416,7 @@ You can fill the other activation buffer while a product runs, which hides
 the fill time. A fill to the weights or to the running product's buffer
 waits until the product ends. Never start a product while a fill packet to
 its buffer or to the weights is still open, because the product would read
-partly written data. After ``STATUS.ABORTED``, send again any fill packet
+partly written data. Once the last beat's handshake has taken place you can
+start at once, because the product waits until the fill unit has written
+that packet. After ``STATUS.ABORTED``, send again any fill packet
 that the core reset cut, then start the product again.

@@ -500,7 +500,8 @@ Top level
    * - fill unit
      - writes 256-bit beats into two weight SRAMs at a time (three beats an
        image row), or four 64-bit words into one activation SRAM (one beat
-       in four cycles), with the packet-open bit
+       in four cycles), with the packet-open bit, and tells the sequencer
+       which memories it still has beats for
    * - weight feeder
      - reads all six weight SRAMs at one address when all eight credit
        counters are above zero, and sends 96 bits to each tile
@@ -511,7 +512,8 @@ Top level
      - a FIFO of 12 words for each tile, one 256-bit beat a cycle from word
        b of every tile, ``result_tlast`` on beat 11, the packet-open bit
    * - sequencer
-     - parameter copies, start, done, the reset stretch and the core-ready
+     - parameter copies, start (held while the fill unit has beats for the
+       product's memories), done, the reset stretch and the core-ready
        flag, in the core domain
    * - wrappers
      - ``svu_sram_256x128``, ``svu_sram_256x64`` and ``svu_clock_gate``
@@ -693,7 +695,8 @@ critical lane's conflict and window stalls are not held to 10% of its row.
 At the ports, 21 of the benchmark matrices of seeds 0 to 999 (2.1%) take
 more than 380 cycles, and the slowest, seed 36, takes 393. These figures
 come from ``scripts/throughput_sweep.py``, which runs the testbench's
-workload test on each seed's matrix with the RTL of commit ``e867b5c``.
+workload test on each seed's matrix, with the RTL of commit ``e867b5c``
+and again, with the same figure for every seed, with the RTL of run R25.
 The performance model puts 6 of the same 1,000 seeds over 380 cycles. On
 one seed the ports count from 13 fewer to 19 more cycles than the model,
 and 6 more at the median.

@@ -19,8 +19,8 @@ eight places, by the same runs (``signoff/svu_tile.toml``).
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. All eleven take about 4 s of
-simulation together.
+Each run is selected by ``+test=NAME``. All twelve take under 10 s
+together.
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +71,22 @@ simulation together.
        at once by another product, and the ``late_chunks`` case, whose t7
        lanes pass chunks 0 and 1 before those chunks arrive and whose t6
        rows are all zero (RV-1).
+   * - ``fill_start``
+     - A start 0 to 8 core edges after the last beat of an activation
+       packet whose last beat wraps onto words 0 to 3, of a weight packet,
+       and of a one-beat weight packet behind an activation packet to the
+       other buffer, each product checked against the new data (FS-1). A
+       weight packet and a packet to the product's buffer offered 0 to 4
+       core edges after a start's decision, held until the product ends,
+       and a packet to the other buffer that proceeds (FS-2). A first beat
+       that waits while ``FILL_TARGET`` and ``FILL_ADDR`` are written, and
+       one that waits through a lite reset, each written afterwards where
+       the registers pointed when it was offered (FS-3).
 
 Beside the data, every run checks the port rules: no transfer in any reset
 window, ``fill_tready`` rising exactly 27 core edges after each release of
-``core_rst_n``, AXI4-Lite response order and a latency of one lite cycle
+``core_rst_n`` unless an accepted start holds it low (Interface, Fill
+port), AXI4-Lite response order and a latency of one lite cycle
 for every response, stable result beats under back-pressure, and
 ``result_tlast`` on beat 11.
 
@@ -91,25 +103,32 @@ copy of the bench with 26 edges there failed the ``workload`` run
 and one with the window moved a further edge late (24 and 26) failed the
 ``core_reset`` run.
 
-The bench was last run on the RTL that registers ``core_rst_n`` at its pin
-(Design review, LR-21), which moves every core-reset edge at the ports one
-edge later (Interface, Clocks and resets). The ``core_reset`` run saw
-``fill_tready`` rise 27 core edges after each of 56 releases, and
-``CORE_READY`` read 0 up to a read at edge 23 and 1 from edge 24, with the
-start agreeing at every edge. Before it, commit ``0fd403f`` put a two-entry
-register slice at the fill and result ports (Design review, LR-11). To the
-eleven runs the sign-off command adds its own items for the design's
-instance in the bench, each clock period and the reset, so the top counts
-15 items and the tile, which has no ``lite_clk``, counts 14.
+The bench was last run on the RTL of run R25, which mends the three faults
+of the fill and start path (Design review, FS-1 to FS-3). Its new run
+``fill_start`` was written from the fault report and the Interface, and
+each of its three parts failed on the RTL before the mend: the activation
+packet at spacings 0 to 5 (wrong sums), the weight beat behind activation
+beats at spacings 0 to 2 (wrong sums, or a product that never ended), the
+packets whose first beat was taken at the first or second core edge after
+a decision (written under the running product), and both waiting first beats (taken at once to the new
+target, or after the lite reset into the weight image at row 0). On the
+mended RTL every spacing returns the new data, a start 0 core edges after
+the activation packet's last beat takes 371 cycles from its handshake
+against 364 with nothing to wait for, and ``LAST_CYCLES`` reads 360 in
+both. The ``core_reset`` run saw ``fill_tready`` rise 27 core edges after
+53 releases and held low by an accepted start after 3, and ``CORE_READY``
+read 0 up to a read at edge 23 and 1 from edge 24, with the start agreeing
+at every edge. To the twelve runs the sign-off command adds its own items
+for the design's instance in the bench, each clock period and the reset.
 
-.. list-table:: Bench on the RTL with the pin register
+.. list-table:: Bench on the RTL of run R25
    :header-rows: 1
 
    * - Configuration
      - Items passed
      - ``matvec_cycles``
    * - ``svu_top``
-     - 15 of 15
+     - 16 of 16
      - 364
    * - ``svu_tile``
      - 14 of 14
@@ -117,8 +136,9 @@ instance in the bench, each clock period and the reset, so the top counts
 
 The frozen RTL (commit ``c60cf16``) gave 363 cycles. The extra cycle is
 the result port's slice, which raises ``result_tvalid`` one edge later
-(Interface, Result port). The product stays within the 380 cycles of the
-Specification (Throughput budget).
+(Interface, Result port). The fixed-seed product stays within the 380
+cycles of the Specification (Throughput budget), which also gives the
+share of other seeds over it.
 
 Mutants
 -------
@@ -202,8 +222,8 @@ CI runs them as the steps ``coverage_top`` and ``coverage_tile``:
    signoff run signoff/svu_tile.toml --only coverage
 
 The tile's figure counts only the tile's modules, reached through the same
-eleven runs. On the RTL with the pin register these runs covered
-everything, with no exclusion and no run added:
+twelve runs. On the RTL of run R25 these runs covered everything, with no
+exclusion:
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +232,8 @@ everything, with no exclusion and no run added:
      - Lines
      - Branches
    * - ``svu_top``
-     - 788 of 788 (100%)
-     - 330 of 330 (100%)
+     - 804 of 804 (100%)
+     - 345 of 345 (100%)
    * - ``svu_tile``
      - 376 of 376 (100%)
      - 126 of 126 (100%)
@@ -238,9 +258,8 @@ run found ``axil_bresp`` and ``axil_rresp`` unknown after reset, which the
 RTL now clears. ``--fault skip_lite_reset`` and ``--fault x_arvalid`` show
 it failing on a bad input. At commit ``0fd403f`` the run passed, with no
 output unknown in 1,242 samples, and ``--fault skip_lite_reset`` failed
-with ten outputs unknown, ``fill_tready`` among them. On the RTL with the pin register it passed
-again, with no output unknown in 1,242 samples, and ``fill_tready`` rose
-at edge 27 after the power-up and the core reset.
+with ten outputs unknown, ``fill_tready`` among them. On the RTL of run R25 it passed
+again, with no output unknown in 1,242 samples.
 
 Pin line-up
 -----------
