@@ -285,6 +285,24 @@ module svu_top_tb;
     // Fill packet open at the port
     logic fill_open = 1'b0;
 
+    // Fill beats in the fill unit, by the edges at which it writes them
+    // The unit takes a packet's target when its first beat is offered. Beats of every target queue in one
+    // unit, so a beat to one memory can wait for the words of a beat to another.
+    logic first_offered = 1'b0;
+    logic [1:0] packet_target = WEIGHTS;
+    longint unit_free_edge = 0;
+    longint first_write_edge;
+    longint last_write_edge;
+    longint memory_written_edge [3] = '{0, 0, 0};
+
+    // Begin edge of the product of the last accepted start
+    longint begin_nominal = -1;
+    longint begin_expected = -1;
+
+    function automatic longint later(input longint first, input longint second);
+        return first > second ? first : second;
+    endfunction
+
     // Port state at edge 27
     logic ready_at_edge;
     logic lite_at_edge;
@@ -322,6 +340,10 @@ module svu_top_tb;
                 start_answered = 1'b1;
                 hold_edge = release_edges - 1;
                 hold_buffer = act_select_seen;
+
+                // The response rises two core edges after the later handshake, and the product begins two
+                // edges after that unless it waits for the fill unit
+                begin_nominal = core_cycle + 2;
             end
         end
         response_before = axil_bvalid;
@@ -346,6 +368,30 @@ module svu_top_tb;
             end
             releases_timed++;
         end
+
+        // Take a packet's target when its first beat is offered
+        if (fill_tvalid && !fill_open && !first_offered) begin
+            packet_target = fill_target_seen;
+            first_offered = 1'b1;
+        end
+
+        // Place the writes of an accepted beat
+        // A beat is written from the second edge after its handshake, or from the edge after the unit has
+        // written the beat ahead of it. An activation beat takes four edges, one a word, and a beat that
+        // writes nothing still takes its edge.
+        if (fill_tvalid && fill_tready) begin
+            first_write_edge = later(core_cycle + 3, unit_free_edge);
+            last_write_edge = first_write_edge + (packet_target == BUFFER0 || packet_target == BUFFER1 ? 3 : 0);
+            unit_free_edge = last_write_edge + 1;
+            if (packet_target != DISCARD)
+                memory_written_edge[packet_target] = last_write_edge;
+            first_offered = 1'b0;
+        end
+
+        // Predict the begin at its nominal edge from the beats taken by then
+        if (core_cycle + 1 == begin_nominal)
+            begin_expected = later(begin_nominal, later(memory_written_edge[WEIGHTS],
+                                                        memory_written_edge[BUFFER0 + hold_buffer]));
 
         // Open a packet at its first handshake and close it at its last
         // Only both resets together forget an open packet.
@@ -909,10 +955,15 @@ module svu_top_tb;
     // Cycles by which LAST_CYCLES may fall short of the time from the start handshake
     int start_slack = 20;
 
+    // Compare each product's begin edge with the fill model
+    // The model ignores core resets, so only a test without one after power-up may set this.
+    bit begin_checked = 1'b0;
+
     // Finish a product and check its status, counts and time
     task automatic finish_product(input bit clear_done, output longint cycles);
         logic [31:0] status;
         logic [31:0] last_cycles;
+        longint begin_seen;
         wait_results();
         cycles = u_result.last_beat_cycle - start_cycle + 1;
         wait_idle(status);
@@ -924,6 +975,16 @@ module svu_top_tb;
         if (last_cycles < BEATS || longint'(last_cycles) > cycles || longint'(last_cycles) + start_slack < cycles)
             fail($sformatf("LAST_CYCLES %0d against %0d cycles from the start handshake", last_cycles, cycles));
         note($sformatf("product done: %0d cycles from the start handshake, LAST_CYCLES %0d", cycles, last_cycles));
+
+        // Find the begin edge from LAST_CYCLES, which counts both the begin and the last beat's edge
+        if (begin_checked) begin
+            begin_seen = u_result.last_beat_cycle + 1 - last_cycles;
+            if (begin_seen != begin_expected)
+                fail($sformatf("product began at edge %0d, expected %0d (start handshake at %0d)", begin_seen,
+                               begin_expected, start_cycle));
+            note($sformatf("product began at edge %0d, %0d edges after the start handshake, as expected", begin_seen,
+                           begin_seen - start_cycle));
+        end
         if (clear_done) begin
             write_register(STATUS, 32'h1 << DONE);
             expect_register(STATUS, 32'h0, 32'h1 << DONE);
@@ -2235,6 +2296,7 @@ module svu_top_tb;
         // Let a start wait for beats that the fill unit holds
         // LAST_CYCLES counts from the core's start, which such beats can delay by up to a 16-beat packet.
         start_slack = 100;
+        begin_checked = 1'b1;
 
         load_case("workload");
         fill_case_weights(0, 0);
