@@ -180,7 +180,9 @@ that the fill unit has not yet taken. A weight beat is written into its
 SRAM pair at the second ``core_clk`` edge after its handshake, and the four
 words of an activation beat at the second to fifth edges, provided the fill
 unit has finished the beats before it. This is one cycle more than without
-the slice. Because the slice holds two beats beyond the one that the fill
+the slice. Otherwise the beat's first write comes at the edge after the last
+write of the beat before it, and a beat that writes nothing (target 3, or a
+beat discarded after a core reset) takes one such cycle. Because the slice holds two beats beyond the one that the fill
 unit is writing, the first three beats of an activation packet can be
 accepted on consecutive cycles, and the rate of one beat per four cycles
 holds over the packet. A packet held off by a running product is still held

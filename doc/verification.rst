@@ -115,7 +115,13 @@ target, or after the lite reset into the weight image at row 0). On the
 mended RTL every spacing returns the new data, a start 0 core edges after
 the activation packet's last beat takes 371 cycles from its handshake
 against 364 with nothing to wait for, and ``LAST_CYCLES`` reads 360 in
-both. The ``core_reset`` run saw ``fill_tready`` rise 27 core edges after
+both. The run models the fill unit's write edges from the fill port's
+handshakes and checks the edge at which each of its 50 products begins
+(Interface, Start), from 4 to 11 edges after the start's handshake. A copy
+of the RTL whose start waited one edge longer failed it (``product began
+at edge 1695, expected 1694``), and so did one without the wait, also at
+spacings where the sums still came out right. The model does not cover a
+core reset, so only this run checks the begin edge. The ``core_reset`` run saw ``fill_tready`` rise 27 core edges after
 53 releases and held low by an accepted start after 3, and ``CORE_READY``
 read 0 up to a read at edge 23 and 1 from edge 24, with the start agreeing
 at every edge. To the twelve runs the sign-off command adds its own items
@@ -193,6 +199,15 @@ modules and 20 of 20 in control logic. One mutant was set aside by the
 command (the chip enable of activation SRAM 1 held at 1) and one proved
 equivalent. The pin register was drawn, inverted, and the bench caught it.
 The credit-full flag above is the only survivor.
+
+The draw on the RTL of run R25 (``signoff run signoff/svu_top.toml -j 3
+--only mutants``, twelve runs, before ``fill_start`` checked the begin
+edge) caught 29 of 30 over all modules and 20 of
+20 in control logic, with the same mutant set aside and one proved
+equivalent (the reset value of the fill unit's ``stream_ready``). Nine of
+its mutants lie in the fill unit, the sequencer, the registers and the
+slice, and the bench caught eight of them. The credit-full flag is again
+the only survivor.
 
 The tile's draw (``signoff run signoff/svu_tile.toml -j 4 --only
 mutants``, tile RTL unchanged since commit ``0fd403f``) caught 29 of 30
