@@ -219,7 +219,9 @@ push writes the top valid entry first, and a stale entry reaches only the
 scheduler and butterfly inputs of a lane that is not issuing, whose sums
 are not accumulated. No tile output is expected to change, but the
 command's equivalence proof stopped undecided after 8 frames, so the
-mutant stays listed as a survivor and no test was written for it.
+mutant stays listed as a survivor and no test was written for it. The
+same draw with the twelve runs of run R25 gave the same result and the
+same survivor.
 
 Coverage
 --------
