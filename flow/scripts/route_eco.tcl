@@ -213,7 +213,7 @@ foreach net [expr {"split" in $moves ? [$block getNets] : {}}] {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         lassign [$iterm getAvgXY] found x y
-        lappend registers [list $pin $x $y]
+        lappend registers [list $pin $x $y $iterm]
     }
     if {$slew <= $split_slew} {
         continue
@@ -249,10 +249,25 @@ foreach net [expr {"split" in $moves ? [$block getNets] : {}}] {
     }
     set count [llength $far]
     set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+
+    # Hang a split leaf's far registers on the leaf above it
+    # A second buffer in series put one register of run R25 about 35 ps
+    # after every other split register, which set the array's skew, so the
+    # new buffer goes on the net that feeds the earlier split instead.
+    set split_net $net
+    set driver_inst [$driver getInst]
+    if {[string match clock_split* [$driver_inst getName]]} {
+        set split_net [[$driver_inst findITerm A] getNet]
+        foreach register $far {
+            set iterm [lindex $register 3]
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+    }
+    insert_buffer -net [get_nets [$split_net getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
         -location $location -buffer_name clock_split -net_name clock_split_net
-    puts [format "route ECO: split %s, %d of %d registers behind a buffer, %.0f ps of clock slew" \
-        [$net getName] $count [llength $sinks] $slew]
+    puts [format "route ECO: split %s, %d of %d registers behind a buffer on %s, %.0f ps of clock slew" \
+        [$net getName] $count [llength $sinks] [$split_net getName] $slew]
     if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]]] != $count + 1} {
         error "route ECO: the buffer of [$net getName] did not take its registers"
     }
