@@ -232,15 +232,23 @@ $(BUILD)/9_clock_eco.odb: $(BUILD)/stamps/9_clock_eco
 
 # Route the ECO's markers again
 # The marked nets are routed in a session of their own, with every other
-# net held. The stage passes a database without markers through.
+# net held. The stage passes a database without markers through. Wires
+# over other cells' shapes, which the router does not report for held
+# nets, are added to the markers first.
 MARKERS_INPUT = $(if $(CLOCK_ECO_SCRIPT),$(BUILD)/9_clock_eco.odb,$(BUILD)/9_route_layers.odb)
 $(BUILD)/reports/9_clock_eco_drc.rpt: $(BUILD)/9_clock_eco.odb ;
 
-$(BUILD)/stamps/9_route_markers: $(MARKERS_INPUT) $(patsubst $(BUILD)/%.odb,$(BUILD)/reports/%_drc.rpt,$(MARKERS_INPUT)) flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_markers.tcl flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/9_route_markers: $(MARKERS_INPUT) $(patsubst $(BUILD)/%.odb,$(BUILD)/reports/%_drc.rpt,$(MARKERS_INPUT)) flow/scripts/load.tcl flow/scripts/hold.tcl flow/scripts/route_markers.tcl flow/scripts/cell_shorts.py flow/scripts/extract.tcl flow/scripts/report.tcl $(SETTINGS) FORCE
 	$(call stamp,$(ROUTE_VARIABLES))
 
 $(BUILD)/9_route_markers.odb: $(BUILD)/stamps/9_route_markers
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	openroad -python -no_init -no_splash -exit flow/scripts/cell_shorts.py $(MARKERS_INPUT) \
+		$(BUILD)/reports/$(basename $(notdir $(MARKERS_INPUT)))_cell_shorts.rpt 2>&1 | tee $(BUILD)/logs/9_route_markers_cell_shorts.log
 	$(call openroad,$(MARKERS_INPUT),flow/scripts/route_markers.tcl,$@)
+	openroad -python -no_init -no_splash -exit flow/scripts/cell_shorts.py $@ \
+		$(BUILD)/reports/9_route_markers_cell_shorts.rpt --require-none 2>&1 | tee -a $(BUILD)/logs/9_route_markers_cell_shorts.log \
+		|| { rm -f $@; echo "$@ still has wires over other cells' shapes"; exit 1; }
 
 ROUTED_SIGNALS = $(if $(filter 1,$(ROUTE_ECO)),$(BUILD)/9_route_markers.odb,$(BUILD)/9_route.odb)
 

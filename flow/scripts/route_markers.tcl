@@ -17,6 +17,20 @@ if {![file exists $input_report]} {
     error "route markers: $input_report is missing, run the route ECO stage again"
 }
 lassign [read_markers $input_report] markers marked
+
+# Add the wires over other cells' shapes
+set cell_report $reports/[file rootname [file tail $::env(STAGE_INPUT)]]_cell_shorts.rpt
+if {![file exists $cell_report]} {
+    error "route markers: $cell_report is missing, the cell short check did not run"
+}
+lassign [read_markers $cell_report] cell_markers cell_marked
+incr markers $cell_markers
+foreach name $cell_marked {
+    if {$name ni $marked} {
+        lappend marked $name
+    }
+}
+puts "route markers: $cell_markers wires over other cells' shapes"
 puts "route markers: $markers markers before, on [llength $marked] signal nets: $marked"
 if {$markers > 0 && [llength $marked] == 0} {
     error "route markers: no marker of $input_report names a signal net"
