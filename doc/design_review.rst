@@ -681,6 +681,39 @@ constraints.
        the result collector came out at 505 to 537 ps. The BUFx4 split
        stays, and its 33 ps now bound the top's own span.
      - ``make skew`` and top sign-off, run R23 (runs/r23_clock_eco.rst)
+   * - LR-24
+     - Run R25's top, laid out again for FS-1 to FS-3, split 17 clock
+       leaves of the result collector's tile 3 words in the route ECO's
+       first pass, and its second pass split two of the new split nets
+       again. One register (``g_tile[3].g_word[6].stored[13]``) then sat
+       behind two BUFx4 in series, about 35 ps after every other split
+       register, and the top's own registers spanned 419.1 to 530.3 ps at
+       SS. The clock ECO could not reach below 111.2 ps of array skew.
+     - high
+     - A slow split net's far registers now move to the net that feeds
+       the earlier split and get their own buffer there, so no register
+       sits behind more than one split buffer. From R25's first pass,
+       which came out byte for byte the same, run R26's top registers span
+       419.1 to 490.0 ps and the clock ECO predicts 70.9 ps at SS and
+       54.7 ps at FF.
+     - ``make skew`` and top sign-off, run R26 (runs/r25_fill_start.rst)
+   * - LR-25
+     - Run R25's top failed sign-off's routing check (a short, an
+       end-of-line keep-out and a spacing marker on M2) and LVS on one
+       net: ``fill_weight_data[20]`` over the scan flop
+       ``u_fill.weight_data[82]``, which the first route ECO pass resized
+       from SDFHx1 to SDFHx2 and moved a row up, under that net's wire.
+       The ECO routes only the nets that it touched and holds the others
+       as special wiring, and the router reports no marker between a held
+       net and a cell, so no stage saw it.
+     - high
+     - ``flow/scripts/cell_shorts.py`` checks every signal net's M1 and M2
+       wire against the shapes of the cells that the net does not connect
+       to, within 17 nm, and the marker stage routes each net that it
+       finds again. The stage fails if one remains on its output. It
+       found exactly this net on R25's final database and on R26's, and
+       none in the tile.
+     - top sign-off (routing, lvs), run R26
 
 Faults of the fill and start path
 ---------------------------------
@@ -688,8 +721,8 @@ Faults of the fill and start path
 Three faults of the top's fill unit and sequencer were found after the
 freeze, each with input that the Interface allows. All three changed the
 RTL in ``rtl/top`` (fill unit, sequencer, registers and the stream slice),
-and the top was laid out again with the tile's views as they were (run
-R25).
+and the top was laid out again with the tile's views as they were (runs
+R25 and R26, LR-24 and LR-25).
 
 .. list-table::
    :header-rows: 1

@@ -1090,7 +1090,10 @@ from the clocks' common source. Skew of ``core_clk`` across the array, all
 tile and top registers together, may be 100 ps. After the detailed route,
 a clock leaf whose registers lie across an SRAM from its driver gives those
 registers a buffer of their own on their side, because the leaf's wire
-would otherwise run around the SRAM's end (Design review, LR-18).
+would otherwise run around the SRAM's end (Design review, LR-18). No
+register sits behind more than one such buffer, since each adds about
+35 ps: a split net that is still slow gives its far registers a buffer
+on the leaf above it instead (LR-24).
 
 The clock tree stage balances the tiles against the top's registers on
 estimated wires, and routed, the top's deep register tree comes out later
