@@ -1,5 +1,5 @@
-Release build 1.0.1 (in progress)
-=================================
+Release build 1.0.1 (stopped)
+=============================
 
 Run R24 is the build of release 1.0.1 (issue 17): a fresh clone of
 ``/work/main`` in a folder of its own with an empty build folder. It
@@ -10,9 +10,11 @@ time before the stages that read the changed files, to ``3f3547a``,
 pass ahead of the route's edits, the empty marker report). Every stage of
 both levels ran with the flow inputs of ``b0fb6ae``. The flows reached
 GDS at 09:56; the sign-off runs, the own checks, the hand-off,
-``--release`` and the tag are not yet run. This record holds the flows
-only and will be completed by the session that runs ``make signoff
-SIGNOFF_ARGS=--record`` on it.
+``--release`` and the tag were never run. The build folder was lost
+when the machine was replaced, and the RTL that R24 built has the three
+faults of the fill and start path (Design review, FS-1 to FS-3), so R24
+is not a release and was not signed off. Runs R25 and R26 build the
+mended RTL (runs/r25_fill_start.rst). This record holds the flows only.
 
 Flows
 -----

@@ -1,0 +1,185 @@
+Top laid out again for the fill and start mend
+==============================================
+
+The RTL of the top changed after the freeze to mend three faults of the
+fill and start path (Design review, FS-1 to FS-3). The tile did not
+change. Two runs laid the top out again:
+
+* Run R25 is a fresh clone of ``c8d79be`` with an empty top build folder
+  and the tile's build folder copied in from this session's tile run
+  (``make -f flow/Makefile top-final``, 20:31 to 22:01 on 23 December,
+  14 threads). It was fast-forwarded to ``928fe22`` before its sign-off,
+  a change of the bench and the documents only. The tile's run in the
+  working tree (19:10 to 20:23, 10 threads, flow inputs of ``e867b5c``)
+  came out with the figures that run R21 recorded.
+* Run R26 is a fresh clone of ``2ff0001`` that takes R25's stages up to
+  the detailed route (``9_route``), whose inputs did not change, and
+  runs the route ECO and every later stage with the two flow fixes
+  below. It was fast-forwarded to ``ab0f57f`` before the marker stage.
+  The tile's views were taken as they were (``TILE_FROM_FLOW=0``),
+  because the changed ECO code cannot act in the tile, which splits no
+  clock leaf in any pass and has no wire over another cell's shapes.
+
+The machine had been replaced before this session, so every stage ran
+here from committed files. Nothing of R24's build was reused.
+
+R25
+---
+
+The flow's own counts at SS (hold at both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - placement (ideal clocks)
+     - +78.0
+     - -95.4
+   * - clock tree
+     - +9.7
+     - +8.8
+   * - global route (544,657 um)
+     - +0.6
+     - +10.0
+   * - detailed route
+     - -3.8
+     - -21.6
+   * - ECO passes 1, 2, 3
+     - +23.0, +23.3, +23.3
+     - -52.6, 0.0, +10.0
+   * - layer stage, clock ECO, markers
+     - +22.8, +23.2, +23.2
+     - +8.6, +10.0, +10.0
+
+The first ECO pass split 17 clock leaves, all of them leaves of the
+result collector's words for tile 3, and the second split two of the new
+split nets again. The clock ECO then read::
+
+    clock ECO: top registers 419.1 to 530.3 ps (SS), 263.8 to 324.4 ps (FF)
+    clock ECO: kept root SL, middle R, sides R, leaves SL (3 buffers swapped)
+    clock ECO: predicted array 111.2 ps (SS), 60.6 ps (FF)
+
+The latest register, ``g_tile[3].g_word[6].stored[13]``, sat behind two
+BUFx4 in series, about 35 ps after every other split register, and no
+choice for the tile branch could bring the array under 111.2 ps at SS
+(Design review, LR-24).
+
+R25's top sign-off (``signoff run signoff/svu_top.toml -j 8 --record``)
+read **SIGNOFF FAIL**, 28 checks passed and two failed, on one net::
+
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: fill_weight_data[20] to the inside of u_fill.weight_data[82]$_DFF_P_
+    FAIL  routing      5 of 8 items passed
+            fail rules/Short/M2: 1 ...: fill_weight_data[20] and inst:u_fill.weight_data[82]$_DFF_P_ at 78.356 40.653 um
+
+The first ECO pass had resized that scan flop from SDFHx1_ASAP7_75t_L to
+SDFHx2_ASAP7_75t_R and moved it a row up (y 39.960 to 40.500 um), under
+the M2 wire of a net that the pass did not route again. The router held
+that net as special wiring and reported no marker, and no later stage
+looked (LR-25). Setup was +23.5 ps at SS and hold +10.0 ps at FF. The
+tile's sign-off in R25's clone read **SIGNOFF PASS** (27 checks) with
+setup +24.1 ps at SS and hold +10.0 ps at FF, R21's figures.
+
+The fixes
+---------
+
+* ``flow/scripts/route_eco.tcl`` (``2ff0001``): a split net that is
+  still slow gives its far registers a buffer on the leaf above it, so no
+  register sits behind two split buffers.
+* ``flow/scripts/cell_shorts.py`` and the marker stage (``ab0f57f``):
+  every signal net's M1 and M2 wire is checked against the shapes of the
+  cells that the net does not connect to, within 17 nm. Each net found is
+  routed again, and the stage fails if one remains. On R25's final
+  database the check found exactly ``fill_weight_data[20]`` and exited
+  with status 1, and on the tile's final database it found none.
+
+R26
+---
+
+The first ECO pass wrote a database with the same SHA-256 as R25's. The
+second split the same two nets, now on the leaves above them::
+
+    route ECO: split clock_split_net15840, 1 of 8 registers behind a buffer on clknet_2_0__leaf_u_result_collector.g_tile\[3\].g_word\[6\].u_word_gate.gated_clk, 116 ps of clock slew
+    route ECO: split clock_split_net15848, 5 of 5 registers behind a buffer on clknet_2_1_0_u_result_collector.g_tile\[3\].g_word\[11\].u_word_gate.gated_clk, 107 ps of clock slew
+
+The clock ECO kept RVT at the root and LVT in the middle, at the sides
+and at the leaves (12 buffers swapped)::
+
+    clock ECO: top registers 419.1 to 490.0 ps (SS), 263.8 to 304.2 ps (FF)
+    clock ECO: predicted array 70.9 ps (SS), 54.7 ps (FF)
+
+The marker stage found the same wire over the same flop, routed it
+again in 26 s, and its check of the output found none::
+
+    cell shorts: 1 of 34495 nets within 17 nm of another cell's shapes, 7 s
+    route markers: 0 markers left on 0 nets, 0 nets unrouted
+    cell shorts: 0 of 34495 nets within 17 nm of another cell's shapes, 7 s
+
+The flow's last count was +23.1 ps of setup at SS and +10.0 ps of hold.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/svu_top.toml -j 10 --record`` on R26 read
+**SIGNOFF PASS** (30 checks; 22:51 to 23:20). The tile's sign-off folder
+was copied from R25's clone, whose 35 input files the run had read are
+byte for byte the same in R26's clone, so that the top's ``levels`` check
+reads it. ``--record`` wrote both levels' figures to ``runs/signoff.csv``
+(the tile's by R25's tile run).
+
+@@SIGNOFF_TABLE@@
+
+Setup at SS and hold at FF are both at the top's own registers
+(``u_result_collector.beat_index[2]`` to ``output_data[134]``, and the
+fill slice's scan hop), as in R22 and R23.
+
+``make margins`` passed at both levels. @@OWN_CHECKS@@
+
+Against earlier runs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R23 (old RTL)
+     - R25
+     - R26
+   * - top setup at SS (sign-off)
+     - +28.1 ps
+     - +23.5 ps
+     - +24.0 ps
+   * - top hold at FF (sign-off)
+     - +10.0 ps
+     - +10.0 ps
+     - +10.0 ps
+   * - top registers at SS (clock ECO)
+     - 423.1 to 497.6 ps
+     - 419.1 to 530.3 ps
+     - 419.1 to 490.0 ps
+   * - array skew at SS and FF
+     - 74.5 and 70.6 ps (``make skew``)
+     - 111.2 and 60.6 ps (predicted)
+     - @@SKEW@@
+   * - routing and LVS
+     - pass
+     - fail (one short)
+     - pass
+   * - top cells, SLVT share
+     - 31,805
+     - not counted
+     - 31,431, 7.5%
+   * - IR drop VSS, power at TT
+     - 1.934%, 148.7 mW
+     - not recorded
+     - 1.922%, 148.6 mW
+
+Not run or not checked
+----------------------
+
+R25's own checks other than the clock ECO's prediction were not run,
+since R26 replaced it. R26's stages before the route ECO are R25's, and
+R26 did not rebuild the tile's views. ``--release``, the hand-off and a
+tag were not run (release 1.0.1 is deferred).
