@@ -65,7 +65,8 @@
       "+test=lite_reset",
       "+test=back_to_back",
       "+test=illegal_start",
-      "+test=cut_short"
+      "+test=cut_short",
+      "+test=fill_start"
     ]
   },
   "spec": "doc/specification.rst",

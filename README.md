@@ -8,82 +8,68 @@ top level (`svu_top`) that holds the feeders, six 256x128 weight SRAMs, two
 256x64 activation SRAMs, a 256-bit AXI4-Stream fill port, a 256-bit
 AXI4-Stream result port and the AXI4-Lite registers.
 
-![Routed top level of release 1.0 (run R20; drawn from run R19's DEF, which R20's equals apart from its date line): eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r19.png)
+![Routed top level of run R26 (drawn from its final DEF): eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r26.png)
 
 ## Status
 
-**Release 1.0 did not rebuild.** A rebuild of release 1.0's build commit
-(`47131ae`, with `2250dac`'s design and scripts) on a second machine of the
-same kind, which the project did not run itself, failed the top's sign-off
-on slack (setup at SS -5.867 ps, from `core_rst_n`, against R20's +5.879
-ps), and `make skew` failed at 108.5 ps at SS against 100 ps (R20: 97.9
-ps). The tile rebuilt with every recorded figure equal. Release 1.0.1
-(issue 17) removes the causes, and is **not yet made**:
+**The top with the mended fill and start path signs off (run R26), and
+release 1.0.1 is not made.** Every figure here is from run R26 (top,
+commit `ab0f57f` for its flow, `8eda420` for its record) and from the
+tile built in the same session (R21's figures) unless it names another
+source (runs/r25_fill_start.rst).
 
-- Closed: the top's global route is the first stage that parts between
-  two machines; it repeats on one machine, so the spread is the tools'
-  and is covered by margins (Integration, Build repeatability). The
-  margins (Specification, Closure margins) are +10 ps of setup and +5 ps
-  of hold at sign-off's count at SS and FF in both modes at both levels,
-  and 85 ps of array skew; `make margins` and `make skew` check them in
-  `make signoff`.
-- Closed: `core_rst_n` is registered at the top's pin (Design review,
-  LR-21), every core-reset edge at the ports is one later (`fill_tready`
-  at edge 27), and the bench (15 of 15 and 14 of 14), coverage (100% at
-  both levels), the mutant draws (top 29 of 30, tile 29 of 30, 20 of 20
-  in control logic) and the four-state reset run passed on it.
-- Closed: the tile's route ECO now repairs hold after sizing and puts a
-  delay cell on each hold miss that the repair leaves. The tile built
-  with it (run R21) signs off (SIGNOFF PASS, 28 checks) with setup +24.1
-  ps at SS and hold +10.0 ps at FF (R20: +11.9 and +3.0), inside the
-  margins.
-- Closed: the top's global route settles again. Soft placement blockages
-  keep logic out of the channels between the backs of paired SRAMs, and
-  the global route holds 5% of M6 back instead of 15% (Design review,
-  LR-22). The top built from the registered `core_rst_n` and R21's tile
-  (run R22, flow inputs of commit `57187fd`) routed globally in 11 extra passes and
-  540,372 um (release 1.0's top: 18 and 559,250 um) and reached GDS.
-  Its sign-off passed every check but `record`, whose recorded figures
-  were R20's (setup +28.2 ps at SS against the recorded +5.9 ps, wire
-  484,187 um against 496,662 um). Run again with `--record`, which wrote
-  R22's top figures to `runs/signoff.csv`, it read **SIGNOFF PASS** (30
-  checks). `make margins` passed at
-  both levels: top setup +28.2 ps at SS and +228.8 ps at FF, hold +10.9
-  ps at SS and +10.0 ps at FF. Flat timing (four runs), the line-up,
-  scan shift (49,120 of 49,120 flops), the outline check and the
-  gate-level bench (22 of 22, in sign-off) passed on it
-  (runs/r22_top_route.rst, picture runs/top_routed_r22.png).
-- Closed on a working build: **array skew.** R22's top read 109.0 ps at
-  SS in `make skew` (limit 100 ps, margin 85 ps): the route ECO's leaf
-  splits made ten leaves' registers up to 33 ps later, and the tiles'
-  earliest register lay 34.5 ps before the top's earliest, because the
-  clock tree stage balances on estimated wires and the routed top tree
-  comes out later than the tile branch (Design review, LR-23). A clock
-  ECO stage after the last reroute (`9_clock_eco`,
-  `flow/svu_top/clock_eco.tcl`) times all 81 choices of SLVT, LVT or RVT
-  for the tile branch's four buffer levels on the routed wires and keeps
-  the best; a swap keeps every pin shape, so no net is routed again. Run
-  on R22's routed top (run R23, flow inputs of `b0fb6ae`), it kept RVT at
-  the root and LVT in the middle and at the sides, and `make skew` read
-  **74.5 ps at SS and 70.6 ps at FF** (tile clock pin window 15.6 ps).
-  R23's top signs off (**SIGNOFF PASS**, 31 checks; setup +28.1 ps at SS,
-  hold +13.3 ps at SS and +10.0 ps at FF), `make margins` passes, and the
-  four flat timing runs pass (runs/r23_clock_eco.rst). A copy of the
-  leaf's buffer instead of the split's BUFx4 was tried first and dropped:
-  whole subtrees of the result collector came out at 505 to 537 ps at SS
-  (before: 432 to 466 ps).
-- In progress: **release 1.0.1** (issue 17). Its build, run R24, is a
-  clean clone with an empty build folder whose flows reached GDS at both
-  levels with the flow inputs of `b0fb6ae` (runs/r24_release_build.rst):
-  the tile equal to R21's (the same final netlist, the same DEF apart
-  from its date line), the top's clock ECO predicting 72.7 ps of array
-  skew at SS and 65.0 ps at FF, the flow's last count +26.2 ps of setup
-  and +10.0 ps of hold. `make signoff SIGNOFF_ARGS=--record`, the
-  hand-off, `--release` at both levels and the tag are not yet run. R22
-  and R23 are working builds, not clean-checkout builds.
-
-The figures below are release 1.0's (run R20) unless a row names another
-source.
+- Closed: **three faults of the fill and start path** (issue 26; Design
+  review FS-1 to FS-3), RTL changed after the freeze in `rtl/top`. A
+  start now waits, with `BUSY` at 1, until the fill unit has written
+  every beat that it holds for the product's memories; the fill port's
+  hold-off starts at the start's decision (`fill_tready` falls one core
+  edge before the write response); a first beat that waits keeps the
+  `FILL_TARGET` and `FILL_ADDR` taken when it was offered, through a lite
+  reset too. A start with nothing to wait for keeps its latency,
+  `LAST_CYCLES` and the benchmark's 364 cycles. The new bench run
+  `fill_start` failed on the old RTL in all three faults and passes on
+  the new, and checks the edge at which each of its 50 products begins.
+  Bench 16 of 16 (top) and 14 of 14 (tile), coverage 100% of lines and
+  branches at both levels, mutants 29 of 30 and 20 of 20 at both
+  levels, the four-state reset run and the gate-level bench (24 of 24)
+  passed on it.
+- Closed: **the documents** (issue 25): the fill slice at a core reset,
+  the throughput budget as an estimate (21 of 1,000 seeds over 380
+  cycles at the ports, at worst 393), `ERROR` set at the decision, the
+  latencies of `BUSY`, `DONE` and `ABORTED`, `irq`'s cycle, `LAST_CYCLES`
+  in port terms, and the overlap that clears the packet-open bits.
+- Closed: **the top laid out again.** Run R25 (a fresh clone, the tile's
+  views as they were) failed twice: the route ECO put one register behind
+  two clock split buffers, so the clock ECO could not bring the array
+  skew under 111.2 ps at SS (LR-24), and a resized flop landed under an
+  untouched net's wire, a short that only sign-off saw (LR-25). Both are
+  fixed in the flow, and R26, which reruns the route ECO and later
+  stages from R25's detailed route, reads **SIGNOFF PASS** at the top (30
+  checks) with setup +24.0 ps at SS and hold +10.0 ps at FF, `make
+  margins` passes at both levels, and `make skew` reads **70.9 ps at SS**
+  and @@SKEWFF@@ at FF (tile clock pin window 21.0 ps at SS). The tile's
+  sign-off (SIGNOFF PASS, 27 checks, setup +24.1 ps, hold +10.0 ps) ran
+  in R25's clone on the same files. Flat timing, the line-up, scan shift
+  (49,122 of 49,122 flops) and the outline check pass; the final
+  floorplan check fails on the strip utilization alone.
+- Open: **release 1.0.1** (issue 17, deferred). Its build R24 used the
+  RTL with the three faults, was lost with the machine and was never
+  signed off. A release needs a clean build of the current commit with
+  `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `--release`
+  at both levels. R25 and R26 are not release builds: R26 reuses R25's
+  stages before the route ECO, and its tile sign-off report was copied
+  from R25's clone.
+- Release 1.0's rebuild failed. A rebuild of release 1.0's build commit
+  (`47131ae`, with `2250dac`'s design and scripts) on a second machine of
+  the same kind, which the project did not run itself, failed the top's
+  sign-off on slack (setup at SS -5.867 ps, from `core_rst_n`, against
+  R20's +5.879 ps), and `make skew` failed at 108.5 ps at SS against 100
+  ps (R20: 97.9 ps). The causes are removed: `core_rst_n` is registered
+  at its pin (LR-21), the top's global route settles again (LR-22), a
+  clock ECO balances the tile branch on routed wires (LR-23), and the
+  margins of the Specification (Closure margins: +10 ps setup, +5 ps
+  hold, 85 ps of array skew) are checked by `make margins` and `make
+  skew`.
 
 ### Release 1.0
 
