@@ -100,73 +100,70 @@ only `README.md`, `doc/` and `runs/`.
 
 ## Targets and results
 
-Every figure is from run R20 (commit `2250dac`) unless a row names
-another source. The bench, coverage and mutant figures hold for the RTL
-of commit `0fd403f`, which R20 builds.
+Every figure is from run R26 (top) and the tile built in the same session
+(R21's figures, signed off in R26's clone) unless a row names another
+source. The bench, coverage and mutant figures hold for the RTL that R26
+builds. Release 1.0's figures (run R20) are in doc/release_1.0.rst.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle; at the ports 21 of seeds 0 to 999 (2.1%) exceed 380, at worst 393 (seed 36) | bench `workload`, R20; the model's figures from `make model-report`; the seeds from `scripts/throughput_sweep.py` on the RTL of `e867b5c` (Design review, RV-7) |
-| Bench on the RTL, both levels | every run passes | 15 of 15 (top), 14 of 14 (tile) | R20 |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 786 lines, 330 branches) | R20 |
-| Mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 and 20 of 20 control mutants, one proved equivalent, the two survivors listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants`, R20 |
-| No unknown control output after reset | none | none in 1,242 samples (Icarus, from all-X flops) | `make reset-x`, R20 |
-| Gate-level bench | every run passes | tile 22 of 22; top 22 of 22 | R20 |
-| Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +11.9 ps at SS, +111.4 at TT, +163.6 at FF; hold +12.5 ps at SS, +8.4 at TT, +3.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | R20 |
-| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +5.9 ps at SS, +113.2 at TT, +159.4 at FF; hold +11.0 ps at SS, +15.7 at TT, +9.9 at FF; scan_shift: setup +5,945.2 ps at SS, hold as in func | R20 |
-| Signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | top worst 223.8 ps at SS, 0 pins over, tile 225.8 ps; clock slew 46.5 ps at TT at the top (0 of 6,239 pins over), 24.4 ps in the tile | R20 |
-| Port-register skew | at most 50 ps | top 18.0 ps at SS, 30.9 ps at FF (core), 11.2 ps (lite); tile 14.7 ps | R20 |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +31.2 ps, hold +2.6 ps; scan_shift at SS +5,941.5 and +22.5 ps; func at FF +143.4 and +7.5 ps; scan_shift at FF +6,430.1 and +8.6 ps; tile-to-tile hold at least +180.0 ps at SS and +83.4 ps at FF | `make flat-timing`, R20 |
-| Clock skew across the array, and the tile clock pins' window | at most 100 ps; window at most 30 ps, window and derate at most 58 ps | 97.9 ps at SS and 51.3 ps at FF over all 49,009 registers (top alone 64.3 and 45.3 ps); tile clock pin window 15.9 and 15.3 ps, window and derate 38.3 and 32.5 ps | `make skew`, R20 |
-| Scan shift through every chain | every chain | tile 4 chains of 1,340 flops (149 s); top 35 chains, 49,119 of 49,119 flops (521 s) | `make scan-shift`, R20 |
-| Tile size | 6 to 8 lanes | 6 lanes, 37,223 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R20 |
-| SLVT share | at most 35% | tile 27.2%, top 10.6% (3,301 of 31,252 cells) | R20 |
-| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.5%, **missed**, against a bound of 40.0% that the upright SRAMs set | R20; signoff/pending |
-| Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1, 122,335.6 um2), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | R20, `doc/outline.rst` |
-| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs | `make lineup` in `make signoff`, R20 |
-| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV); top VDD 1.067% (7.5 mV), VSS 1.922% (13.5 mV) | R20 |
-| Power at TT in the workload | none set | tile 10.08 mW; top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW | R20 |
-| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,853 markers, top 183,967), LVS clean | R20 |
-| Hand-off views | every view, read back | 19 files, every one read back `ok` (sizes in doc/release_1.0.rst) | `make handoff RUN=R20` |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle; at the ports 21 of seeds 0 to 999 (2.1%) exceed 380, at worst 393 (seed 36) | bench `workload`; the model's figures from `make model-report`; the seeds from `scripts/throughput_sweep.py` on the RTL of `e867b5c` and of R26, the same for every seed (Design review, RV-7) |
+| Bench on the RTL, both levels | every run passes | 16 of 16 (top), @@TILEBENCH@@ (tile), twelve runs | sign-off `bench` |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 804 lines, 345 branches; tile 376 and 126) | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 control mutants, one set aside and one proved equivalent, the survivor listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants` |
+| No unknown control output after reset | none | none in 1,242 samples (Icarus, from all-X flops) | `make reset-x` |
+| Gate-level bench | every run passes | top 24 of 24 (twelve runs on the synthesised and the final netlist, four starts each); tile @@TILEGATES@@ | sign-off `gatesim` |
+| Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +24.1 ps at SS, +115.2 at TT, +165.9 at FF; hold +14.6 ps at SS, +11.3 at TT, +10.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | tile sign-off, `make margins` |
+| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +24.0 ps at SS, +157.9 at TT, +214.9 at FF; hold +25.1 ps at SS, +16.1 at TT, +10.0 at FF; scan_shift: setup +5,949.7 ps at SS, hold as in func | R26 |
+| Closure margins at sign-off's count, SS and FF, both modes, both levels | setup at least +10 ps, hold at least +5 ps | met at both levels (worst: setup +24.0 ps, hold +10.0 ps) | `make margins` |
+| Signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | top worst 233.8 ps at SS, 0 pins over, tile 225.0 ps; clock slew 47.7 ps at TT at the top (0 of 6,242 pins over), 24.4 ps in the tile | R26 |
+| Port-register skew | at most 50 ps | top 25.4 ps at SS, 11.3 ps at FF (core), 6.0 ps (lite); tile 10.4 ps at SS, 14.7 ps at FF | R26 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | @@FLAT@@ | `make flat-timing` |
+| Clock skew across the array, and the tile clock pins' window | at most 100 ps (margin 85 ps); window at most 30 ps, window and derate at most 58 ps | 70.9 ps at SS and @@SKEWFF@@ at FF over all 49,012 registers; tile clock pin window 21.0 ps at SS, window and derate 49.1 ps | `make skew` |
+| Scan shift through every chain | every chain | tile 4 chains of 1,340 flops; top 35 chains, 49,122 of 49,122 flops (237 s) | `make scan-shift` |
+| Tile size | 6 to 8 lanes | 6 lanes, 37,275 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | tile build |
+| SLVT share | at most 35% | tile 27.2%, top 7.5% (2,343 of 31,431 cells) | tile build, R26 |
+| Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.6%, **missed**, against a bound of 40.0% that the upright SRAMs set | final floorplan check; signoff/pending |
+| Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1, 122,335.6 um2), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | `make check-outline`, `doc/outline.rst` |
+| Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs | `make lineup` |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV); top VDD 0.959% (6.7 mV), VSS 1.922% (13.5 mV) | R26 |
+| Power at TT in the workload | none set | tile 10.08 mW; top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW | R26 |
+| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,872 markers, top 182,753), LVS clean | R26 |
+| Hand-off views | every view, read back | not run on R26; release 1.0's 19 files in doc/release_1.0.rst | `make handoff RUN=R20` |
 
 The sign-off command checks DRC on a sample of windows: 36 of the tile's
 100 and 250 of the top's 1,247.
 
 ## What is open
 
-- The top strip's utilization misses 52% (39.5%), because the SRAMs must
+- Release 1.0.1 (issue 17, deferred) is not made: no clean build of the
+  current commit has run `make signoff SIGNOFF_ARGS=--record`, `make
+  handoff` and `--release`. R26 reuses R25's stages before the route ECO
+  and did not rebuild the tile's views.
+- The top strip's utilization misses 52% (39.6%), because the SRAMs must
   stand upright in a FinFET process (Specification, Floorplan); its bound
   is 40.0%. It is listed in `signoff/pending`; the command does not
   judge it, and the top's final floorplan check fails on it, so `make
   signoff` exits with status 2.
 - The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
-  worst at activation SRAM 0, (13.5, 24.2) um; the VDD drop is 1.067%.
-  R22's top read 1.934% (13.5 mV) as its worst drop.
-- Array skew was met by 2.1 ps at SS in R20 (97.9 ps against 100 ps);
-  the rebuild of release 1.0 on a second machine read 108.5 ps and run
-  R22's top 109.0 ps. With the clock ECO, R23's top reads 74.5 ps at SS
-  and 70.6 ps at FF, inside the closure margin of 85 ps; it is a working
-  build on R22's route. The release build R24's clock ECO predicts 72.7
-  ps at SS and 65.0 ps at FF, not yet measured on sign-off's parasitics.
-  At SS the top's own registers now set the array's skew
-  (74.5 ps), and the ten leaves behind the route ECO's split buffers are
-  its latest.
-- The top's setup at SS met sign-off by 5.9 ps in R20, and the rebuild
-  missed by 5.9 ps; R22's top, with the registered `core_rst_n`, met it
-  by 28.2 ps, inside the closure margin. That top is not yet a release.
+  worst at activation SRAM 0, (13.5, 24.2) um.
+- At SS the top's own registers set the array's skew (418.2 to 489.1 ps
+  in `make skew`); the route ECO's clock split buffers on the result
+  collector's tile 3 words hold its latest registers.
 - The tile's port registers were not moved ahead of the mean arrival.
   In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
-  tile's own check carries; this was not measured again on R20.
+  tile's own check carries; this was not measured again.
 - 21 of 1,000 seeds (0 to 999) of the benchmark's random matrix exceed
   380 cycles at the ports with the decoder as built, at worst 393 cycles
-  (seed 36), measured by `scripts/throughput_sweep.py` on the RTL of
-  `e867b5c` (Design review, RV-7).
+  (seed 36), measured by `scripts/throughput_sweep.py` (Design review,
+  RV-7).
+- The bench checks the begin edge of a start that waits for the fill
+  unit only in `fill_start`, whose model of the fill unit leaves out core
+  resets.
 - DRC is checked on a sample of windows at both levels. The top's
-  markers in the stock classes, which the command does not judge, rose
-  from 115,435 (R17) to 165,613 (R18) and 183,967 (R19 and R20); 81,056
-  of them are V7.M8.AUX.2 (a V7 cut as wide as its M8 line), the class
-  of the vias from the M7 straps to the M8 mesh, which R18's bundles and
-  R19's added lines multiplied.
+  markers in the stock classes, which the command does not judge, number
+  182,753 in R26 (R20: 183,967); most are V7.M8.AUX.2, the vias from the
+  M7 straps to the M8 mesh.
 - The SRAMs' views are typical only and derated 10% at SS and FF, so
   timing through an SRAM and every power figure with the SRAMs are
   estimates; the GDS holds the SRAMs as empty cells (Integration,
@@ -178,11 +175,13 @@ The RTL was frozen at commit `c60cf16`, after the first full pass of both
 levels. The last changes before it came from run reports: the raw reset
 no longer drives the sequencer's parameter loads (run R07, Design review
 LR-2), and the result port's ready no longer reaches the enable of the
-output register's clock gate (run R11). Two changes came after the
+output register's clock gate (run R11). Three changes came after the
 freeze: two-entry register slices at the fill and result ports, with run
-R12 as its reason (commit `0fd403f`, Design review LR-11), and a register
+R12 as its reason (commit `0fd403f`, Design review LR-11), a register
 at the `core_rst_n` pin, with the failed rebuild of release 1.0 as its
-reason (commit `0d6951a`, Design review LR-21). After each the bench,
+reason (commit `0d6951a`, Design review LR-21), and the mend of three
+faults of the fill and start path, with a failing bench run as its reason
+(commit `8741ba9`, Design review FS-1 to FS-3). After each the bench,
 coverage, mutants and the reset run were run again. The outline of both levels, the
 tiles' and SRAMs' placement and the south-edge pin order of the fabric
 router are written down in `doc/outline.rst`. From here on an RTL change
@@ -250,7 +249,9 @@ clock leaves over 50 ps at SS or FF. The top's clock ECO (`9_clock_eco`,
 tile branch's buffers by the array skew that each choice gives on the
 routed wires, swapping cells in place and routing no net again
 (Specification, Clock trees), and `9_route_markers` routes again the nets
-of any marker left. A stage after it (`9_power_eco`)
+of any marker left, with the nets whose M1 or M2 wire lies within 17 nm
+of another cell's shapes (`flow/scripts/cell_shorts.py`, Design review
+LR-25); it fails if such a wire remains. A stage after it (`9_power_eco`)
 adds VSS lines on M8 and M9 along the die's lower and left edges and
 beside each VSS bundle of the mesh, with no signal routed again (Design
 review, LR-20). `make scan-shift`,
