@@ -103,7 +103,7 @@ copy of the bench with 26 edges there failed the ``workload`` run
 and one with the window moved a further edge late (24 and 26) failed the
 ``core_reset`` run.
 
-The bench was last run on the RTL of run R25, which mends the three faults
+The bench was last run on the RTL of runs R25 and R26, which mends the three faults
 of the fill and start path (Design review, FS-1 to FS-3). Its new run
 ``fill_start`` was written from the fault report and the Interface, and
 each of its three parts failed on the RTL before the mend: the activation
@@ -127,7 +127,7 @@ read 0 up to a read at edge 23 and 1 from edge 24, with the start agreeing
 at every edge. To the twelve runs the sign-off command adds its own items
 for the design's instance in the bench, each clock period and the reset.
 
-.. list-table:: Bench on the RTL of run R25
+.. list-table:: Bench on the RTL of runs R25 and R26
    :header-rows: 1
 
    * - Configuration
@@ -137,7 +137,7 @@ for the design's instance in the bench, each clock period and the reset.
      - 16 of 16
      - 364
    * - ``svu_tile``
-     - 14 of 14
+     - 15 of 15
      - 364
 
 The frozen RTL (commit ``c60cf16``) gave 363 cycles. The extra cycle is
@@ -220,8 +220,9 @@ scheduler and butterfly inputs of a lane that is not issuing, whose sums
 are not accumulated. No tile output is expected to change, but the
 command's equivalence proof stopped undecided after 8 frames, so the
 mutant stays listed as a survivor and no test was written for it. The
-same draw with the twelve runs of run R25 gave the same result and the
-same survivor.
+same draw on the RTL of run R26, with the tile's eleven runs of then
+(``fill_start`` joined the tile's list afterwards), gave the same result
+and the same survivor.
 
 Coverage
 --------
@@ -239,8 +240,8 @@ CI runs them as the steps ``coverage_top`` and ``coverage_tile``:
    signoff run signoff/svu_tile.toml --only coverage
 
 The tile's figure counts only the tile's modules, reached through the same
-twelve runs. On the RTL of run R25 these runs covered everything, with no
-exclusion:
+twelve runs (eleven at the tile until commit ``8bf0d6f``). On the RTL of
+run R26 these runs covered everything at both levels, with no exclusion:
 
 .. list-table::
    :header-rows: 1

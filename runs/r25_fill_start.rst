@@ -123,13 +123,66 @@ Sign-off and the project's checks
 ---------------------------------
 
 ``signoff run signoff/svu_top.toml -j 10 --record`` on R26 read
-**SIGNOFF PASS** (30 checks; 22:51 to 23:20). The tile's sign-off folder
-was copied from R25's clone, whose 35 input files the run had read are
-byte for byte the same in R26's clone, so that the top's ``levels`` check
-reads it. ``--record`` wrote both levels' figures to ``runs/signoff.csv``
-(the tile's by R25's tile run).
+**SIGNOFF PASS** (30 checks; 22:51 to 23:20). For its ``levels`` check
+the tile's sign-off folder was copied from R25's clone, whose 35 input
+files are byte for byte the same in R26's clone. Afterwards
+``fill_start`` joined the tile's list of runs (``8bf0d6f``), and the
+tile's sign-off ran again in R26's clone (``-j 6 --record``, 23:25 to
+23:38): **SIGNOFF PASS**, 27 checks, bench 15 of 15, gate-level 24 of 24,
+coverage 376 of 376 lines and 126 of 126 branches, mutants 29 of 30 and
+20 of 20, setup +24.1 ps at SS and hold +10.0 ps at FF (R21's figures).
+Moving the copied folder aside emptied the tile's SPEF under a first run
+of ``make skew`` and ``make flat-timing``, which failed at FF with
+``cannot read file .../svu_tile/parasitics/FF.spef``; both ran again
+afterwards. ``--record`` wrote both levels' figures to
+``runs/signoff.csv``.
 
-@@SIGNOFF_TABLE@@
+.. list-table:: Sign-off slack, R26's top and the tile (ps)
+   :header-rows: 1
+
+   * - Level, mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - top, func
+     - +24.0
+     - +157.9
+     - +214.9
+     - +25.1
+     - +16.1
+     - +10.0
+   * - top, scan_shift
+     - +5,949.7
+     - +6,254.9
+     - +6,424.4
+     - +25.1
+     - +16.1
+     - +10.0
+   * - tile, func
+     - +24.1
+     - +115.2
+     - +165.9
+     - +14.6
+     - +11.3
+     - +10.0
+   * - tile, scan_shift
+     - +3,670.2
+     - +3,768.4
+     - +3,824.3
+     - +14.6
+     - +11.3
+     - +10.0
+
+Other figures of the top: clock slew 47.7 ps at TT (0 of 6,242 pins
+over), signal slew 233.8 ps at SS, port-register skew 25.4 ps at SS and
+11.3 ps at FF (core) and 6.0 ps (lite), IR drop 0.959% on VDD and
+1.922% on VSS (13.5 mV at activation SRAM 0), 148.6 mW at TT in the
+workload, 31,431 cells (7.5% SLVT), 489,920 um of wire, 182,753 DRC
+markers in the stock classes on 250 of 1,247 windows, LVS and routing
+clean, gate-level bench 24 of 24.
 
 Setup at SS and hold at FF are both at the top's own registers
 (``u_result_collector.beat_index[2]`` to ``output_data[134]``, and the

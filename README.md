@@ -48,8 +48,9 @@ source (runs/r25_fill_start.rst).
   checks) with setup +24.0 ps at SS and hold +10.0 ps at FF, `make
   margins` passes at both levels, and `make skew` reads **70.9 ps at SS**
   and @@SKEWFF@@ at FF (tile clock pin window 21.0 ps at SS). The tile's
-  sign-off (SIGNOFF PASS, 27 checks, setup +24.1 ps, hold +10.0 ps) ran
-  in R25's clone on the same files. Flat timing, the line-up, scan shift
+  sign-off in R26's clone reads SIGNOFF PASS (27 checks, setup +24.1 ps,
+  hold +10.0 ps, R21's figures); the top's `levels` check had read the
+  same verdict from R25's clone, whose tile files are the same. Flat timing, the line-up, scan shift
   (49,122 of 49,122 flops) and the outline check pass; the final
   floorplan check fails on the strip utilization alone.
 - Open: **release 1.0.1** (issue 17, deferred). Its build R24 used the
@@ -57,8 +58,7 @@ source (runs/r25_fill_start.rst).
   signed off. A release needs a clean build of the current commit with
   `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `--release`
   at both levels. R25 and R26 are not release builds: R26 reuses R25's
-  stages before the route ECO, and its tile sign-off report was copied
-  from R25's clone.
+  stages before the route ECO.
 - Release 1.0's rebuild failed. A rebuild of release 1.0's build commit
   (`47131ae`, with `2250dac`'s design and scripts) on a second machine of
   the same kind, which the project did not run itself, failed the top's
@@ -101,18 +101,18 @@ only `README.md`, `doc/` and `runs/`.
 ## Targets and results
 
 Every figure is from run R26 (top) and the tile built in the same session
-(R21's figures, signed off in R26's clone) unless a row names another
+(R21's figures, signed off in R26's clone at `8bf0d6f`) unless a row names another
 source. The bench, coverage and mutant figures hold for the RTL that R26
 builds. Release 1.0's figures (run R20) are in doc/release_1.0.rst.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
 | Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle; at the ports 21 of seeds 0 to 999 (2.1%) exceed 380, at worst 393 (seed 36) | bench `workload`; the model's figures from `make model-report`; the seeds from `scripts/throughput_sweep.py` on the RTL of `e867b5c` and of R26, the same for every seed (Design review, RV-7) |
-| Bench on the RTL, both levels | every run passes | 16 of 16 (top), @@TILEBENCH@@ (tile), twelve runs | sign-off `bench` |
+| Bench on the RTL, both levels | every run passes | 16 of 16 (top), 15 of 15 (tile), twelve runs | sign-off `bench` |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 804 lines, 345 branches; tile 376 and 126) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 control mutants, one set aside and one proved equivalent, the survivor listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants` |
 | No unknown control output after reset | none | none in 1,242 samples (Icarus, from all-X flops) | `make reset-x` |
-| Gate-level bench | every run passes | top 24 of 24 (twelve runs on the synthesised and the final netlist, four starts each); tile @@TILEGATES@@ | sign-off `gatesim` |
+| Gate-level bench | every run passes | top 24 of 24 (twelve runs on the synthesised and the final netlist, four starts each); tile 24 of 24 | sign-off `gatesim` |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +24.1 ps at SS, +115.2 at TT, +165.9 at FF; hold +14.6 ps at SS, +11.3 at TT, +10.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | tile sign-off, `make margins` |
 | Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +24.0 ps at SS, +157.9 at TT, +214.9 at FF; hold +25.1 ps at SS, +16.1 at TT, +10.0 at FF; scan_shift: setup +5,949.7 ps at SS, hold as in func | R26 |
 | Closure margins at sign-off's count, SS and FF, both modes, both levels | setup at least +10 ps, hold at least +5 ps | met at both levels (worst: setup +24.0 ps, hold +10.0 ps) | `make margins` |
@@ -139,7 +139,8 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 - Release 1.0.1 (issue 17, deferred) is not made: no clean build of the
   current commit has run `make signoff SIGNOFF_ARGS=--record`, `make
   handoff` and `--release`. R26 reuses R25's stages before the route ECO
-  and did not rebuild the tile's views.
+  and did not rebuild the tile's views, and its top `levels` check read
+  the tile's sign-off report of R25's clone.
 - The top strip's utilization misses 52% (39.6%), because the SRAMs must
   stand upright in a FinFET process (Specification, Floorplan); its bound
   is 40.0%. It is listed in `signoff/pending`; the command does not
