@@ -322,6 +322,31 @@ Runs
      -
      - clock ECO predicts 72.7 ps at SS and 65.0 ps at FF
      - r24_release_build.rst
+   * - R25
+     - top
+     - ``c8d79be`` (flows; a fresh clone, the tile built in the same
+       session with R21's figures), sign-off at ``928fe22``
+     - GDS; SIGNOFF FAIL (routing and LVS, one short; LR-25)
+     - +23.5 (sign-off, SS)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0 after extra iterations (544,657 um)
+     - one short on M2
+     - clock ECO predicts 111.2 ps at SS (LR-24)
+     - r25_fill_start.rst
+   * - R26
+     - both
+     - ``2ff0001`` (route ECO on), ``ab0f57f`` (marker stage on), R25's
+       stages up to ``9_route``; sign-off at ``ab0f57f`` (top) and
+       ``8bf0d6f`` (tile)
+     - GDS; SIGNOFF PASS at both levels (top 30 checks, tile 27)
+     - top +24.0, tile +24.1 (sign-off, SS)
+     - 0
+     - +10.0 at FF at both levels (sign-off)
+     - as R25
+     - pass (stock classes 182,753)
+     - 31,431 cells, strip 39.6%, 7.5% SLVT; array skew 70.9 ps at SS
+     - r25_fill_start.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.

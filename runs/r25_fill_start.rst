@@ -215,7 +215,7 @@ Against earlier runs
    * - array skew at SS and FF
      - 74.5 and 70.6 ps (``make skew``)
      - 111.2 and 60.6 ps (predicted)
-     - @@SKEW@@
+     - 70.9 and 56.9 ps (``make skew``)
    * - routing and LVS
      - pass
      - fail (one short)
