@@ -188,7 +188,19 @@ Setup at SS and hold at FF are both at the top's own registers
 (``u_result_collector.beat_index[2]`` to ``output_data[134]``, and the
 fill slice's scan hop), as in R22 and R23.
 
-``make margins`` passed at both levels. @@OWN_CHECKS@@
+``make margins`` passed at both levels. ``make skew``
+passed: 70.9 ps at SS over all 49,012 registers (the top's own 418.2 to
+489.1 ps, every tile inside that span) and 56.9 ps at FF, the tile clock
+pin window 21.0 and 18.5 ps, window and derate 49.1 and 37.7 ps; the
+clock ECO had predicted 70.9 and 54.7 ps. ``make flat-timing`` passed all
+four runs: func at SS setup +24.0 ps and hold +20.7 ps, scan_shift at SS
++5,914.8 and +27.3 ps, func at FF +195.8 and +10.0 ps, scan_shift at FF
++6,378.7 and +10.0 ps. The line-up passed (1,538 nets pin to pin, 17
+tie-offs), ``make scan-shift`` passed (tile 5,360 of 5,360 flops; top
+49,122 of 49,122 flops on 35 chains, 237 s), and the outline check
+passed. The final floorplan check passed at the tile and failed at the
+top on the strip's utilization alone (39.6%, listed in
+``signoff/pending``).
 
 Against earlier runs
 --------------------

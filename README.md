@@ -118,7 +118,7 @@ builds. Release 1.0's figures (run R20) are in doc/release_1.0.rst.
 | Closure margins at sign-off's count, SS and FF, both modes, both levels | setup at least +10 ps, hold at least +5 ps | met at both levels (worst: setup +24.0 ps, hold +10.0 ps) | `make margins` |
 | Signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | top worst 233.8 ps at SS, 0 pins over, tile 225.0 ps; clock slew 47.7 ps at TT at the top (0 of 6,242 pins over), 24.4 ps in the tile | R26 |
 | Port-register skew | at most 50 ps | top 25.4 ps at SS, 11.3 ps at FF (core), 6.0 ps (lite); tile 10.4 ps at SS, 14.7 ps at FF | R26 |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | @@FLAT@@ | `make flat-timing` |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +24.0 ps, hold +20.7 ps; scan_shift at SS +5,914.8 and +27.3 ps; func at FF +195.8 and +10.0 ps; scan_shift at FF +6,378.7 and +10.0 ps; tile-to-tile hold at least +194.2 ps at SS and +82.3 ps at FF | `make flat-timing` |
 | Clock skew across the array, and the tile clock pins' window | at most 100 ps (margin 85 ps); window at most 30 ps, window and derate at most 58 ps | 70.9 ps at SS and 56.9 ps at FF over all 49,012 registers (top alone 70.9 and 40.5 ps); tile clock pin window 21.0 and 18.5 ps, window and derate 49.1 and 37.7 ps | `make skew` |
 | Scan shift through every chain | every chain | tile 4 chains of 1,340 flops; top 35 chains, 49,122 of 49,122 flops (237 s) | `make scan-shift` |
 | Tile size | 6 to 8 lanes | 6 lanes, 37,275 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | tile build |
