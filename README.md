@@ -13,10 +13,11 @@ AXI4-Stream result port and the AXI4-Lite registers.
 ## Status
 
 **The top with the mended fill and start path signs off (run R26), and
-release 1.0.1 is not made.** Every figure here is from run R26 (top,
-commit `ab0f57f` for its flow, `8eda420` for its record) and from the
-tile built in the same session (R21's figures) unless it names another
-source (runs/r25_fill_start.rst).
+release 1.0.1 is not made.** Every figure here is from run R26 (its
+flow at commit `ab0f57f`; the commits after it change only the tile's
+list of bench runs, `README.md`, `doc/` and `runs/`) and from the tile
+built in the same session (R21's figures) unless it names another source
+(runs/r25_fill_start.rst).
 
 - Closed: **three faults of the fill and start path** (issue 26; Design
   review FS-1 to FS-3), RTL changed after the freeze in `rtl/top`. A
@@ -222,10 +223,10 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `d93e9ea` (the clock ECO stage
-and run R23's records) with an empty home folder passed all eleven steps
-in 34 minutes (08:39 to 09:13), run at low priority beside the release
-build's detailed route; on an idle machine commit `0bfef6e` took 17. The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `8bf0d6f` (the mended RTL, the
+twelve bench runs and the flow of run R26) with an empty home folder
+passed all eleven steps in 12 minutes (23:24 to 23:37), run at low
+priority beside the tile's sign-off. The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
