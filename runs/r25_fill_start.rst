@@ -11,7 +11,10 @@ change. Two runs laid the top out again:
   14 threads). It was fast-forwarded to ``928fe22`` before its sign-off,
   a change of the bench and the documents only. The tile's run in the
   working tree (19:10 to 20:23, 10 threads, flow inputs of ``e867b5c``)
-  came out with the figures that run R21 recorded.
+  came out with the figures that run R21 recorded. Its GDS step first
+  failed (``generate_klayout_tech.py: Permission denied``), because the
+  top's call of the tile's flow cleared ``PYTHON_EXE``; ``e6b748c`` passes
+  it on.
 * Run R26 is a fresh clone of ``2ff0001`` that takes R25's stages up to
   the detailed route (``9_route``), whose inputs did not change, and
   runs the route ECO and every later stage with the two flow fixes
