@@ -128,10 +128,14 @@ A packet is the run of beats up to and including the beat with
 ``fill_tlast`` high. It is open from the handshake of its first beat to the
 handshake of its last beat. The fill unit takes ``FILL_TARGET`` and
 ``FILL_ADDR`` for a packet when its first beat is offered, and keeps them
-while that beat waits, also through a lite reset, so a register write
-during a packet affects only the next packet, and only if its response came
-before that packet's first beat was offered. There is no ``tkeep``, and
-every beat is written in full.
+while that beat waits, also through a lite reset. A register write
+therefore affects only the next packet, and only if that packet's first
+beat is offered at least two ``core_clk`` edges after the write's response,
+that is, if the first ``core_clk`` edge that samples its ``fill_tvalid``
+high is the second after the ``lite_clk`` edge at which ``axil_bvalid``
+rises, or a later one. A first beat offered one edge after the response can
+take either value: the old one if it is taken at that edge, the new one if
+it waits. There is no ``tkeep``, and every beat is written in full.
 
 .. list-table:: Fill targets
    :header-rows: 1
