@@ -604,8 +604,9 @@ An event that crosses from the core domain to the lite domain (done,
 aborted) sets a sticky status bit, which holds until software clears
 it. A strobe from the lite domain (start) is turned into a single core-cycle
 pulse by a rising-edge detector in the core domain, so a product starts
-exactly once. The core-ready flag is registered into the lite domain. Busy
-is read from core state.
+exactly once. The register block reads the core-ready flag, a register of
+the reset unit, and busy from core state directly, over timed core to lite
+paths.
 
 Core reset stretch
 ~~~~~~~~~~~~~~~~~~
