@@ -352,5 +352,7 @@ WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
 ``top_placed.png`` is the top after placement in run R05 and
 ``top_routed.png`` the routed top of run R11, both drawn by
-``scripts/layout_picture.py`` from the DEF, as are ``top_routed_r15.png``
-``top_routed_r17.png``, ``top_routed_r18.png``, ``top_routed_r19.png``, ``top_routed_r22.png`` and ``top_routed_r24.png``.
+``scripts/layout_picture.py`` from the DEF, as are ``top_routed_r15.png``,
+``top_routed_r17.png``, ``top_routed_r18.png``, ``top_routed_r19.png``,
+``top_routed_r22.png``, ``top_routed_r24.png`` and ``top_routed_r26.png``,
+and the tile pictures ``tile_routed*.png``.
