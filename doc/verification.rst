@@ -207,7 +207,11 @@ edge) caught 29 of 30 over all modules and 20 of
 equivalent (the reset value of the fill unit's ``stream_ready``). Nine of
 its mutants lie in the fill unit, the sequencer, the registers and the
 slice, and the bench caught eight of them. The credit-full flag is again
-the only survivor.
+the only survivor. The same RTL drawn again with the bench of commit
+``13801eb``, whose ``fill_start`` checks the begin edge (the step
+``mutants_top`` of ``make test``, ``-j 4``, on a fresh clone), gave the
+same counts, the same mutant set aside, the same one proved equivalent
+and the same survivor.
 
 The tile's draw (``signoff run signoff/svu_tile.toml -j 4 --only
 mutants``, tile RTL unchanged since commit ``0fd403f``) caught 29 of 30
@@ -222,7 +226,8 @@ command's equivalence proof stopped undecided after 8 frames, so the
 mutant stays listed as a survivor and no test was written for it. The
 same draw on the RTL of run R26, with the tile's eleven runs of then
 (``fill_start`` joined the tile's list afterwards), gave the same result
-and the same survivor.
+and the same survivor, and so did the draw with the tile's twelve runs at
+commit ``e1747d0`` (``-j 8``).
 
 Coverage
 --------

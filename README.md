@@ -223,10 +223,10 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `8bf0d6f` (the mended RTL, the
-twelve bench runs and the flow of run R26) with an empty home folder
-passed all eleven steps in 12 minutes (23:24 to 23:37), run at low
-priority beside the tile's sign-off. The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `13801eb` (the RTL, the twelve
+bench runs and the flow of run R26, with documents changed since) with an
+empty home folder passed all eleven steps in 13 minutes (00:59 to 01:12
+on 24 December). The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
