@@ -695,8 +695,12 @@ constraints.
        sits behind more than one split buffer. From R25's first pass,
        which came out byte for byte the same, run R26's top registers span
        419.1 to 490.0 ps and the clock ECO predicts 70.9 ps at SS and
-       54.7 ps at FF.
-     - ``make skew`` and top sign-off, run R26 (runs/r25_fill_start.rst)
+       54.7 ps at FF. In the clean rebuild R27 the second pass moved one
+       register of two split leaves each onto the leaf above; the top's
+       registers span 407.1 to 471.0 ps and ``make skew`` reads 67.6 ps
+       at SS.
+     - ``make skew`` and top sign-off, runs R26 (runs/r25_fill_start.rst)
+       and R27 (runs/r27_clean_rebuild.rst)
    * - LR-25
      - Run R25's top failed sign-off's routing check (a short, an
        end-of-line keep-out and a spacing marker on M2) and LVS on one
@@ -712,8 +716,9 @@ constraints.
        to, within 17 nm, and the marker stage routes each net that it
        finds again. The stage fails if one remains on its output. It
        found exactly this net on R25's final database and on R26's, and
-       none in the tile.
-     - top sign-off (routing, lvs), run R26
+       none in the tile. In R27 it found one at the top
+       (``fill_weight_data[18]``), routed it again and left none.
+     - top sign-off (routing, lvs), runs R26 and R27
 
 Faults of the fill and start path
 ---------------------------------

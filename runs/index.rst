@@ -347,6 +347,17 @@ Runs
      - pass (stock classes 182,753)
      - 31,431 cells, strip 39.6%, 7.5% SLVT; array skew 70.9 ps at SS
      - r25_fill_start.rst
+   * - R27
+     - both
+     - ``225f38b``, fresh clone, empty build folder
+     - GDS; SIGNOFF PASS at both levels (top 30 checks, tile 27)
+     - top +25.9, tile +24.1 (sign-off, SS)
+     - 0
+     - +10.0 at FF at both levels (sign-off)
+     - 0 after extra iterations (546,474 um)
+     - pass (stock classes 182,710)
+     - 31,353 cells, strip 39.6%, 7.5% SLVT; array skew 67.6 ps at SS
+     - r27_clean_rebuild.rst
 
 WNS and hold of R06 and R07 are the flow's own reports at SS (hold at
 both corners); R08 is the sign-off command's.
@@ -354,5 +365,6 @@ both corners); R08 is the sign-off command's.
 ``top_routed.png`` the routed top of run R11, both drawn by
 ``scripts/layout_picture.py`` from the DEF, as are ``top_routed_r15.png``,
 ``top_routed_r17.png``, ``top_routed_r18.png``, ``top_routed_r19.png``,
-``top_routed_r22.png``, ``top_routed_r24.png`` and ``top_routed_r26.png``,
+``top_routed_r22.png``, ``top_routed_r24.png``, ``top_routed_r26.png`` and
+``top_routed_r27.png``,
 and the tile pictures ``tile_routed*.png``.

@@ -8,17 +8,32 @@ top level (`svu_top`) that holds the feeders, six 256x128 weight SRAMs, two
 256x64 activation SRAMs, a 256-bit AXI4-Stream fill port, a 256-bit
 AXI4-Stream result port and the AXI4-Lite registers.
 
-![Routed top level of run R26 (drawn from its final DEF): eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r26.png)
+![Routed top level of run R27 (drawn from its final DEF): eight tiles in two rows above the strip of SRAMs (ACT: activation SRAM) and feeder logic](runs/top_routed_r27.png)
 
 ## Status
 
-**The top with the mended fill and start path signs off (run R26), and
-release 1.0.1 is not made.** Every figure here is from run R26 (its
-flow at commit `ab0f57f`; the commits after it change only the tile's
-list of bench runs, `README.md`, `doc/` and `runs/`) and from the tile
-built in the same session (R21's figures) unless it names another source
-(runs/r25_fill_start.rst).
+**Both levels, built from an empty folder at commit `225f38b`, sign off
+(run R27), and release 1.0.1 is not made.** Every figure here is from run
+R27 (runs/r27_clean_rebuild.rst), a fresh clone of `225f38b` running
+`make signoff SIGNOFF_ARGS=--record`, unless it names another source. The
+commits after `225f38b` change only `README.md`, `doc/` and `runs/`.
 
+- Closed: **a clean rebuild at one commit** (run R27). The tile came out
+  byte for byte as before (the same `final.odb` as R25's and R26's).
+  The top's clock tree stage mirrored one instance fewer than R25's from
+  the same inputs, so its later stages differ; it still reads **SIGNOFF
+  PASS** (30 checks) with setup +25.9 ps at SS and hold +10.0 ps at FF,
+  and the tile SIGNOFF PASS (27 checks). `make margins`, `make skew`
+  (**67.6 ps at SS**, 70.9 ps at FF), flat timing in all four runs, the
+  line-up, scan shift and the outline check pass; the final floorplan
+  check fails on the strip utilization alone. The marker stage (LR-25)
+  found one wire over another cell's shapes at the top and routed it
+  again.
+- Closed: **the Interface's margin for a fill register write** (issue
+  29): a write of `FILL_TARGET` or `FILL_ADDR` reaches a packet whose
+  first beat is offered at least two core edges after the write's
+  response; one edge after, the beat takes the old values if it is taken
+  there and the new ones if it waits.
 - Closed: **three faults of the fill and start path** (issue 26; Design
   review FS-1 to FS-3), RTL changed after the freeze in `rtl/top`. A
   start now waits, with `BUSY` at 1, until the fill unit has written
@@ -30,7 +45,7 @@ built in the same session (R21's figures) unless it names another source
   `LAST_CYCLES` and the benchmark's 364 cycles. The new bench run
   `fill_start` failed on the old RTL in all three faults and passes on
   the new, and checks the edge at which each of its 50 products begins.
-  Bench 16 of 16 (top) and 14 of 14 (tile), coverage 100% of lines and
+  Bench 16 of 16 (top) and 15 of 15 (tile), coverage 100% of lines and
   branches at both levels, mutants 29 of 30 and 20 of 20 at both
   levels, the four-state reset run and the gate-level bench (24 of 24)
   passed on it.
@@ -45,21 +60,21 @@ built in the same session (R21's figures) unless it names another source
   skew under 111.2 ps at SS (LR-24), and a resized flop landed under an
   untouched net's wire, a short that only sign-off saw (LR-25). Both are
   fixed in the flow, and R26, which reruns the route ECO and later
-  stages from R25's detailed route, reads **SIGNOFF PASS** at the top (30
+  stages from R25's detailed route, read SIGNOFF PASS at the top (30
   checks) with setup +24.0 ps at SS and hold +10.0 ps at FF, `make
-  margins` passes at both levels, and `make skew` reads **70.9 ps at SS**
+  margins` passed at both levels, and `make skew` read 70.9 ps at SS
   and 56.9 ps at FF (tile clock pin window 21.0 ps at SS). The tile's
-  sign-off in R26's clone reads SIGNOFF PASS (27 checks, setup +24.1 ps,
+  sign-off in R26's clone read SIGNOFF PASS (27 checks, setup +24.1 ps,
   hold +10.0 ps, R21's figures); the top's `levels` check had read the
-  same verdict from R25's clone, whose tile files are the same. Flat timing, the line-up, scan shift
-  (49,122 of 49,122 flops) and the outline check pass; the final
-  floorplan check fails on the strip utilization alone.
+  same verdict from R25's clone, whose tile files are the same. Flat
+  timing, the line-up, scan shift (49,122 of 49,122 flops) and the
+  outline check passed; the final floorplan check failed on the strip
+  utilization alone.
 - Open: **release 1.0.1** (issue 17, deferred). Its build R24 used the
   RTL with the three faults, was lost with the machine and was never
-  signed off. A release needs a clean build of the current commit with
-  `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `--release`
-  at both levels. R25 and R26 are not release builds: R26 reuses R25's
-  stages before the route ECO.
+  signed off. R27 is a clean build of `225f38b` with `make signoff
+  SIGNOFF_ARGS=--record`, but `make handoff` and `--release` were not
+  run on it, so it is not a release build.
 - Release 1.0's rebuild failed. A rebuild of release 1.0's build commit
   (`47131ae`, with `2250dac`'s design and scripts) on a second machine of
   the same kind, which the project did not run itself, failed the top's
@@ -101,47 +116,52 @@ only `README.md`, `doc/` and `runs/`.
 
 ## Targets and results
 
-Every figure is from run R26 (top) and the tile built in the same session
-(R21's figures, signed off in R26's clone at `8bf0d6f`) unless a row names another
-source. The bench, coverage and mutant figures hold for the RTL that R26
-builds. Release 1.0's figures (run R20) are in doc/release_1.0.rst.
+Every figure is from run R27, both levels built and signed off at commit
+`225f38b`, unless a row names another source. The tile's figures equal
+R21's, since its final database is the same. The bench, coverage and
+mutant figures hold for the RTL that R27 builds. Release 1.0's figures (run R20) are in doc/release_1.0.rst.
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle; at the ports 21 of seeds 0 to 999 (2.1%) exceed 380, at worst 393 (seed 36) | bench `workload`; the model's figures from `make model-report`; the seeds from `scripts/throughput_sweep.py` on the RTL of `e867b5c` and of R26, the same for every seed (Design review, RV-7) |
+| Benchmark product, 48 x 512 at 50%, two vectors, fixed seed | at most 380 cycles | 364 cycles (`bench_matvec_cycles`); the model gives 357 without the result slice's cycle; at the ports 21 of seeds 0 to 999 (2.1%) exceed 380, at worst 393 (seed 36) | bench `workload`; the model's figures from `make model-report`; the seeds from `scripts/throughput_sweep.py` on the RTL of `e867b5c` and of R26 (R27's RTL), the same for every seed (Design review, RV-7) |
 | Bench on the RTL, both levels | every run passes | 16 of 16 (top), 15 of 15 (tile), twelve runs | sign-off `bench` |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% at both levels (top 804 lines, 345 branches; tile 376 and 126) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 control mutants, one set aside and one proved equivalent, the survivor listed in `doc/verification.rst`; tile 29 of 30 and 20 of 20 | sign-off `mutants` |
 | No unknown control output after reset | none | none in 1,242 samples (Icarus, from all-X flops) | `make reset-x` |
 | Gate-level bench | every run passes | top 24 of 24 (twelve runs on the synthesised and the final netlist, four starts each); tile 24 of 24 | sign-off `gatesim` |
 | Tile setup and hold at SS, TT and FF, both modes | no violation | func: setup +24.1 ps at SS, +115.2 at TT, +165.9 at FF; hold +14.6 ps at SS, +11.3 at TT, +10.0 at FF; scan_shift: setup +3,670.2 ps at SS, hold as in func | tile sign-off, `make margins` |
-| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +24.0 ps at SS, +157.9 at TT, +214.9 at FF; hold +25.1 ps at SS, +16.1 at TT, +10.0 at FF; scan_shift: setup +5,949.7 ps at SS, hold as in func | R26 |
-| Closure margins at sign-off's count, SS and FF, both modes, both levels | setup at least +10 ps, hold at least +5 ps | met at both levels (worst: setup +24.0 ps, hold +10.0 ps) | `make margins` |
-| Signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | top worst 233.8 ps at SS, 0 pins over, tile 225.0 ps; clock slew 47.7 ps at TT at the top (0 of 6,242 pins over), 24.4 ps in the tile | R26 |
-| Port-register skew | at most 50 ps | top 25.4 ps at SS, 11.3 ps at FF (core), 6.0 ps (lite); tile 10.4 ps at SS, 14.7 ps at FF | R26 |
-| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +24.0 ps, hold +20.7 ps; scan_shift at SS +5,914.8 and +27.3 ps; func at FF +195.8 and +10.0 ps; scan_shift at FF +6,378.7 and +10.0 ps; tile-to-tile hold at least +194.2 ps at SS and +82.3 ps at FF | `make flat-timing` |
-| Clock skew across the array, and the tile clock pins' window | at most 100 ps (margin 85 ps); window at most 30 ps, window and derate at most 58 ps | 70.9 ps at SS and 56.9 ps at FF over all 49,012 registers (top alone 70.9 and 40.5 ps); tile clock pin window 21.0 and 18.5 ps, window and derate 49.1 and 37.7 ps | `make skew` |
-| Scan shift through every chain | every chain | tile 4 chains of 1,340 flops; top 35 chains, 49,122 of 49,122 flops (237 s) | `make scan-shift` |
-| Tile size | 6 to 8 lanes | 6 lanes, 37,275 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | tile build |
-| SLVT share | at most 35% | tile 27.2%, top 7.5% (2,343 of 31,431 cells) | tile build, R26 |
+| Top setup and hold at SS, TT and FF, both modes | no violation | func: setup +25.9 ps at SS, +169.6 at TT, +234.6 at FF; hold +21.8 ps at SS, +16.0 at TT, +10.0 at FF (+9.96); scan_shift: setup +5,916.8 ps at SS, hold as in func | R27 |
+| Closure margins at sign-off's count, SS and FF, both modes, both levels | setup at least +10 ps, hold at least +5 ps | met at both levels (worst: setup +24.1 ps in the tile, hold +10.0 ps) | `make margins` |
+| Signal slew and clock slew | 250 ps; 60 ps at TT on register clock pins | top worst 245.0 ps at SS, 0 pins over, tile 225.0 ps; clock slew 46.7 ps at TT at the top (0 of 6,242 pins over), 24.4 ps in the tile | R27 |
+| Port-register skew | at most 50 ps | top 15.6 ps at SS, 12.5 ps at FF (core), 4.9 ps (lite); tile 10.4 ps at SS, 14.7 ps at FF | R27 |
+| Flat timing of the array, SS and FF, func and scan_shift | no violation | all four runs passed: func at SS setup +27.8 ps, hold +15.9 ps; scan_shift at SS +5,885.3 and +27.2 ps; func at FF +210.2 and +10.0 ps; scan_shift at FF +6,385.7 and +10.0 ps; tile-to-tile hold at least +187.2 ps at SS and +74.7 ps at FF | `make flat-timing` |
+| Clock skew across the array, and the tile clock pins' window | at most 100 ps (margin 85 ps); window at most 30 ps, window and derate at most 58 ps | 67.6 ps at SS and 70.9 ps at FF over all 49,012 registers (top alone 63.8 and 43.3 ps); tile clock pin window 27.3 and 25.2 ps, window and derate 54.4 and 44.9 ps | `make skew` |
+| Scan shift through every chain | every chain | tile 4 chains of 1,340 flops; top 35 chains, 49,122 of 49,122 flops (270 s) | `make scan-shift` |
+| Tile size | 6 to 8 lanes | 6 lanes, 37,275 cells routed; the plan's 25,000 is corrected in the Specification (Cell count) | R27 |
+| SLVT share | at most 35% | tile 27.2%, top 7.5% (2,338 of 31,353 cells) | R27 |
 | Utilization | tile 57%, top strip 52% | tile 63.0% routed; top strip 39.6%, **missed**, against a bound of 40.0% that the upright SRAMs set | final floorplan check; signoff/pending |
 | Outline | about 3:2, channels at most 10 um; die area at most 8,800 and 122,340 um2 | 424.008 x 288.522 um (1.47:1, 122,335.6 um2), tile 96.120 x 91.530 um (8,797.9 um2), channels 9.72 and 9.99 um | `make check-outline`, `doc/outline.rst` |
 | Neighbour pins face each other, unused chain ends tied | every net | 1,538 nets pin to pin, 17 tie-offs | `make lineup` |
-| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV); top VDD 0.959% (6.7 mV), VSS 1.922% (13.5 mV) | R26 |
-| Power at TT in the workload | none set | tile 10.08 mW; top 148.6 mW with each tile counted at its own run's power and the SRAMs at 36 mW | R26 |
-| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,872 markers, top 182,753), LVS clean | R26 |
-| Hand-off views | every view, read back | not run on R26; release 1.0's 19 files in doc/release_1.0.rst | `make handoff RUN=R20` |
+| Static IR drop | 1% tile, 2% top | tile 0.30% (2.1 mV); top VDD 0.959% (6.7 mV), VSS 1.922% (13.5 mV) | R27 |
+| Power at TT in the workload | none set | tile 10.08 mW; top 148.7 mW with each tile counted at its own run's power and the SRAMs at 36 mW | R27 |
+| DRC and LVS | no class beyond a stock block's | tile and top: no marker beyond the stock classes (tile 11,872 markers, top 182,710), LVS clean | R27 |
+| Hand-off views | every view, read back | not run on R27; release 1.0's 19 files in doc/release_1.0.rst | `make handoff RUN=R20` |
 
 The sign-off command checks DRC on a sample of windows: 36 of the tile's
 100 and 250 of the top's 1,247.
 
 ## What is open
 
-- Release 1.0.1 (issue 17, deferred) is not made: no clean build of the
-  current commit has run `make signoff SIGNOFF_ARGS=--record`, `make
-  handoff` and `--release`. R26 reuses R25's stages before the route ECO
-  and did not rebuild the tile's views, and its top `levels` check read
-  the tile's sign-off report of R25's clone.
+- Release 1.0.1 (issue 17, deferred) is not made: R27 ran `make signoff
+  SIGNOFF_ARGS=--record` on a clean build of `225f38b`, but `make
+  handoff` and `--release` were not run.
+- The top's build does not repeat byte for byte: in R27 the clock tree
+  stage mirrored one instance fewer than in R25 from the same inputs
+  (cause not found), and the later stages differ. R26 and R27 differ by
+  up to 20 ps of setup at FF and 3.3 ps of hold at SS, so a rebuild's
+  figures can move by that much.
+- The top's worst signal slew at SS is 245.0 ps against the limit of 250
+  ps (R27; R26: 233.8 ps).
 - The top strip's utilization misses 52% (39.6%), because the SRAMs must
   stand upright in a FinFET process (Specification, Floorplan); its bound
   is 40.0%. It is listed in `signoff/pending`; the command does not
@@ -149,9 +169,10 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   signoff` exits with status 2.
 - The top's VSS drop passes by 0.08 points (1.922% against 2%, 13.5 mV),
   worst at activation SRAM 0, (13.5, 24.2) um.
-- At SS the top's own registers set the array's skew (418.2 to 489.1 ps
-  in `make skew`); the route ECO's clock split buffers on the result
-  collector's tile 3 words hold its latest registers.
+- At SS the top's own registers set the array's skew (407.1 to 471.0 ps
+  in `make skew`, the tiles' registers 403.3 to 457.5 ps); the route
+  ECO's clock split buffers on the result collector's tile 3 words hold
+  its latest registers.
 - The tile's port registers were not moved ahead of the mean arrival.
   In run R13 they sat within -8.8 and +13.4 ps of it at FF, which the
   tile's own check carries; this was not measured again.
@@ -164,7 +185,7 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
   resets.
 - DRC is checked on a sample of windows at both levels. The top's
   markers in the stock classes, which the command does not judge, number
-  182,753 in R26 (R20: 183,967); most are V7.M8.AUX.2, the vias from the
+  182,710 in R27 (R26: 182,753; R20: 183,967); most are V7.M8.AUX.2, the vias from the
   M7 straps to the M8 mesh.
 - The SRAMs' views are typical only and derated 10% at SS and FF, so
   timing through an SRAM and every power figure with the SRAMs are
@@ -224,7 +245,7 @@ synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
 sign-off steps. A fresh clone of commit `13801eb` (the RTL, the twelve
-bench runs and the flow of run R26, with documents changed since) with an
+bench runs and the flow of runs R26 and R27, with documents changed since) with an
 empty home folder passed all eleven steps in 13 minutes (00:59 to 01:12
 on 24 December). The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
