@@ -50,10 +50,25 @@ settings) equals R25's, wrote a database that differs from R25's in 3
 bytes: its last step, ``optimize_mirroring``, mirrored 13,593 instances
 against R25's 13,594 (HPWL 429,701.8 against 429,702.8 um), and its
 timing lines read setup +9.6 ps and hold +8.7 ps against +9.7 and +8.8.
-Run alone three times on R27's clock tree database at one thread,
-``optimize_mirroring`` gave the same result each time, so the cause of
-the difference was not found. From there the global route took two more
-extra iterations (546,474 um of wire against 544,657), and every later
+R25 ran on the same machine, in the same boot; what else ran beside its
+clock tree stage (20:38 to 20:41 on 23 December) is not known.
+
+The stage was run again from R27's ``6_place.odb`` in scratch folders,
+with ``flow/svu_top/cts.tcl`` and 14 threads as in the flow. Twice on an
+idle machine it wrote R27's database byte for byte (SHA-256
+``e95a86e8...``). Twice with six busy loops beside it, one run wrote
+R25's database byte for byte (``184053b4...``, 13,594 mirrored) and the
+other R27's. The stage thus has two outcomes, and load on the machine
+can select either. A copy of the script outside the repository that
+also saved the database before the stage's last ``detailed_placement``
+and before ``optimize_mirroring`` ended, in that session, with 13,593
+mirrored; read back in fresh sessions (14 threads, under load), the saved
+databases gave 13,594 every time (six runs from the database before
+``optimize_mirroring``, four from the one before ``detailed_placement``).
+The outcome therefore depends on state in the session that the database
+does not hold; where in the tool it arises was not found.
+
+From there the global route took two more extra iterations (546,474 um of wire against 544,657), and every later
 stage differs. Release 1.0's build (R20) had repeated R19's top byte for
 byte; R27 shows that a rebuild can differ, and that its figures then
 move by a few picoseconds (the tables below against R26).
@@ -195,5 +210,8 @@ What this run shows and what it does not
   differ by up to 20 ps of setup at FF and 3.3 ps of hold at SS. The
   worst signal slew came 5.0 ps under its limit here, against 16.2 ps in
   R26.
-* The cause of the clock tree stage's difference was not found; only
-  ``optimize_mirroring`` run alone was tried, and it repeated.
+* The clock tree stage of the top has two outcomes from the same
+  inputs, and load on the machine selects one; its cause inside the tool
+  was not found. Ending the stage from a saved and re-read database gave
+  one outcome in every trial, which suggests a change to the stage, not
+  made here: it would rebuild the top from the clock tree on.

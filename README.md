@@ -21,7 +21,8 @@ commits after `225f38b` change only `README.md`, `doc/` and `runs/`.
 - Closed: **a clean rebuild at one commit** (run R27). The tile came out
   byte for byte as before (the same `final.odb` as R25's and R26's).
   The top's clock tree stage mirrored one instance fewer than R25's from
-  the same inputs, so its later stages differ; it still reads **SIGNOFF
+  the same inputs (the stage has two outcomes, and load on the machine
+  selects one), so its later stages differ; it still reads **SIGNOFF
   PASS** (30 checks) with setup +25.9 ps at SS and hold +10.0 ps at FF,
   and the tile SIGNOFF PASS (27 checks). `make margins`, `make skew`
   (**67.6 ps at SS**, 70.9 ps at FF), flat timing in all four runs, the
@@ -155,9 +156,10 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 - Release 1.0.1 (issue 17, deferred) is not made: R27 ran `make signoff
   SIGNOFF_ARGS=--record` on a clean build of `225f38b`, but `make
   handoff` and `--release` were not run.
-- The top's build does not repeat byte for byte: in R27 the clock tree
-  stage mirrored one instance fewer than in R25 from the same inputs
-  (cause not found), and the later stages differ. R26 and R27 differ by
+- The top's build does not repeat byte for byte: its clock tree stage
+  has two outcomes from the same inputs (one mirrored instance apart),
+  and load on the machine selects one (R25 and R27 took one each; the
+  cause inside the tool was not found), and the later stages differ. R26 and R27 differ by
   up to 20 ps of setup at FF and 3.3 ps of hold at SS, so a rebuild's
   figures can move by that much.
 - The top's worst signal slew at SS is 245.0 ps against the limit of 250
