@@ -246,10 +246,9 @@ global placement with its constraint and floorplan checks, the top's
 synthesis against the tile's views, and `signoff --early` at both levels,
 and ends with a line of passed and failed steps. `.ci/run` calls it. From
 a clean checkout it takes about 20 minutes, the flow running beside the
-sign-off steps. A fresh clone of commit `13801eb` (the RTL, the twelve
-bench runs and the flow of runs R26 and R27, with documents changed since) with an
-empty home folder passed all eleven steps in 13 minutes (00:59 to 01:12
-on 24 December). The step `bump_sources` checks that the
+sign-off steps. A fresh clone of commit `0270ccf` (the RTL, the twelve
+bench runs and the flow of runs R26 and R27) with an empty home folder
+passed all eleven steps in 14 minutes (05:03 to 05:17 on 24 December). The step `bump_sources` checks that the
 drop analysis's feed points in `signoff/svu_top.toml` equal what
 `scripts/bump_sources.py` writes.
 
