@@ -195,7 +195,7 @@ Run by ``make signoff`` after both sign-off runs, on the same build:
 * Final floorplan check: the tile passes (utilization 63.0%, 27.2% SLVT,
   37,275 cells); the top fails on the strip utilization alone (39.6%,
   listed in ``signoff/pending``; 2,338 of 31,353 cells SLVT, 7.5%), so
-  ``make signoff`` exited with status 2, as in every run since R15.
+  ``make signoff`` exited with status 2, as in R20 and R26.
 
 ``top_routed_r27.png`` is the routed top, drawn by
 ``scripts/layout_picture.py`` from its final DEF.

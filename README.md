@@ -156,12 +156,12 @@ The sign-off command checks DRC on a sample of windows: 36 of the tile's
 - Release 1.0.1 (issue 17, deferred) is not made: R27 ran `make signoff
   SIGNOFF_ARGS=--record` on a clean build of `225f38b`, but `make
   handoff` and `--release` were not run.
-- The top's build does not repeat byte for byte: its clock tree stage
-  has two outcomes from the same inputs (one mirrored instance apart),
+- The top's build does not repeat byte for byte. Its clock tree stage
+  has two outcomes from the same inputs, one mirrored instance apart,
   and load on the machine selects one (R25 and R27 took one each; the
-  cause inside the tool was not found), and the later stages differ. R26 and R27 differ by
-  up to 20 ps of setup at FF and 3.3 ps of hold at SS, so a rebuild's
-  figures can move by that much.
+  cause inside the tool was not found). The later stages then differ:
+  R26 and R27 differ by up to 20 ps of setup at FF and 3.3 ps of hold at
+  SS, so a rebuild's figures can move by that much.
 - The top's worst signal slew at SS is 245.0 ps against the limit of 250
   ps (R27; R26: 233.8 ps).
 - The top strip's utilization misses 52% (39.6%), because the SRAMs must
